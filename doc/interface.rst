@@ -398,11 +398,17 @@ waits until every slice that the mask names holds a credit, and then sends the
 flit to all of them in the same cycle.
 
 At the partition boundary ``down_valid`` and ``down_flit`` carry one flit per
-cycle at most, and ``down_credit`` returns one credit per flit that the slice
-takes, stored or dropped. A slice takes a flit only when its own mask bit is
-set, and drops it otherwise. The ingress queue holds 8 flits. Credits reset to
+cycle at most, and ``down_credit`` returns one credit for each flit that the
+slice stores, when the flit leaves its ingress queue. The down tree raises
+``down_valid`` only towards slices whose mask bit is set and takes a credit
+from exactly those. A slice ignores a flit whose mask bit for it is clear, and
+returns no credit for it. The ingress queue holds 8 flits. Credits reset to
 zero, and after its reset the slice waits 32 cycles and then returns 8 credits,
 one per cycle.
+
+Behind the ingress queue, one lookup register and 5 axon slots (a 4-entry
+axon queue and its output register) absorb flits, so a slice whose core holds
+its axon port off takes 14 flits before it stops returning credits.
 
 The filter looks each flit up in the subscription table and delivers one axon
 event per hit, in the order the flits arrived. A slice filters one flit per
@@ -431,6 +437,15 @@ outstanding at a time in the whole hub.
   For a read, ``cfg_rdata`` holds the word in that cycle.
 - A write stores the 32-bit word. The slice reads the 64-bit SRAM word,
   merges the new half and writes it back. The other half is unchanged.
+- ``cfg_rdata`` is valid only in the ``cfg_done`` cycle of a read. A
+  ``cfg_valid`` while an access is in progress is ignored.
+- A read completes 3 cycles after ``cfg_valid`` and a write 4 cycles after
+  it. The lookups of that table wait for one cycle during a read and two
+  during a write.
+
+The tables are not cleared by reset and are unknown after power-up, so
+software must write every word that a lookup can reach before traffic
+starts.
 
 AHB-Lite slave
 --------------
@@ -530,6 +545,11 @@ Resets in mid-operation
 
    * - event
      - outcome
+   * - spike reset at a slice port
+     - the slice's outputs go low from the cycle after ``spike_rst_n`` is
+       first sampled low, and the rest of the slice resets one cycle later.
+       A transfer in that first low cycle may still be taken, and is then
+       lost. Any reset of one cycle or more is handled.
    * - spike reset
      - flits in the hub and on its links are lost. Credit counters return to
        zero and credits are handed out again 32 cycles after the reset ends.

@@ -1,0 +1,218 @@
+Specification
+=============
+
+Muggy-RTR is the spike router hub of one cluster of a neuromorphic processor.
+Sixteen clusters form a 4x4 mesh, and each hub serves the eight 256-neuron
+cores of its cluster. The hub is built in ASAP7 at 850 MHz as two levels: the
+partition ``core_slice``, which serves one core and is placed eight times, and
+the top ``spike_hub``, which holds the mesh router, the up and down trees and
+the AHB-Lite slave that loads the tables. What is seen at the ports and
+registers is specified in the interface document (Interface). This document
+gives the structure, the clocking, the floorplan and the budgets behind it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - placed as
+     - macros
+     - signal layers
+     - supply layers
+   * - partition
+     - ``core_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - four ``fakeram_256x64``
+     - M1 to M5
+     - M1, M4, M5 (pins on M5)
+   * - top
+     - ``spike_hub``
+     - the block
+     - eight ``core_slice``
+     - M1 to M7
+     - M1, M8, M9
+
+The sizing parameter ``EGRESS_DEPTH`` of ``core_slice`` (16 to 48) is set
+from the first synthesis (see `Size`_). The top instantiates the partition
+with no parameter override.
+
+Data flow
+---------
+
+A spike from core n enters slice n. ``egress_lookup`` registers it and reads
+the neuron's four descriptors from the two egress SRAMs. ``egress_expand``
+issues one packet per valid descriptor per cycle into ``egress_queue``, and
+``up_port`` sends the packets up the tree while it holds credits.
+``tree_arb_row`` merges four slices and ``tree_arb_root`` the two rows into the
+router's local input.
+
+The router has five ports (north, east, south, west, local), two VCs of 8
+flits on each input, and a four-stage pipeline: input register, route and
+buffer write, allocation, crossbar into the output register. Flits that leave
+through the local port enter ``down_tree``, which checks parity and the core
+mask and broadcasts each flit to the slices that its mask names.
+
+In the slice, ``ingress_queue`` takes the flit and returns a credit for it.
+``ingress_filter`` hashes the source core and neuron into a set, reads the
+four ways from the two tag SRAMs, compares the full tags and selects the
+lowest hitting way in the cycle after the read. ``axon_queue`` hands the axon
+event to the core.
+
+``ahb_slave`` on ``fabric_clk`` decodes AHB-Lite transfers and passes legal
+ones through ``cfg_bridge`` to ``cfg_regs`` in the spike domain, which holds
+the drop counters and drives the configuration bus to the slices.
+``table_port`` in each slice serves the bus and takes the SRAMs from the
+lookups for the cycles it needs.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - contents
+   * - partition
+     - ``egress_lookup``
+     - spike input register, egress SRAMs, descriptor hold registers for the
+       current and the next spike
+   * - partition
+     - ``egress_expand``
+     - picks the next valid descriptor and builds the packet with its parity
+   * - partition
+     - ``egress_queue``
+     - FIFO of ``EGRESS_DEPTH`` packets, one clock gate per entry
+   * - partition
+     - ``up_port``
+     - credit counter and output register of the up tree port
+   * - partition
+     - ``ingress_queue``
+     - 8-entry FIFO, mask check, credit return with the reset holdoff
+   * - partition
+     - ``ingress_filter``
+     - hash, tag SRAMs, four-way compare and hit select, axon slot count
+   * - partition
+     - ``axon_queue``
+     - FIFO and output register of the axon port
+   * - partition
+     - ``table_port``
+     - configuration bus, read-merge-write sequencer, SRAM takeover
+   * - top
+     - ``reset_sync``
+     - two-stage synchronizer of ``spike_rst_n``
+   * - top
+     - ``rtr_input``
+     - five: input register, route, hop decrement and drop, two VC buffers,
+       credit return
+   * - top
+     - ``rtr_alloc``
+     - two-stage round-robin allocator, one cycle
+   * - top
+     - ``rtr_xbar``
+     - 5x5 crossbar of 35 bits (flit and VC)
+   * - top
+     - ``rtr_output``
+     - five: output register and downstream credit counters
+   * - top
+     - ``tree_arb_row``, ``tree_arb_root``
+     - up tree arbiters with their FIFOs
+   * - top
+     - ``down_tree``
+     - input buffer, parity and mask check, broadcast with one credit counter
+       per slice
+   * - top
+     - ``ahb_slave``, ``cfg_bridge``, ``cfg_regs``
+     - table and register access across the two clock domains
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - hold / setup uncertainty
+   * - ``spike_clk``
+     - 1.176 ns
+     - 10 ns
+     - 8 / 35 ps
+   * - ``fabric_clk``
+     - 2.5 ns
+     - 10 ns
+     - 8 / 75 ps
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold, with 5% on-chip variation on cells and nets, early and late. The SRAM has
+only a typical timing view, so its arcs carry a derate of 10% and every figure
+that rests on them is an estimate.
+
+Every register has a synchronous reset or none, because no ASAP7 scan flop
+has a reset pin. ``spike_rst_n`` passes a two-stage synchronizer in the top.
+Each slice retimes the synchronized reset through its own register.
+``ahb_hresetn`` is used directly in the fabric domain.
+
+The only crossings are in ``cfg_bridge``: the request into the spike domain,
+the busy, acknowledge and active flags into the fabric domain, each through a
+two-stage synchronizer, and the address, data and read data, which are held
+stable and qualified by those flags. They are timed with a maximum delay of
+one ``spike_clk`` period, with latency ignored and hold not checked.
+
+Modes are ``func`` and ``shift``. In ``shift`` the scan enable is 1 by case
+analysis and both clocks run at 10 ns. Every flop is a scan flop (``SDFHx*``),
+and every clock gate is an ``ICGx*`` cell behind the wrapper ``clock_gate``
+with its test enable on ``scan_en``.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is about twice as tall as it is wide, with the core port on the
+south edge and the tree and configuration pins on the north edge. The four
+SRAMs (16.72 um by 42 um, pins on one M4 edge) stand in two columns along the
+west and east edges with their pins towards a central logic column. West SRAMs
+are placed MY and east ones R0. The egress pair is at the south end, next to
+the spike input, and the tag pair at the north end, next to the down tree
+input, with the tag compare between them. The middle band holds the queues.
+
+Top
+~~~
+
+The partitions stand in two rows of four. The south row is placed R0 and the
+north row MX, so the core ports face the south and north edges and the tree
+pins of both rows face a horizontal channel between the rows. Channels between
+partitions are 12 um wide. The router sits where the central channel crosses
+the middle vertical channel. East and west links enter along the central
+channel, north and south links come from the middle of their edges, and the
+AHB-Lite pins and ``ahb_slave`` are at the west end. The top routes over the
+partitions on M6 and M7.
+
+The keep-out for the cluster's process and thermal monitor is a square at the
+southeast corner, a tenth of the die height on a side. The south row stands
+on a strip as tall as the keep-out, so that the corner is free. With a
+partition of width W and height H, 12 um channels and a 6 um margin on the
+other three sides, the die is ``4W + 3 * 12 + 2 * 6`` wide and ``D`` tall,
+where ``D = 2H + 12 + 6 + D/10``, so ``D = (2H + 18) / 0.9``.
+
+Power
+~~~~~
+
+The partition's grid is M1 rails with M4 and M5 straps, tied to the SRAMs'
+M4 rails, with its supply pins on M5. The top's grid is M1 rails in the
+channels and M8 and M9 straps, with via stacks down to the partitions' M5
+pins. The static drop limit of 3% per rail is shared as 1.0% inside the
+partition and 2.0% in the top, with 3 mW for each SRAM.
+
+Size
+----
+
+The partition's planned size is 21,000 cells and the top's 17,000. The counts
+of the first synthesis, the value chosen for ``EGRESS_DEPTH`` and the
+corrected planned size are recorded in the run records.
