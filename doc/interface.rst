@@ -33,9 +33,11 @@ Clocks and resets
 The two clocks are asynchronous. Every port is sampled and driven on the
 rising edge of its clock.
 
-``spike_rst_n`` is asynchronous and active low. It is synchronized inside the
-hub, so the hub leaves reset two or three ``spike_clk`` cycles after the pin
-rises, and the slices one cycle later. ``ahb_hresetn`` is HRESETn: it is
+``spike_rst_n`` is asynchronous and active low, and must be held low for at
+least two ``spike_clk`` cycles, because a shorter pulse may not pass the
+synchronizer. It is synchronized inside the hub, so the hub leaves reset two
+or three ``spike_clk`` cycles after the pin rises, and the slices one cycle
+later. ``ahb_hresetn`` is HRESETn: it is
 synchronous to ``fabric_clk``, asserted and deasserted on its rising edge.
 
 The reset releases of two neighbouring hubs may differ by at most 16
@@ -334,6 +336,8 @@ sender.
 - Every counter resets to zero. A receiver waits 32 cycles after its own
   reset ends, then hands out 8 credits on each VC, one per cycle. A sender
   therefore sends nothing in its first 33 cycles out of reset.
+- ``out_vc`` and ``out_flit`` read 0 while ``out_valid`` is low. The inputs
+  are sampled in every cycle and ignored while ``in_valid`` is low.
 
 Each VC holds 8 flits. The credit loop of one VC is 7 cycles, so one VC alone
 carries a flit every cycle.
@@ -376,9 +380,14 @@ source is still correct at its destination.
 A flit is dropped and counted in ``ROUTE_DROPS`` when its output would be:
 
 - a side that has no neighbour (east of column 3, west of column 0, north of
-  row 3, south of row 0);
+  row 3, south of row 0), whichever input it came from, local included;
 - the side that it arrived on;
 - east or west, for a flit that arrived from north or south.
+
+A flit from the local input with both hops zero leaves through the local
+output, so a core can send to its own cluster. A flit is buffered on the VC
+that it arrived on. Its VC on the next link is computed from its hops after
+the change.
 
 A dropped flit returns its credit like any other and delays no other flit.
 
@@ -421,8 +430,8 @@ Up tree
 while the slice holds a credit. ``up_credit`` returns credits in the same way
 as on the down tree: zero at reset, 8 credits handed out one per cycle after
 32 cycles, then one per packet forwarded. Two levels of round-robin arbitration
-(four slices per row, then the two rows) take packets into the router's local
-input.
+(slices 0 to 3 and slices 4 to 7 in two rows, then the two rows) take packets
+into the router's local input.
 
 Configuration bus
 -----------------
@@ -467,7 +476,9 @@ The slave follows AHB-Lite. Only word transfers are legal (``ahb_hsize`` 2,
      - none
 
 A transfer with another size, an unaligned address or no target gets the
-two-cycle ERROR response and changes nothing. A legal transfer is passed to the
+two-cycle ERROR response and changes nothing. While the spike domain is in
+reset or has not yet been active for 32 cycles, every legal transfer also gets
+the ERROR response at once. A legal transfer is passed to the
 spike domain and completed with wait states, usually 8 to 20 ``fabric_clk``
 cycles. ``ahb_hreadyout`` is high during the fabric reset and in the first
 cycle after it, so a transfer may start in that cycle.
@@ -499,7 +510,10 @@ Registers
      - read, write clears
      - [15:0] flits dropped by the down tree for an empty mask
 
-Unused bits read 0. The counters saturate at 0xFFFF and reset to 0 with the
+Unused bits read 0. A write to ``CLUSTER_ID`` completes with OKAY and changes
+nothing. The write data of a clearing write is ignored. ``ahb_hrdata`` is
+valid only in the last cycle of a read. It is unknown after reset and
+undefined after a write. The counters saturate at 0xFFFF and reset to 0 with the
 spike domain. The router can drop up to five flits in a cycle, and each
 counts.
 
@@ -529,9 +543,13 @@ Where requests meet
      - round-robin among inputs; the output's pointer moves past the input
        granted.
    * - two VCs of one input with flits to send
-     - round-robin between the VCs; the pointer moves past the VC granted.
+     - round-robin between the VCs. The pointer moves past the VC granted,
+       and only when the input wins its output.
    * - down tree flit whose mask names a slice without a credit
-     - the flit waits; no slice gets it until all named slices have a credit.
+     - the flit waits. No slice gets it until all named slices have a credit.
+   * - down tree drop and send in one cycle
+     - two credits are owed to the router. One is returned at once and one in
+       a later cycle.
    * - pop and drop on one VC in one cycle
      - two credits are owed; one is returned at once and one in a later cycle.
    * - AHB transfers

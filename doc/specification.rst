@@ -127,6 +127,11 @@ Units
    * - top
      - ``ahb_slave``, ``cfg_bridge``, ``cfg_regs``
      - table and register access across the two clock domains
+   * - top
+     - ``flit_queue``, ``rr_arbiter``, ``credit_counter``, ``credit_return``
+     - shared parts: 8-entry flit queue with one clock gate per entry,
+       round-robin arbiter, sender credit counter, receiver credit return
+       with the reset holdoff
 
 Clocks and resets
 -----------------
