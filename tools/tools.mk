@@ -1,0 +1,24 @@
+TOOLS_MK := $(lastword $(MAKEFILE_LIST))
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+TOOL_THREADS ?= 4
+
+# synthesis: $(call synthesize,TOP,OUT_DIR,SDC,SOURCES,THRESHOLDS,DONT_USE)
+SYNTH_EXE = gatesyn
+synthesize = mkdir -p $(2) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_VT="$(5)" DONT_USE_CELLS="$(6)" \
+	$(SYNTH_EXE) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/log.txt 2>&1 \
+	|| (tail -20 $(2)/log.txt; exit 1)
+
+# place and route, as the flow's OpenROAD
+PNR_EXE = /usr/local/bin/laypnr
+PNR = $(PNR_EXE) -no_splash -exit -threads $(TOOL_THREADS)
+
+# simulation
+SIM_EXE = poppy
+SIM = $(SIM_EXE) sim
+
+# equivalence
+EQUIV_EXE = eqcheck
+EQUIV = $(EQUIV_EXE) --config
