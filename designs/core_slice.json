@@ -47,7 +47,7 @@
   "model": "tb/ref/core_slice_model.sv",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/core_slice/config.mk", "sdc": ["constraints/core_slice_func.sdc"]},
+  "flow": {"config": "flow/core_slice/config.mk", "sdc": ["constraints/core_slice_flow.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

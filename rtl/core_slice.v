@@ -1,5 +1,5 @@
 module core_slice #(
-  parameter EGRESS_DEPTH = 32
+  parameter EGRESS_DEPTH = 48
 ) (
   input         spike_clk,
   input         spike_rst_n,

@@ -1,0 +1,6 @@
+set spike_period 1176
+source constraints/core_slice_common.sdc
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival spike_clk]
+source constraints/core_slice_ports.sdc

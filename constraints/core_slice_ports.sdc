@@ -1,0 +1,32 @@
+# core ports: the top's 470 ps plus its buffers and wire
+set core_budget 570
+set_input_delay {*}$outside -max $core_budget [get_ports {core_spike_valid core_spike_neuron* core_spike_timestep* core_axon_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {core_spike_valid core_spike_neuron* core_spike_timestep* core_axon_ready}]
+set_output_delay {*}$outside -max $core_budget [get_ports {core_spike_ready core_axon_valid core_axon_index*}]
+set_output_delay {*}$outside -min 0 [get_ports {core_spike_ready core_axon_valid core_axon_index*}]
+
+# up and down trees, registered on both sides
+set tree_budget 400
+set_input_delay {*}$outside -max $tree_budget [get_ports {down_valid down_flit* up_credit}]
+set_input_delay {*}$outside -min 0 [get_ports {down_valid down_flit* up_credit}]
+set_output_delay {*}$outside -max $tree_budget [get_ports {up_valid up_flit* down_credit}]
+set_output_delay {*}$outside -min 0 [get_ports {up_valid up_flit* down_credit}]
+
+# table access, registered on both sides
+set_input_delay {*}$outside -max $tree_budget [get_ports {cfg_valid cfg_write cfg_table cfg_addr* cfg_wdata*}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_write cfg_table cfg_addr* cfg_wdata*}]
+set_output_delay {*}$outside -max $tree_budget [get_ports {cfg_done cfg_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {cfg_done cfg_rdata*}]
+
+# static inputs and the synchronized reset
+set_input_delay {*}$outside -max $tree_budget [get_ports {slice_id* cluster_id*}]
+set_input_delay {*}$outside -min 0 [get_ports {slice_id* cluster_id*}]
+set_input_delay {*}$outside -max 600 [get_ports spike_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports spike_rst_n]
+
+# scan
+set scan_budget [expr {0.3 * $spike_period}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

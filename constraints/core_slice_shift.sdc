@@ -1,0 +1,15 @@
+set spike_period 10000
+source constraints/core_slice_common.sdc
+
+# shift mode: every flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival spike_clk]
+
+# every port has 30% of the shift period
+set shift_budget [expr {0.3 * $spike_period}]
+set_input_delay {*}$outside -max $shift_budget [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $shift_budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

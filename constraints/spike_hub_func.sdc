@@ -1,0 +1,11 @@
+set spike_period 1176
+set fabric_period 2500
+source constraints/spike_hub_common.sdc
+
+# functional mode: the scan multiplexers and clock gate test inputs are off
+set_case_analysis 0 [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+set spike_side [at_mean_arrival spike_clk]
+set fabric_side [at_mean_arrival fabric_clk]
+source constraints/spike_hub_ports.sdc

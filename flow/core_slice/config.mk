@@ -1,0 +1,54 @@
+export DESIGN_NAME = core_slice
+export PLATFORM = asap7
+
+SLICE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(SLICE_DIR)/../..)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/core_slice.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/core_slice_flow.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDER_MAP_FILE =
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# the sram has one typical view, which serves at both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export NUM_CORES = 4
+
+# floorplan: outline from the measured area, at the utilization after
+# clock tree and repair growth
+export SLICE_UTILIZATION = 52
+export SLICE_ASPECT = 2
+export SLICE_GROWTH = 0.10
+export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(SLICE_DIR)/pins.tcl
+
+# sram columns
+export SLICE_WEST_ORIENTATION = MY
+export SLICE_EAST_ORIENTATION = R0
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid and layers
+export PDN_TCL = $(SLICE_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# scan
+export SCAN_CHAINS = spike_clk 0 1 2 3
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/scan_stitch.tcl
+
+# placement: the cells fill only about a fifth of the free rows, so the target
+# density follows the design's own instead of the platform's 60%, which packs
+# the logic away from the sram pins
+export PLACE_DENSITY_LB_ADDON = 0.20
