@@ -13,11 +13,23 @@ foreach vt $env(SYNTH_VT) {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 
+# hardened partitions stay instances, timed by their slow view once it exists
+set views {}
+if {[info exists env(SYNTH_MACRO_VIEWS)]} {
+  set views $env(SYNTH_MACRO_VIEWS)
+}
+foreach view [lsearch -all -inline $views *.lib] {
+  read_liberty $view
+}
+
 read_lef $env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 foreach vt $env(SYNTH_VT) {
   read_lef $env(PLATFORM_DIR)/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
 }
 read_lef $env(PLATFORM_DIR)/lef/fakeram_256x64.lef
+foreach view [lsearch -all -inline $views *.lef] {
+  read_lef $view
+}
 
 # scan flops are swapped in after the floorplan, so only their plain twins are mapped here
 set_dont_use [concat $env(DONT_USE_CELLS) SDF*]
@@ -32,7 +44,13 @@ set_design_rules -same_polarity
 # units stay modules so that cells count by unit
 set_keep_hierarchy -all -across
 
-read_rtl -top $top {*}$sources
+set boxes {}
+if {[info exists env(SYNTH_MACROS)]} {
+  foreach module $env(SYNTH_MACROS) {
+    lappend boxes -blackbox $module
+  }
+}
+read_rtl -top $top {*}$boxes {*}$sources
 link_design $top
 
 # clock gates instantiated behind the clock_gate wrapper stay as written

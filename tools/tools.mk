@@ -4,10 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 TOOL_THREADS ?= 4
 
-# synthesis: $(call synthesize,TOP,OUT_DIR,SDC,SOURCES,THRESHOLDS,DONT_USE)
+# synthesis: $(call synthesize,TOP,OUT_DIR,SDC,SOURCES,THRESHOLDS,DONT_USE[,MACROS,VIEWS])
+# with MACROS kept as instances and timed by the Liberty files among VIEWS
 SYNTH_EXE = gatesyn
 synthesize = mkdir -p $(2) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
-	SYNTH_VT="$(5)" DONT_USE_CELLS="$(6)" \
+	SYNTH_VT="$(5)" DONT_USE_CELLS="$(6)" SYNTH_MACROS="$(7)" SYNTH_MACRO_VIEWS="$(8)" \
 	$(SYNTH_EXE) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/log.txt 2>&1 \
 	|| (tail -20 $(2)/log.txt; exit 1)
 
@@ -22,3 +23,7 @@ SIM = $(SIM_EXE) sim
 # equivalence
 EQUIV_EXE = eqcheck
 EQUIV = $(EQUIV_EXE) --config
+
+# clock tree: skew bounded by $(1) ps; a latency that the flow sets on a clock
+# pin before the tree is built into the tree as skew, then removed
+clock_tree_args = -max_skew $(1) -latency_as_skew

@@ -1,0 +1,107 @@
+EQUIV_MK := $(lastword $(MAKEFILE_LIST))
+
+ifndef CORE_SLICE_FLOW
+include $(dir $(EQUIV_MK))../flow/flow.mk
+endif
+
+EQUIV_THREADS = 4
+EQUIV_BUDGET_S = 900
+EQUIV_BUILD = build/equiv
+EQUIV_REF = $(SYNTH_EXE) ref --threads $(EQUIV_THREADS)
+
+equiv_space := $(subst x, ,x)
+equiv_comma := ,
+equiv_list = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(patsubst %,'%',$(strip $(1))))
+
+# the checker refuses a path through a symbolic link and an input in its own
+# folder, so it runs in the resolved FOLDER and reads everything from FOLDER/in
+
+# job file: $(call equiv_job,FOLDER,TOP,CLOCKS,CONSTANTS,LIBERTY,MORE_LINES)
+equiv_job = printf '%s\n' \
+	"input_paths:" \
+	"  - ['in/reference.v', 'in/reference.v.boxes']" \
+	"  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	"verilog_design1_top: '$(2)'" \
+	"verilog_design2_top: '$(2)'" \
+	"liberty_files: [$(call equiv_list,$(abspath $(5)))]" \
+	"mode: replace" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock: [$(call equiv_list,$(3))]" \
+	$(if $(strip $(4)),"constants: {$(4)}") \
+	"hints: ['in/stages']" \
+	"threads: $(EQUIV_THREADS)" \
+	"budget_wall_s: $(EQUIV_BUDGET_S)" \
+	"report_json: 'report.json'" \
+	"log_file: 'log.txt'" \
+	$(6) > $(1)/in/job.yaml
+
+# check: $(call equiv_run,FOLDER,EXIT), which fails unless the checker ends with EXIT
+equiv_run = folder=$$(realpath -e $(1)) && cd "$$folder" && start=$$(date +%s) && status=0 && \
+	{ $(EQUIV) in/job.yaml > run.txt 2>&1 || status=$$?; } && \
+	{ grep -h 'Verdict:' run.txt || tail -20 run.txt; } && \
+	echo "equivalence in $(1): exit $$status after $$(( $$(date +%s) - start )) s, exit $(2) expected" && \
+	test $$status -eq $(2)
+
+.PHONY: equiv-core_slice equiv-core_slice-fault equiv-spike_hub
+
+# partition after global placement
+CORE_SLICE_EQUIV = $(CORE_SLICE_BUILD)/equiv
+CORE_SLICE_EQUIV_FAULT = $(CORE_SLICE_BUILD)/equiv_fault
+CORE_SLICE_EQUIV_CONSTANTS = scan_en: 0
+
+# the stitched chains drive scan_out, which the RTL ties low
+$(CORE_SLICE_EQUIV)/in/reference.v: $(CORE_SLICE_SOURCES) designs/core_slice.json $(EQUIV_MK)
+	mkdir -p $(@D)
+	$(EQUIV_REF) --top core_slice $(addprefix --lib ,$(CORE_SLICE_SLOW_LIBS)) --remove-port scan_out \
+		--findings $(@D)/findings.txt -o $@ $(CORE_SLICE_SOURCES) > $(@D)/reference.txt 2>&1 \
+		|| (cat $(@D)/reference.txt; exit 1)
+
+equiv-core_slice: global-place-core_slice $(CORE_SLICE_EQUIV)/in/reference.v
+	ODB_FILE=$(CORE_SLICE_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(CORE_SLICE_EQUIV)/in/netlist.v \
+		DROP_PORTS='scan_out*' $(PNR) flow/write_netlist.tcl > $(CORE_SLICE_EQUIV)/netlist.txt 2>&1 \
+		|| (tail -20 $(CORE_SLICE_EQUIV)/netlist.txt; exit 1)
+	rm -rf $(CORE_SLICE_EQUIV)/in/stages
+	cp -r $(CORE_SLICE_BUILD)/synth/stages $(CORE_SLICE_EQUIV)/in/stages
+	$(call equiv_job,$(CORE_SLICE_EQUIV),core_slice,spike_clk,$(CORE_SLICE_EQUIV_CONSTANTS),$(CORE_SLICE_SLOW_LIBS))
+	$(call equiv_run,$(CORE_SLICE_EQUIV),0)
+
+# a copy with one AND gate of the tag compare made an OR gate must come out
+# not equivalent, or the check could not see a real fault
+equiv-core_slice-fault: global-place-core_slice $(CORE_SLICE_EQUIV)/in/reference.v
+	mkdir -p $(CORE_SLICE_EQUIV_FAULT)/in
+	ODB_FILE=$(CORE_SLICE_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(CORE_SLICE_EQUIV_FAULT)/in/netlist.v \
+		DROP_PORTS='scan_out*' FAULT_UNIT=u_ingress_filter $(PNR) flow/write_netlist.tcl \
+		> $(CORE_SLICE_EQUIV_FAULT)/netlist.txt 2>&1 || (tail -20 $(CORE_SLICE_EQUIV_FAULT)/netlist.txt; exit 1)
+	grep -h '^write netlist:' $(CORE_SLICE_EQUIV_FAULT)/netlist.txt
+	cp $(CORE_SLICE_EQUIV)/in/reference.v $(CORE_SLICE_EQUIV)/in/reference.v.boxes $(CORE_SLICE_EQUIV_FAULT)/in/
+	rm -rf $(CORE_SLICE_EQUIV_FAULT)/in/stages
+	cp -r $(CORE_SLICE_BUILD)/synth/stages $(CORE_SLICE_EQUIV_FAULT)/in/stages
+	$(call equiv_job,$(CORE_SLICE_EQUIV_FAULT),core_slice,spike_clk,$(CORE_SLICE_EQUIV_CONSTANTS),$(CORE_SLICE_SLOW_LIBS))
+	$(call equiv_run,$(CORE_SLICE_EQUIV_FAULT),1)
+
+# top after synthesis, the partitions as black boxes
+SPIKE_HUB_EQUIV_BUILD = $(EQUIV_BUILD)/spike_hub
+SPIKE_HUB_EQUIV = $(SPIKE_HUB_EQUIV_BUILD)/equiv
+SPIKE_HUB_EQUIV_LIBS = $(filter-out $(CORE_SLICE_VIEWS)/%,$(SPIKE_HUB_SLOW_LIBS))
+
+# a synthesis of its own, since the top flow's needs the partition views;
+# SPIKE_HUB_EQUIV_SYNTH=$(SPIKE_HUB_BUILD)/synth checks the top flow's netlist
+SPIKE_HUB_EQUIV_SYNTH ?= $(SPIKE_HUB_EQUIV_BUILD)/synth
+
+$(SPIKE_HUB_EQUIV_BUILD)/synth/spike_hub.v: $(SPIKE_HUB_SOURCES) $(SPIKE_HUB_SDC) tools/synth.tcl
+	$(call synthesize,spike_hub,$(@D),constraints/spike_hub_flow.sdc,$(SPIKE_HUB_SOURCES),$(SPIKE_HUB_VT),$(FLOW_DONT_USE),core_slice)
+
+$(SPIKE_HUB_EQUIV)/in/reference.v: $(SPIKE_HUB_SOURCES) designs/spike_hub.json $(EQUIV_MK)
+	mkdir -p $(@D)
+	$(EQUIV_REF) --top spike_hub $(addprefix --lib ,$(SPIKE_HUB_EQUIV_LIBS)) --blackbox core_slice \
+		--findings $(@D)/findings.txt -o $@ $(SPIKE_HUB_SOURCES) > $(@D)/reference.txt 2>&1 \
+		|| (cat $(@D)/reference.txt; exit 1)
+
+# two clocks, so the control rule is off and the crossings go unchecked here
+equiv-spike_hub: $(SPIKE_HUB_EQUIV_SYNTH)/spike_hub.v $(SPIKE_HUB_EQUIV)/in/reference.v
+	cp $(SPIKE_HUB_EQUIV_SYNTH)/spike_hub.v $(SPIKE_HUB_EQUIV)/in/netlist.v
+	rm -rf $(SPIKE_HUB_EQUIV)/in/stages
+	cp -r $(SPIKE_HUB_EQUIV_SYNTH)/stages $(SPIKE_HUB_EQUIV)/in/stages
+	$(call equiv_job,$(SPIKE_HUB_EQUIV),spike_hub,spike_clk fabric_clk,,$(SPIKE_HUB_EQUIV_LIBS),"control_rule: off")
+	$(call equiv_run,$(SPIKE_HUB_EQUIV),0)
