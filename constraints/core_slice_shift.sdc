@@ -1,5 +1,6 @@
 set spike_period 10000
 source constraints/core_slice_common.sdc
+source constraints/core_slice_drivers.sdc
 
 # shift mode: every flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]

@@ -187,13 +187,87 @@ are placed MY and east ones R0. The egress pair is at the south end, next to
 the spike input, and the tag pair at the north end, next to the down tree
 input, with the tag compare between them. The middle band holds the queues.
 
+Clock tree
+^^^^^^^^^^
+
+``spike_clk`` enters on the north edge and drives one buffered tree to every
+register, clock gate and SRAM of the partition. Its skew between registers is
+bounded at 30 ps, about 2.5% of the period, so the registers on port paths lie
+well within the limit of 58.8 ps (5% of the period) around their mean arrival.
+Clock wires are estimated on M5, where they are routed.
+
+The SRAM clock pins hang on the same tree but are clocked early against the
+registers. The lead adds to the hold slack at the SRAM inputs and to the setup
+slack of the read paths that start at the SRAMs, the tag compare and hit
+select among them, and it is taken from the setup slack of the paths into the
+SRAMs. The placed partition (run ``place-48``, ideal clock) has these slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - check
+     - corner
+     - slack
+   * - into a tag SRAM (``ce_in``), 50 ps hold time
+     - hold
+     - FF
+     - +14.9 ps
+   * - into an egress SRAM (``wd_in``)
+     - setup
+     - SS
+     - +578 ps
+   * - tag compare, ``rd_out`` to ``hit_index``
+     - setup
+     - SS
+     - +308 ps
+   * - egress SRAM ``rd_out`` to ``cfg_rdata``
+     - setup
+     - SS
+     - +506 ps
+
+The lead is needed at the fast corner, where clock delays are 0.55 of those
+at SS. There the skew bound is worth 16.5 ps, the 5% derate on the branches
+that a launching register and the SRAM do not share about 6 ps, and hold
+repair keeps a margin of 15 ps. The inputs therefore need 37.5 ps of hold
+slack against the 14.9 ps at hand, a lead of 23 ps at FF or 41 ps at SS. The
+paths into the SRAMs keep over 470 ps of setup slack with it, so nothing
+bounds the lead from that side. Before the tree is built the SRAM clock pins
+get a latency of -60 ps, which the tree builds as skew. The tree measures it
+from its own latency, and against the registers' mean arrival, as the port
+budgets count, it comes out at the planned 40 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - after the tree (``route-1``, estimated wires)
+     - routed (``route-2``, extracted)
+   * - SRAM lead, SS
+     - 37 to 47 ps
+     - 38 to 43 ps
+   * - SRAM lead, FF
+     - 20 to 25 ps
+     - 21 to 24 ps
+   * - worst hold at an SRAM input, FF
+     - +37.0 ps
+     - +27.2 ps
+   * - tag compare setup, SS
+     - +362 ps
+     - +373 ps
+   * - worst setup into an SRAM, SS
+     - +479 ps
+     - +492 ps
+
+No hold buffer was needed at an SRAM input.
+
 Top
 ~~~
 
 The partitions stand in two rows of four. The south row is placed R0 and the
 north row MX, so the core ports face the south and north edges and the tree
 pins of both rows face a horizontal channel between the rows. Channels between
-partitions are 12 um wide. The router sits where the central channel crosses
+partitions are at most 12 um wide. The router sits where the central channel crosses
 the middle vertical channel. East and west links enter along the central
 channel, north and south links come from the middle of their edges, and the
 AHB-Lite pins and ``ahb_slave`` are at the west end. The top routes over the
@@ -206,13 +280,107 @@ partition of width W and height H, 12 um channels and a 6 um margin on the
 other three sides, the die is ``4W + 3 * 12 + 2 * 6`` wide and ``D`` tall,
 where ``D = 2H + 12 + 6 + D/10``, so ``D = (2H + 18) / 0.9``.
 
+The placed partition measures W = 63.882 um by H = 128.52 um, which gives a
+die of 303.53 um by 305.60 um and a keep-out of 30.56 um. The flow derives
+the outline from the partition's abstract and puts it on the grids. A column
+(partition and channel) is a whole number of 0.432 um steps, the common
+multiple of the site width and the M5 pitch, so that every copy's M5 pins lie
+on the top's tracks. Heights are whole rows of 0.27 um, and the strip is
+rounded up to a whole row, so the keep-out is slightly more than a tenth of
+the height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - formula
+     - placed
+   * - die width
+     - 303.53 um
+     - 302.778 um
+   * - die height
+     - 305.60 um
+     - 305.640 um (1,132 rows)
+   * - channel between columns
+     - 12 um
+     - 11.718 um (column pitch 75.600 um)
+   * - central channel
+     - 12 um
+     - 11.880 um
+   * - west, east and north margins
+     - 6 um
+     - 6.048, 6.048 and 5.940 um
+   * - south strip and keep-out side
+     - 30.56 um
+     - 30.780 um (114 rows)
+   * - centre of the router
+     - 
+     - (151.389, 165.240) um
+
+Slices 0 to 3 stand west to east in the south row at y = 30.78 um, and slices
+4 to 7 in the north row at y = 171.18 um. The columns start at x = 6.048,
+81.648, 157.248 and 232.848 um.
+
+The keep-out covers (271.998, 0) to (302.778, 30.78) um. It holds a placement
+blockage, no cell rows, and routing blockages on M1 to M7, so no cell, rail
+or signal wire enters it. The M9 straps of the grid pass over it, so the
+monitor can take its supply from them. The core ports of slice 3 lie west of
+it.
+
+Pins of the top are on M4 (west and east edges) and M5 (north and south
+edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - place
+   * - ``west_*``, ``east_*``
+     - west, east
+     - along the central channel
+   * - ``north_*``, ``south_*``
+     - north, south
+     - at the middle vertical channel
+   * - ``coreN_*``, ``scan_in`` and ``scan_out`` of slice N
+     - the edge that slice N faces
+     - within 6 um of the slice's core pins
+   * - ``ahb_*``, ``fabric_clk``, chain 36
+     - west
+     - 2 to 26 um north of the central channel
+   * - ``spike_clk``, ``spike_rst_n``, ``cluster_id``, ``scan_en``
+     - south
+     - just west of the south link
+   * - chains 32 to 35
+     - north
+     - 8 to 28 um from the start of each quarter of the width
+
+Scan
+~~~~
+
+Every flop of the top is swapped for its scan twin after the floorplan. The
+top's own flops are stitched after a first global placement: the
+``spike_clk`` flops into four chains of equal length (``scan_in[32]`` to
+``scan_in[35]``), cut from west to east, and the ``fabric_clk`` flops into
+chain 36. No chain ends on the first stage of a synchronizer. Each slice's
+four chains run from ``scan_in[4s+c]`` to the slice and from it to
+``scan_out[4s+c]`` through buffers only. ``scan_en`` is buffered as a tree.
+
 Power
 ~~~~~
 
 The partition's grid is M1 rails with M4 and M5 straps, tied to the SRAMs'
 M4 rails, with its supply pins on M5. The top's grid is M1 rails in the
 channels and M8 and M9 straps, with via stacks down to the partitions' M5
-pins. The static drop limit of 3% per rail is shared as 1.0% inside the
+pins. The M9 straps (0.544 um, in pairs 2.544 um wide) repeat every 18.9 um,
+a quarter of the column pitch, with a pair centred on every vertical channel
+and one in each side margin, and are the top's supply pins. Every rail is
+joined to them by a stack from M1 to M9, and the stacks cover about a
+quarter of a vertical channel. The M8 straps (1 um, pairs every 16.2 um) lie
+only over the partitions, where they take the M5 pins through stacks; over a
+channel they would block the stacks to the rails. The vias above M6 are
+drawn at a cut pitch of 0.078 um (M5 to M8) and 0.114 um (M8 to M9 and the
+rail stacks), as the rule deck requires. The static drop limit of 3% per rail is shared as 1.0% inside the
 partition and 2.0% in the top, with 3 mW for each SRAM.
 
 Size

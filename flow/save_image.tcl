@@ -2,4 +2,8 @@ foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -resolution 0.05 $::env(IMAGE_FILE)
+set resolution 0.05
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)

@@ -52,3 +52,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/scan_stitch.tcl
 # density follows the design's own instead of the platform's 60%, which packs
 # the logic away from the sram pins
 export PLACE_DENSITY_LB_ADDON = 0.20
+
+# later stages
+include $(SLICE_DIR)/cts.mk
+include $(SLICE_DIR)/route.mk
+include $(SLICE_DIR)/final.mk

@@ -1,0 +1,115 @@
+# the partition's routed views; CORE_SLICE_VIEWS=build/core_slice/abstract_placed takes the placed ones
+CORE_SLICE_VIEWS ?= build/core_slice/abstract
+CORE_SLICE_VIEW_FILES = $(CORE_SLICE_VIEWS)/core_slice.lef $(CORE_SLICE_VIEWS)/core_slice_slow.lib \
+	$(CORE_SLICE_VIEWS)/core_slice_fast.lib
+
+SPIKE_HUB_SOURCES ?= $(shell python3 -c 'import json; print(*json.load(open("designs/spike_hub.json"))["files"])')
+SPIKE_HUB_CONFIG = flow/spike_hub/config.mk
+SPIKE_HUB_BUILD = build/spike_hub
+SPIKE_HUB_RESULTS = $(SPIKE_HUB_BUILD)/results/asap7/spike_hub/base
+SPIKE_HUB_STAMPS = $(SPIKE_HUB_BUILD)/stamps
+SPIKE_HUB_VT = $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(SPIKE_HUB_CONFIG))
+SPIKE_HUB_SDC = constraints/spike_hub_flow.sdc constraints/spike_hub_common.sdc constraints/spike_hub_ports.sdc
+
+SPIKE_HUB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(SPIKE_HUB_CONFIG)) \
+	WORK_HOME=$(abspath $(SPIKE_HUB_BUILD)) \
+	CORE_SLICE_VIEWS=$(abspath $(CORE_SLICE_VIEWS)) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	CTS_ARGS="$(call clock_tree_args,$(SPIKE_HUB_CLOCK_SKEW))"
+SPIKE_HUB_CLOCK_SKEW = $(shell sed -n 's/^export HUB_CLOCK_SKEW *= *//p' $(SPIKE_HUB_CONFIG))
+
+SPIKE_HUB_KEEP = -o $(abspath $(SPIKE_HUB_RESULTS))/1_2_yosys.v -o $(abspath $(SPIKE_HUB_RESULTS))/1_2_yosys.sdc
+
+.PHONY: synth-spike_hub floorplan-spike_hub global-place-spike_hub place-spike_hub check-spike_hub \
+	cts-spike_hub grt-spike_hub route-spike_hub
+
+# synthesis, with the partition as a macro
+$(SPIKE_HUB_BUILD)/synth/spike_hub.v: $(SPIKE_HUB_SOURCES) $(SPIKE_HUB_SDC) tools/synth.tcl $(CORE_SLICE_VIEW_FILES)
+	$(call synthesize,spike_hub,$(SPIKE_HUB_BUILD)/synth,constraints/spike_hub_flow.sdc,$(SPIKE_HUB_SOURCES),$(SPIKE_HUB_VT),$(FLOW_DONT_USE),core_slice,$(filter-out %_fast.lib,$(CORE_SLICE_VIEW_FILES)))
+
+$(SPIKE_HUB_RESULTS)/1_synth.odb: $(SPIKE_HUB_BUILD)/synth/spike_hub.v $(SPIKE_HUB_CONFIG)
+	$(SPIKE_HUB_FLOW) synth
+	ODB_FILE=$@ REPORT_FILE=$(SPIKE_HUB_BUILD)/synth/units.txt $(PNR) flow/unit_cells.tcl
+
+synth-spike_hub: $(SPIKE_HUB_RESULTS)/1_synth.odb
+
+# a changed hook or view takes its stage and every later one back
+$(SPIKE_HUB_STAMPS)/2_1_floorplan: $(SPIKE_HUB_CONFIG) flow/spike_hub/plan.tcl flow/spike_hub/outline.tcl \
+	flow/spike_hub/pins.tcl flow/core_slice/scan_swap.tcl $(CORE_SLICE_VIEW_FILES)
+$(SPIKE_HUB_STAMPS)/2_2_floorplan_macro: flow/spike_hub/partitions.tcl
+$(SPIKE_HUB_STAMPS)/2_3_floorplan_tapcell: flow/spike_hub/keepout.tcl
+$(SPIKE_HUB_STAMPS)/2_4_floorplan_pdn: flow/spike_hub/pdn.tcl
+$(SPIKE_HUB_STAMPS)/3_1_place_gp_skip_io: flow/core_slice/scan_stitch.tcl
+$(SPIKE_HUB_STAMPS)/4_1_cts: flow/spike_hub/clock_prepare.tcl flow/spike_hub/clock_repair.tcl $(SPIKE_HUB_SDC)
+$(SPIKE_HUB_STAMPS)/%:
+	mkdir -p $(@D)
+	rm -f $(SPIKE_HUB_RESULTS)/$*.odb
+	touch $@
+
+SPIKE_HUB_FLOORPLAN_STAMPS = $(addprefix $(SPIKE_HUB_STAMPS)/,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
+	2_4_floorplan_pdn)
+
+# outline, partitions, keep-out, pins, power grid and scan swap
+floorplan-spike_hub: synth-spike_hub $(SPIKE_HUB_FLOORPLAN_STAMPS)
+	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) floorplan
+	ODB_FILE=$(SPIKE_HUB_RESULTS)/2_floorplan.odb DEF_FILE=$(SPIKE_HUB_BUILD)/floorplan.def $(PNR) flow/write_def.tcl
+
+# global placement with the chains stitched
+global-place-spike_hub: floorplan-spike_hub $(SPIKE_HUB_STAMPS)/3_1_place_gp_skip_io
+	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) $(abspath $(SPIKE_HUB_RESULTS))/3_3_place_gp.odb
+	ODB_FILE=$(SPIKE_HUB_RESULTS)/3_3_place_gp.odb DEF_FILE=$(SPIKE_HUB_BUILD)/global_placed.def $(PNR) flow/write_def.tcl
+	ODB_FILE=$(SPIKE_HUB_RESULTS)/3_3_place_gp.odb LIB_FILES="$(SPIKE_HUB_SLOW_LIBS)" \
+		SDC_FILE=constraints/spike_hub_flow.sdc $(PNR) flow/flow_checks.tcl
+
+# repair and detailed placement, then the checks, the timing and the picture
+place-spike_hub: global-place-spike_hub
+	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) place
+	ODB_FILE=$(SPIKE_HUB_RESULTS)/3_place.odb DEF_FILE=$(SPIKE_HUB_BUILD)/placed.def $(PNR) flow/write_def.tcl
+	ODB_FILE=$(SPIKE_HUB_RESULTS)/3_place.odb LIB_FILES="$(SPIKE_HUB_SLOW_LIBS)" CHECK_SUPPLIES=1 \
+		SDC_FILE=constraints/spike_hub_flow.sdc $(PNR) flow/flow_checks.tcl
+	$(SPIKE_HUB_CHECK)
+	for mode in func shift; do \
+		ODB_FILE=$(SPIKE_HUB_RESULTS)/3_place.odb LIB_FILES="$(SPIKE_HUB_SLOW_LIBS)" RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+		SDC_FILE=constraints/spike_hub_$$mode.sdc $(PNR) flow/report_timing.tcl > $(SPIKE_HUB_BUILD)/placed_timing_$$mode.txt \
+		|| exit 1; done
+	DEF_FILE=$(SPIKE_HUB_BUILD)/placed.def LEF_FILES="$(SPIKE_HUB_LEFS)" IMAGE_FILE=$(SPIKE_HUB_BUILD)/placed.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/save_image.tcl
+
+SPIKE_HUB_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(SPIKE_HUB_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+	$(CORE_SLICE_VIEWS)/core_slice.lef
+spike_hub_libs = $(foreach vt,$(SPIKE_HUB_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+	$(CORE_SLICE_VIEWS)/core_slice_$(2).lib
+SPIKE_HUB_SLOW_LIBS = $(call spike_hub_libs,SS,slow)
+SPIKE_HUB_FAST_LIBS = $(call spike_hub_libs,FF,fast)
+
+SPIKE_HUB_CHECK = DEF_FILE=$(SPIKE_HUB_BUILD)/placed.def LEF_FILES="$(SPIKE_HUB_LEFS)" CONFIG_FILE=$(SPIKE_HUB_CONFIG) \
+	$(OPENROAD) -no_splash -exit flow/check_hub_floorplan.tcl
+
+check-spike_hub:
+	$(SPIKE_HUB_CHECK)
+
+# timing of a stage in both modes, setup at the slow corner and hold at the fast one
+spike_hub_timing = for mode in func shift; do for corner in slow fast; do \
+	ODB_FILE=$(1) SDC_FILE=constraints/spike_hub_$$mode.sdc RC_FILE=$(PLATFORM_DIR)/setRC.tcl TREE_BUILT=1 CORNER=$$corner \
+	LIB_FILES="$$(if [ $$corner = slow ]; then echo $(SPIKE_HUB_SLOW_LIBS); else echo $(SPIKE_HUB_FAST_LIBS); fi)" \
+	$(PNR) flow/report_timing.tcl > $(SPIKE_HUB_BUILD)/$(2)_timing_$${mode}_$$corner.txt || exit 1; done; done
+
+# clock tree, then setup and hold repair against it
+cts-spike_hub: place-spike_hub $(SPIKE_HUB_STAMPS)/4_1_cts
+	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) cts
+	$(call spike_hub_timing,$(SPIKE_HUB_RESULTS)/4_cts.odb,cts)
+
+# global route with repair; its congestion report is read before going on
+grt-spike_hub: cts-spike_hub
+	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) grt
+	grep -h "overflow\|Total" $(SPIKE_HUB_BUILD)/logs/asap7/spike_hub/base/5_1_grt.log | tail -12
+	$(call spike_hub_timing,$(SPIKE_HUB_RESULTS)/5_1_grt.odb,grt)
+
+# detailed route
+route-spike_hub: grt-spike_hub
+	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) route
+	ODB_FILE=$(SPIKE_HUB_RESULTS)/5_route.odb DEF_FILE=$(SPIKE_HUB_BUILD)/routed.def $(PNR) flow/write_def.tcl

@@ -1,0 +1,13 @@
+# port budgets count from the registers' mean clock arrival once the tree stands
+set ::clock_tree_built 1
+source $::env(HUB_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

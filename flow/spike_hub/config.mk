@@ -1,0 +1,70 @@
+export DESIGN_NAME = spike_hub
+export PLATFORM = asap7
+
+HUB_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(HUB_DIR)/../..)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/spike_hub.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/spike_hub_flow.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDER_MAP_FILE =
+
+# the partition by its abstract and its slow and fast views
+CORE_SLICE_VIEWS ?= $(PROJECT_DIR)/build/core_slice/abstract
+export ADDITIONAL_LEFS = $(CORE_SLICE_VIEWS)/core_slice.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CORE_SLICE_VIEWS)/core_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CORE_SLICE_VIEWS)/core_slice_fast.lib
+
+export NUM_CORES = 4
+
+# floorplan: die from the partition outline, channels, margins and keep-out
+export HUB_CHANNEL = 12
+export HUB_MARGIN = 6
+export HUB_KEEPOUT_SHARE = 0.1
+export HUB_KEEPOUT_CLEARANCE = 1.0
+export PRE_FLOORPLAN_TCL = $(HUB_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/core_slice/scan_swap.tcl
+export IO_CONSTRAINTS = $(HUB_DIR)/pins.tcl
+
+# partitions: south row R0, north row MX
+export HUB_SOUTH_ORIENTATION = R0
+export HUB_NORTH_ORIENTATION = MX
+export MACRO_PLACEMENT_TCL = $(HUB_DIR)/partitions.tcl
+export MACRO_PLACE_HALO = 0.5 0.5
+export MACRO_ROWS_HALO_X = 0.432
+export MACRO_ROWS_HALO_Y = 0.54
+export PRE_TAPCELL_TCL = $(HUB_DIR)/keepout.tcl
+
+# power grid and layers
+export PDN_TCL = $(HUB_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# scan
+export SCAN_CHAINS = spike_clk 32 33 34 35 fabric_clk 36
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/core_slice/scan_stitch.tcl
+
+# clock tree: the partitions' clock pins are sinks, balanced with the
+# insertion delay that their views give
+export HUB_CLOCK_SKEW = 30
+export PRE_CTS_TCL = $(HUB_DIR)/clock_prepare.tcl
+
+# repair after the tree against the budgets that count from the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HUB_DIR)/clock_repair.tcl
+export HUB_SDC = $(PROJECT_DIR)/constraints/spike_hub_flow.sdc
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
+
+# global route: congestion is read from its report before detailed routing
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# placement: the crossbar and the five router inputs meet where the two centre
+# channels cross, and over the partitions only m6 and m7 are free; a target
+# density under the platform's 60% spreads them along the channels
+export PLACE_DENSITY = 0.45
