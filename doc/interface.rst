@@ -340,7 +340,9 @@ sender.
   are sampled in every cycle and ignored while ``in_valid`` is low.
 
 Each VC holds 8 flits. The credit loop of one VC is 7 cycles, so one VC alone
-carries a flit every cycle.
+carries a flit every cycle. Every input hands out its credits whatever the
+hub's position, including inputs on the edge of the mesh that have no
+neighbour.
 
 The VC of a flit on a link into a router is 1 when the flit will leave that
 router through its local port, and 0 otherwise. A stalled core can fill only
@@ -402,7 +404,8 @@ Down tree and ingress
 
 Flits that leave the router through its local port enter the down tree. It
 drops a flit with bad parity and counts it in ``PARITY_DROPS``. It drops a
-flit with an empty core mask and counts it in ``MASK_DROPS``. Otherwise it
+flit with good parity and an empty core mask and counts it in ``MASK_DROPS``.
+A flit with both faults counts only as a parity drop. Otherwise it
 waits until every slice that the mask names holds a credit, and then sends the
 flit to all of them in the same cycle.
 
@@ -431,7 +434,9 @@ while the slice holds a credit. ``up_credit`` returns credits in the same way
 as on the down tree: zero at reset, 8 credits handed out one per cycle after
 32 cycles, then one per packet forwarded. Two levels of round-robin arbitration
 (slices 0 to 3 and slices 4 to 7 in two rows, then the two rows) take packets
-into the router's local input.
+into the router's local input. Packets of one slice keep their order up to the
+router. Inside the router, packets on different VCs may overtake one
+another.
 
 Configuration bus
 -----------------
@@ -576,7 +581,8 @@ Resets in mid-operation
    * - spike reset, fabric running
      - every AHB table or register access gets an ERROR response, including
        one in progress when the reset arrives (its write may already have
-       taken effect). Accesses are served again from 32 ``spike_clk`` cycles
+       taken effect). An access that starts during the reset is never
+       performed. Accesses are served again from 32 ``spike_clk`` cycles
        after the reset ends, plus the synchronizer delay.
    * - fabric reset, spike running
      - an AHB access in progress is abandoned. If it had reached the spike
