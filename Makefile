@@ -1,0 +1,65 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/equiv.mk
+
+SIGNOFF ?= signoff
+LEVELS = core_slice spike_hub
+CI_OUT = build/ci
+
+.PHONY: help ci lock bench early early-core_slice early-spike_hub check-core_slice-placed mesh-pair signoff model
+
+help:
+	@echo "make ci        checks run on every change (see README)"
+	@echo "make bench     benches, coverage and mutants of both levels"
+	@echo "make early     constraints of both levels on the placed or synthesized design"
+	@echo "make signoff   every level from RTL to GDS and the whole sign-off"
+	@echo "make model     protocol models (outside CI)"
+
+lock:
+	$(SIGNOFF) lock
+
+# benches with coverage and mutants, one level at a time
+bench:
+	mkdir -p $(CI_OUT)
+	set -o pipefail; for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$$level 2>&1 | tee $(CI_OUT)/$$level.log || exit 1; \
+	done
+
+# the partition's flow checks run with its global placement; the floorplan
+# and scan targets are held on the same database
+check-core_slice-placed: global-place-core_slice
+	DEF_FILE=$(CORE_SLICE_BUILD)/global_placed.def LEF_FILES="$(CORE_SLICE_LEFS)" CONFIG_FILE=$(CORE_SLICE_CONFIG) \
+		$(OPENROAD) -no_splash -exit flow/check_floorplan.tcl
+
+# constraints of the placed partition, and of the top synthesized against the
+# placed partition's views
+CI_VIEWS = $(CORE_SLICE_BUILD)/abstract_placed
+
+early: early-core_slice early-spike_hub
+
+early-core_slice: global-place-core_slice
+	mkdir -p $(CI_OUT)
+	set -o pipefail; $(SIGNOFF) run signoff/core_slice.toml --early $(CORE_SLICE_BUILD)/global_placed.def 2>&1 | tee $(CI_OUT)/core_slice.early.log
+
+early-spike_hub: abstract-placed-core_slice
+	$(MAKE) --no-print-directory $(SPIKE_HUB_BUILD)/synth/spike_hub.v CORE_SLICE_VIEWS=$(CI_VIEWS)
+	mkdir -p $(CI_OUT)
+	set -o pipefail; $(SIGNOFF) run signoff/spike_hub.toml --early $(SPIKE_HUB_BUILD)/synth/spike_hub.v -D core_slice_views=$(CI_VIEWS) 2>&1 | tee $(CI_OUT)/spike_hub.early.log
+
+# two hubs, then a row of four, joined by their mesh links
+MESH_PAIR_BUILD = build/tests/mesh_pair
+mesh-pair:
+	mkdir -p $(MESH_PAIR_BUILD)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module mesh_pair_tb \
+		-Mdir $(MESH_PAIR_BUILD) sim/fakeram_256x64.v $(SPIKE_HUB_SOURCES) tb/ref/hub_model.sv tests/mesh_pair_tb.sv \
+		$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(MESH_PAIR_BUILD)/build.log 2>&1 || (tail -20 $(MESH_PAIR_BUILD)/build.log; exit 1)
+	$(MESH_PAIR_BUILD)/Vmesh_pair_tb | tee $(MESH_PAIR_BUILD)/run.log
+
+CI_STEPS = lock bench mesh-pair check-core_slice-placed early equiv-core_slice equiv-core_slice-fault equiv-spike_hub
+
+# every step must pass; the last line counts them for the CI log
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
