@@ -4,12 +4,13 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tools/sim.mk
 
 SIGNOFF ?= signoff
 LEVELS = core_slice spike_hub
 CI_OUT = build/ci
 
-.PHONY: help ci lock bench early early-core_slice early-spike_hub check-core_slice-placed mesh-pair signoff model
+.PHONY: help ci lock bench early early-core_slice early-spike_hub check-core_slice-placed scan-core_slice-placed mesh-pair signoff model
 
 help:
 	@echo "make ci        checks run on every change (see README)"
@@ -58,7 +59,12 @@ mesh-pair:
 		$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(MESH_PAIR_BUILD)/build.log 2>&1 || (tail -20 $(MESH_PAIR_BUILD)/build.log; exit 1)
 	$(MESH_PAIR_BUILD)/Vmesh_pair_tb | tee $(MESH_PAIR_BUILD)/run.log
 
-CI_STEPS = lock bench mesh-pair check-core_slice-placed early equiv-core_slice equiv-core_slice-fault equiv-spike_hub
+# scan shift through the chains as stitched at global placement
+scan-core_slice-placed: global-place-core_slice
+	$(MAKE) --no-print-directory scan-core_slice CORE_SLICE_SCAN_ODB=$(CORE_SLICE_RESULTS)/3_3_place_gp.odb
+
+CI_STEPS = lock bench mesh-pair xprop xprop-core_slice-fault check-core_slice-placed scan-core_slice-placed \
+	early equiv-core_slice equiv-core_slice-fault equiv-spike_hub
 
 # every step must pass; the last line counts them for the CI log
 ci: $(CI_STEPS)

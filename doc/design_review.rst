@@ -41,7 +41,7 @@ run ``+test=resets``).
      - The down tree checks parity and drops and counts bad flits and flits
        with an empty mask. A slice drops nothing and returns one credit for
        every flit it takes.
-     - hub ``test=errors``, slice ``test=random``
+     - hub ``test=errors``, slice ``test=drops``
    * - R4
      - Rates counted over 1,000 cycles from the first offer reach only 0.995.
      - medium

@@ -115,12 +115,12 @@ abstract-placed-core_slice: place-core_slice
 	mkdir -p $(CORE_SLICE_ABSTRACT_PLACED)
 	ODB_FILE=$(CORE_SLICE_RESULTS)/3_place.odb LEF_FILE=$(CORE_SLICE_ABSTRACT_PLACED)/core_slice.lef \
 		PINS_FILE=$(CORE_SLICE_ABSTRACT_PLACED)/core_slice_pins.txt $(PNR) flow/write_abstract.tcl
-	ODB_FILE=$(CORE_SLICE_RESULTS)/3_place.odb SDC_FILE=$(CORE_SLICE_VIEWS_SDC) RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
-		LIB_FILES="$(CORE_SLICE_SLOW_LIBS)" LIBRARY_NAME=core_slice_slow LIB_FILE=$(CORE_SLICE_ABSTRACT_PLACED)/core_slice_slow.lib \
-		$(PNR) flow/write_timing_view.tcl
-	ODB_FILE=$(CORE_SLICE_RESULTS)/3_place.odb SDC_FILE=$(CORE_SLICE_VIEWS_SDC) RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
-		LIB_FILES="$(CORE_SLICE_FAST_LIBS)" LIBRARY_NAME=core_slice_fast LIB_FILE=$(CORE_SLICE_ABSTRACT_PLACED)/core_slice_fast.lib \
-		$(PNR) flow/write_timing_view.tcl
+	for corner in slow typical fast; do \
+		ODB_FILE=$(CORE_SLICE_RESULTS)/3_place.odb SDC_FILE=$(CORE_SLICE_VIEWS_SDC) RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+		LIB_FILES="$$(case $$corner in slow) echo $(CORE_SLICE_SLOW_LIBS);; typical) echo $(CORE_SLICE_TYPICAL_LIBS);; \
+			fast) echo $(CORE_SLICE_FAST_LIBS);; esac)" \
+		LIBRARY_NAME=core_slice_$$corner LIB_FILE=$(CORE_SLICE_ABSTRACT_PLACED)/core_slice_$$corner.lib \
+		$(PNR) flow/write_timing_view.tcl || exit 1; done
 
 # timing of a stage in both modes, setup at the slow corner and hold at the fast one
 core_slice_timing = for mode in func shift; do for corner in slow fast; do \
