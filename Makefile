@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 LEVELS = core_slice spike_hub
 CI_OUT = build/ci
 
-.PHONY: help ci lock bench early early-core_slice early-spike_hub check-core_slice-placed scan-core_slice-placed mesh-pair signoff model
+.PHONY: help ci lock bench early early-core_slice early-spike_hub check-core_slice-placed scan-core_slice-placed threshold-core_slice-placed threshold-core_slice-fault mesh-pair signoff model
 
 help:
 	@echo "make ci        checks run on every change (see README)"
@@ -63,7 +63,18 @@ mesh-pair:
 scan-core_slice-placed: global-place-core_slice
 	$(MAKE) --no-print-directory scan-core_slice CORE_SLICE_SCAN_ODB=$(CORE_SLICE_RESULTS)/3_3_place_gp.odb
 
-CI_STEPS = lock bench mesh-pair xprop xprop-core_slice-fault check-core_slice-placed scan-core_slice-placed \
+# slvt share of the placed partition, and the check seen failing on a copy
+# whose cells are all swapped to slvt
+threshold_check = DEF_FILE=$(1) LEF_FILES="$(CORE_SLICE_LEFS)" $(OPENROAD) -no_splash -exit flow/check_threshold.tcl
+
+threshold-core_slice-placed: global-place-core_slice
+	$(call threshold_check,$(CORE_SLICE_BUILD)/global_placed.def)
+
+threshold-core_slice-fault: global-place-core_slice
+	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(CORE_SLICE_BUILD)/global_placed.def > $(CORE_SLICE_BUILD)/all_slvt.def
+	if $(call threshold_check,$(CORE_SLICE_BUILD)/all_slvt.def); then echo "slvt check passed a design of slvt cells alone"; exit 1; fi
+
+CI_STEPS = lock bench mesh-pair xprop xprop-core_slice-fault check-core_slice-placed scan-core_slice-placed threshold-core_slice-placed threshold-core_slice-fault \
 	early equiv-core_slice equiv-core_slice-fault equiv-spike_hub
 
 # every step must pass; the last line counts them for the CI log
