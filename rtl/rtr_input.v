@@ -14,8 +14,8 @@ module rtr_input #(
     output wire [1:0]  head_class,
     input  wire [1:0]  pick,
     input  wire [1:0]  pop,
-    output reg  [33:0] switch_flit,
-    output reg         switch_class,
+    output wire [33:0] switch_flit,
+    output wire        switch_class,
     output reg         drop
 );
 
@@ -119,12 +119,23 @@ generate
     end
 endgenerate
 
-// switch register, read by the crossbar in the cycle after the grant
+// both heads are held at every edge and the granted one is chosen in the
+// crossbar cycle, so that the late grant selects no flit bits before its edge
+reg [67:0] held_flit;
+reg [1:0]  held_class;
+reg        held_pick;
+
 always @(posedge clk) begin
-    if (|pick) begin
-        switch_flit <= pick[1] ? head_flit[67:34] : head_flit[33:0];
-        switch_class <= pick[1] ? head_class[1] : head_class[0];
-    end
+    held_flit <= head_flit;
+    held_class <= head_class;
 end
+
+always @(posedge clk) begin
+    if (|pick)
+        held_pick <= pick[1];
+end
+
+assign switch_flit = held_pick ? held_flit[67:34] : held_flit[33:0];
+assign switch_class = held_pick ? held_class[1] : held_class[0];
 
 endmodule
