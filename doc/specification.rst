@@ -266,9 +266,9 @@ Top
 
 The partitions stand in two rows of four. The south row is placed R0 and the
 north row MX, so the core ports face the south and north edges and the tree
-pins of both rows face a horizontal channel between the rows. Channels between
-partitions are at most 12 um wide. The router sits where the central channel crosses
-the middle vertical channel. East and west links enter along the central
+pins of both rows face a horizontal channel between the rows. Channels
+between partitions are at most 12 um wide. The router sits where the central
+channel crosses the middle vertical channel. East and west links enter along the central
 channel, north and south links come from the middle of their edges, and the
 AHB-Lite pins and ``ahb_slave`` are at the west end. The top routes over the
 partitions on M6 and M7.
@@ -289,6 +289,15 @@ on the top's tracks. Heights are whole rows of 0.27 um, and the strip is
 rounded up to a whole row, so the keep-out is slightly more than a tenth of
 the height.
 
+Two corrections follow from the partition's pins. The pins lie inside the
+partition's M5 blockage, so the top reaches them only by a via up to an M6
+track, and each row is lowered by the least amount (under one M6 pitch of
+64 nm) that brings an M6 track close to the middle of every pin. The south
+row moves down by 16 nm. The core pins of slice 3 would otherwise end 0.8 um
+inside the keep-out's width, where its routing blockage shuts them in, so
+the columns move west in 0.432 um steps until those pins clear the keep-out
+by at least 1 um. The west margin shrinks and the east margin grows by 2.16 um.
+
 .. list-table::
    :header-rows: 1
 
@@ -306,26 +315,40 @@ the height.
      - 11.718 um (column pitch 75.600 um)
    * - central channel
      - 12 um
-     - 11.880 um
+     - 11.896 um
    * - west, east and north margins
      - 6 um
-     - 6.048, 6.048 and 5.940 um
+     - 3.888, 8.208 and 5.940 um
    * - south strip and keep-out side
      - 30.56 um
-     - 30.780 um (114 rows)
+     - 30.764 um
+   * - clearance of slice 3's core pins from the keep-out
+     -
+     - 1.39 um
    * - centre of the router
-     - 
-     - (151.389, 165.240) um
+     -
+     - (149.229, 165.232) um
 
-Slices 0 to 3 stand west to east in the south row at y = 30.78 um, and slices
-4 to 7 in the north row at y = 171.18 um. The columns start at x = 6.048,
-81.648, 157.248 and 232.848 um.
+Slices 0 to 3 stand west to east in the south row at y = 30.764 um, and
+slices 4 to 7 in the north row at y = 171.18 um. The columns start at
+x = 3.888, 79.488, 155.088 and 230.688 um.
 
-The keep-out covers (271.998, 0) to (302.778, 30.78) um. It holds a placement
-blockage, no cell rows, and routing blockages on M1 to M7, so no cell, rail
-or signal wire enters it. The M9 straps of the grid pass over it, so the
-monitor can take its supply from them. The core ports of slice 3 lie west of
-it.
+The keep-out covers (272.014, 0) to (302.778, 30.764) um. It holds a
+placement blockage, no cell rows (the row just above it is cut back too), and
+routing blockages on M1 to M7, so no cell, rail or signal wire enters it. The
+M9 straps of the grid pass over it, so the monitor can take its supply from
+them.
+
+The top's own logic (about 4,500 um2 after the scan swap) is larger than the
+central channel can hold near the partitions, so it spreads into the vertical
+channels. The router's allocator and output ports are held to a cross on the
+two centre channels, with arms of 20.7 um from the crossing, sized for 20%
+cell density of their own, so that the router stays where the channels cross
+and the crossbar and the inputs find room beside it. Without it the placer
+may take the router into a side channel, 75 um from the north and south link
+pins. The target density of the placement is 45%
+instead of the platform's 60%, because over the partitions only M6 and M7 are
+free for the top's wires.
 
 Pins of the top are on M4 (west and east edges) and M5 (north and south
 edges).
@@ -344,7 +367,7 @@ edges).
      - at the middle vertical channel
    * - ``coreN_*``, ``scan_in`` and ``scan_out`` of slice N
      - the edge that slice N faces
-     - within 6 um of the slice's core pins
+     - within 6 um of the slice's core pins, and west of the keep-out
    * - ``ahb_*``, ``fabric_clk``, chain 36
      - west
      - 2 to 26 um north of the central channel
@@ -372,16 +395,19 @@ Power
 The partition's grid is M1 rails with M4 and M5 straps, tied to the SRAMs'
 M4 rails, with its supply pins on M5. The top's grid is M1 rails in the
 channels and M8 and M9 straps, with via stacks down to the partitions' M5
-pins. The M9 straps (0.544 um, in pairs 2.544 um wide) repeat every 18.9 um,
-a quarter of the column pitch, with a pair centred on every vertical channel
-and one in each side margin, and are the top's supply pins. Every rail is
-joined to them by a stack from M1 to M9, and the stacks cover about a
-quarter of a vertical channel. The M8 straps (1 um, pairs every 16.2 um) lie
-only over the partitions, where they take the M5 pins through stacks; over a
-channel they would block the stacks to the rails. The vias above M6 are
-drawn at a cut pitch of 0.078 um (M5 to M8) and 0.114 um (M8 to M9 and the
-rail stacks), as the rule deck requires. The static drop limit of 3% per rail is shared as 1.0% inside the
-partition and 2.0% in the top, with 3 mW for each SRAM.
+pins. The M9 straps are the top's supply pins. They come in pairs of
+0.288 um straps 1 um apart: one pair centred on every vertical channel, one
+over every partition, and one in each side margin. Every rail is joined to
+them by a stack from M1 to M9. A stack closes the vertical layers under its
+strap and takes horizontal tracks at every rail it meets, so the straps are
+narrow and only nine pairs cross the central channel. The pair over a
+partition stands 50.76 um from its west edge, halfway between its last tree
+and configuration pin and its east edge, away from the pins that escape into
+the central channel. The M8 straps (1 um, pairs every 16.2 um) lie only over
+the partitions, where they take the M5 pins through stacks; over a channel
+they would block the stacks to the rails. The vias above M6 are drawn at a
+cut pitch of 0.078 um (M5 to M8) and 0.114 um (M8 to M9 and the rail stacks),
+as the rule deck requires.
 
 Size
 ----

@@ -1,4 +1,5 @@
-# the partition's routed views; CORE_SLICE_VIEWS=build/core_slice/abstract_placed takes the placed ones
+# the partition's routed views; CORE_SLICE_VIEWS=build/core_slice/abstract_placed
+# takes the placed ones
 CORE_SLICE_VIEWS ?= build/core_slice/abstract
 CORE_SLICE_VIEW_FILES = $(CORE_SLICE_VIEWS)/core_slice.lef $(CORE_SLICE_VIEWS)/core_slice_slow.lib \
 	$(CORE_SLICE_VIEWS)/core_slice_fast.lib
@@ -41,7 +42,7 @@ $(SPIKE_HUB_STAMPS)/2_1_floorplan: $(SPIKE_HUB_CONFIG) flow/spike_hub/plan.tcl f
 $(SPIKE_HUB_STAMPS)/2_2_floorplan_macro: flow/spike_hub/partitions.tcl
 $(SPIKE_HUB_STAMPS)/2_3_floorplan_tapcell: flow/spike_hub/keepout.tcl
 $(SPIKE_HUB_STAMPS)/2_4_floorplan_pdn: flow/spike_hub/pdn.tcl
-$(SPIKE_HUB_STAMPS)/3_1_place_gp_skip_io: flow/core_slice/scan_stitch.tcl
+$(SPIKE_HUB_STAMPS)/3_1_place_gp_skip_io: flow/spike_hub/router.tcl flow/core_slice/scan_stitch.tcl
 $(SPIKE_HUB_STAMPS)/4_1_cts: flow/spike_hub/clock_prepare.tcl flow/spike_hub/clock_repair.tcl $(SPIKE_HUB_SDC)
 $(SPIKE_HUB_STAMPS)/%:
 	mkdir -p $(@D)
@@ -56,7 +57,7 @@ floorplan-spike_hub: synth-spike_hub $(SPIKE_HUB_FLOORPLAN_STAMPS)
 	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) floorplan
 	ODB_FILE=$(SPIKE_HUB_RESULTS)/2_floorplan.odb DEF_FILE=$(SPIKE_HUB_BUILD)/floorplan.def $(PNR) flow/write_def.tcl
 
-# global placement with the chains stitched
+# global placement with the router held to the centre and the chains stitched
 global-place-spike_hub: floorplan-spike_hub $(SPIKE_HUB_STAMPS)/3_1_place_gp_skip_io
 	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) $(abspath $(SPIKE_HUB_RESULTS))/3_3_place_gp.odb
 	ODB_FILE=$(SPIKE_HUB_RESULTS)/3_3_place_gp.odb DEF_FILE=$(SPIKE_HUB_BUILD)/global_placed.def $(PNR) flow/write_def.tcl
@@ -106,7 +107,7 @@ cts-spike_hub: place-spike_hub $(SPIKE_HUB_STAMPS)/4_1_cts
 # global route with repair; its congestion report is read before going on
 grt-spike_hub: cts-spike_hub
 	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) grt
-	grep -h "overflow\|Total" $(SPIKE_HUB_BUILD)/logs/asap7/spike_hub/base/5_1_grt.log | tail -12
+	grep -h "overflow\|Total\|GRT-9010" $(SPIKE_HUB_BUILD)/logs/asap7/spike_hub/base/5_1_grt.log | tail -12
 	$(call spike_hub_timing,$(SPIKE_HUB_RESULTS)/5_1_grt.odb,grt)
 
 # detailed route

@@ -45,6 +45,14 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# placement: the router's allocator and outputs held to a cross on the centre
+# channels, at a low density so that the crossbar and the inputs find room
+# beside them; over the partitions only m6 and m7 are free, so a target
+# density under the platform's 60% spreads the router along the channels
+export HUB_ROUTER_DENSITY = 0.2
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HUB_DIR)/router.tcl
+export PLACE_DENSITY = 0.45
+
 # scan
 export SCAN_CHAINS = spike_clk 32 33 34 35 fabric_clk 36
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/core_slice/scan_stitch.tcl
@@ -63,8 +71,3 @@ export HOLD_SLACK_MARGIN = 15
 
 # global route: congestion is read from its report before detailed routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-
-# placement: the crossbar and the five router inputs meet where the two centre
-# channels cross, and over the partitions only m6 and m7 are free; a target
-# density under the platform's 60% spreads them along the channels
-export PLACE_DENSITY = 0.45

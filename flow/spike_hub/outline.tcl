@@ -13,8 +13,9 @@ set ::env(CORE_AREA) [format "%.3f 0 %.3f %.3f" $inset [expr {$width - $inset}] 
 puts [format "outline: partition %.3f x %.3f um, die %.3f x %.3f um" \
   [hub_um [dict get $plan width]] [hub_um [dict get $plan height]] \
   [hub_um [dict get $plan die_width]] [hub_um [dict get $plan die_height]]]
-puts [format "outline: channels %.3f um between columns and %.3f um between rows, margins %.3f and %.3f um" \
-  [hub_um [dict get $plan channel_x]] [hub_um [dict get $plan channel_y]] \
-  [hub_um [dict get $plan margin_x]] [hub_um [dict get $plan margin_y]]]
-puts [format "outline: south strip and keep-out %.3f um, a tenth of the height is %.3f um" \
+puts [format "outline: channels %.3f um between columns and %.3f um between rows" \
+  [hub_um [dict get $plan channel_x]] [hub_um [dict get $plan channel_y]]]
+puts [format "outline: margins %.3f um west, %.3f um east and %.3f um north" \
+  [hub_um [dict get $plan west_margin]] [hub_um [dict get $plan east_margin]] [hub_um [dict get $plan margin_y]]]
+puts [format "outline: south strip and keep-out up to %.3f um, a tenth of the height is %.3f um" \
   [hub_um [dict get $plan strip]] [expr {[hub_um [dict get $plan die_height]] * $::env(HUB_KEEPOUT_SHARE)}]]

@@ -12,26 +12,48 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 
-# a pair of m9 straps centred on every vertical channel and over the middle
-# of every partition, and one pair in each side margin, so every channel rail
-# meets a via stack. A stack closes the vertical layers across its pair and
-# takes a horizontal track at every rail, so no more pairs cross the central
-# channel than the partitions need.
-set width 0.544
-set spacing 1.456
-set pair [expr {2 * $width + $spacing}]
-set pitch [expr {[hub_um [dict get $plan column]] / 2}]
+# pairs of m9 straps: one centred on every vertical channel, one over every
+# partition, and one in each side margin, so every channel rail meets a via
+# stack. A stack closes the vertical layers under its strap and takes
+# horizontal tracks at every rail, so the straps are narrow, few pairs cross
+# the central channel, and the partitions' pairs stand east of their tree and
+# configuration pins, halfway to the partition's east edge.
+set width 0.288
+set spacing 1.0
+set column [hub_um [dict get $plan column]]
 set die_width [hub_um [dict get $plan die_width]]
-set first_channel [hub_um [expr {[dict get $plan west_margin] + [dict get $plan width] + [dict get $plan channel_x] / 2}]]
-set offset [expr {fmod($first_channel - $pair / 2, $pitch)}]
-set count [expr {int(floor(($die_width - $offset - $pair) / $pitch)) + 1}]
-add_pdn_stripe -grid core_grid -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset \
-  -number_of_straps $count
-set west_centre [expr {[hub_um [dict get $plan west_margin]] / 2}]
+set west_margin [hub_um [dict get $plan west_margin]]
+set partition_width [hub_um [dict get $plan width]]
+
+# an offset places the first strap's centre line, counted from the core's edge
+set block [ord::get_db_block]
+set core_edge [hub_um [[$block getCoreArea] xMin]]
+proc pair_offset {centre width spacing core_edge} {
+  expr {$centre - $spacing / 2 - $width / 2 - $core_edge}
+}
+
+set first_channel [expr {$west_margin + $partition_width + [hub_um [dict get $plan channel_x]] / 2}]
+add_pdn_stripe -grid core_grid -layer M9 -width $width -spacing $spacing -pitch $column \
+  -offset [pair_offset $first_channel $width $spacing $core_edge] -number_of_straps 3
+
+set pins_end 0
+foreach mterm [[dict get $plan master] getMTerms] {
+  if {[regexp {^(down_|scan_|core_)} [$mterm getName]] || [$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pins_end [expr {max($pins_end, [hub_um [$box xMax]])}]
+    }
+  }
+}
+set over_partition [expr {$west_margin + ($pins_end + $partition_width) / 2}]
+add_pdn_stripe -grid core_grid -layer M9 -width $width -spacing $spacing -pitch $column \
+  -offset [pair_offset $over_partition $width $spacing $core_edge] -number_of_straps 4
+
+set west_centre [expr {$west_margin / 2}]
 set east_centre [expr {$die_width - [hub_um [dict get $plan east_margin]] / 2}]
 foreach centre [list $west_centre $east_centre] {
   add_pdn_stripe -grid core_grid -layer M9 -width $width -spacing $spacing -pitch $die_width \
-    -offset [expr {$centre - $pair / 2}] -number_of_straps 1
+    -offset [pair_offset $centre $width $spacing $core_edge] -number_of_straps 1
 }
 
 # vias above m6 at the pitches the rule deck wants; the default arrays break its spacing rules

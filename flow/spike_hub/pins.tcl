@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] plan.tcl]
 set plan [hub_plan]
-set block [ord::get_db_block]
 set dbu [dict get $plan dbu]
 set die_width [dict get $plan die_width]
 set keepout_x [expr {$die_width - [dict get $plan keepout]}]
@@ -18,13 +17,9 @@ proc edge_region {edge from to} {
 }
 
 # span of the partition's core port along its edge; neither orientation moves it in x
-dict for {name slot} [dict get $plan slots] {
-  set master [[$block findInst $name] getMaster]
-  break
-}
 set low ""
 set high ""
-foreach mterm [$master getMTerms] {
+foreach mterm [[dict get $plan master] getMTerms] {
   if {![string match core_* [$mterm getName]]} continue
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {

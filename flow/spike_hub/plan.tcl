@@ -6,9 +6,15 @@ proc hub_plan {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  foreach lib [$db getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} break
+  # the rows' site once they exist; later stages of the flow drop PLACE_SITE
+  set rows [$block getRows]
+  if {[llength $rows]} {
+    set site [[lindex $rows 0] getSite]
+  } else {
+    foreach lib [$db getLibs] {
+      set site [$lib findSite $::env(PLACE_SITE)]
+      if {$site ne "NULL"} break
+    }
   }
   set site_width [$site getWidth]
   set row [$site getHeight]
@@ -115,7 +121,7 @@ proc hub_plan {} {
     incr index
   }
 
-  dict create dbu $dbu site $site_width row $row step $step \
+  dict create dbu $dbu site $site_width row $row step $step master $master \
     width $width height $height column $column \
     channel_x $channel_x channel_y $channel_y margin_x $margin_x margin_y $margin_y \
     west_margin $west_margin east_margin $east_margin \

@@ -1,0 +1,233 @@
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set partitions $::env(PARTITION_INSTANCES)
+set failures {}
+
+# inputs
+set inputs [concat $::env(LIB_FILES) [list $::env(PARTITION_NETLIST) $::env(PARTITION_SPEF) \
+  $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SDC_FILE)]]
+foreach file $inputs {
+  if {![file readable $file] || [file size $file] == 0} {
+    lappend failures "input missing or empty: $file"
+  }
+}
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAIL: $failure"
+  }
+  puts "flat $mode $corner: FAIL, [llength $failures] inputs missing"
+  exit 1
+}
+puts "flat timing of $::env(TOP_DESIGN), mode $mode, $corner corner"
+foreach file [lrange $inputs [llength $::env(LIB_FILES)] end] {
+  puts "  read [file normalize $file], [clock format [file mtime $file] -format {%Y-%m-%d %H:%M:%S}]"
+}
+
+# libraries and netlists
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+if {![link_design -hier -no_black_boxes $::env(TOP_DESIGN)]} {
+  puts "FAIL: link of $::env(TOP_DESIGN): a cell is in no Liberty file"
+  puts "flat $mode $corner: FAIL, not linked"
+  exit 1
+}
+
+# each partition must be linked as its netlist, not as a box
+foreach instance $partitions {
+  set cell [get_cells -quiet $instance]
+  if {[llength $cell] != 1} {
+    lappend failures "no partition instance $instance"
+  } elseif {[llength [get_cells -quiet $instance/*]] == 0} {
+    lappend failures "$instance has no cells: the partition is not linked as a module"
+  } else {
+    puts "  $instance: [get_property $cell ref_name], [llength [get_cells $instance/*]] cells"
+  }
+}
+
+# parasitics
+proc slice_of {name} {
+  lindex [split $name /] 0
+}
+
+proc read_parasitics {args} {
+  with_output_to_variable messages {read_spef {*}$args}
+  set problems [lsearch -all -inline -regexp [split $messages \n] {WARNING|ERROR}]
+  foreach line [split [string trim $messages] \n] {
+    puts "  $line"
+  }
+  return $problems
+}
+foreach problem [read_parasitics $::env(TOP_SPEF)] {
+  lappend failures "top parasitics: $problem"
+}
+foreach instance $partitions {
+  foreach problem [read_parasitics -path $instance $::env(PARTITION_SPEF)] {
+    lappend failures "$instance parasitics: $problem"
+  }
+}
+
+# a driver whose net has no load gets no wire and no entry in the SPEF;
+# those are the only drivers allowed to stay unannotated
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set kind ""
+set dangling {}
+foreach line [split $annotation \n] {
+  if {[regexp {Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || $kind eq ""} continue
+  set pin [get_pins -quiet $name]
+  set loads {}
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      set loads [concat [lsearch -all -inline -not [get_pins -of_objects $net] $pin] [get_ports -quiet -of_objects $net]]
+    }
+  }
+  if {$kind eq "unannotated" && [llength $pin] == 1 && ![llength $loads]} {
+    lappend dangling [get_full_name $pin]
+  } else {
+    lappend failures "$kind driver $name"
+  }
+}
+puts "parasitics: [llength $dangling] unannotated drivers, each on a net without a load"
+set copies {}
+foreach name $dangling {
+  if {[slice_of $name] in $partitions} {
+    set name "<partition>/[join [lrange [split $name /] 1 end] /]"
+  }
+  dict incr copies $name
+}
+dict for {name count} $copies {
+  puts [expr {$count > 1 ? "  $name, $count copies" : "  $name"}]
+}
+
+# constraints, against the propagated tree
+set ::clock_tree_built 1
+with_output_to_variable messages {read_sdc $::env(SDC_FILE)}
+foreach line [lsearch -all -inline -regexp [split $messages \n] {WARNING|ERROR}] {
+  lappend failures "constraints: $line"
+}
+set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  set words [at_mean_arrival [get_name $clock]]
+  set at [lsearch $words -reference_pin]
+  if {$at >= 0} {
+    puts [format "port budgets of %s count from %s, at the mean of %.1f ps" [get_name $clock] \
+      [get_full_name [lindex $words $at+1]] [mean_clock_arrival [get_name $clock]]]
+  }
+}
+
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAIL: $failure"
+  }
+  puts "flat $mode $corner: FAIL, [llength $failures] faults in the inputs"
+  exit 1
+}
+
+# summary
+puts "\nsummary"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set hold_tns [total_negative_slack -min]
+
+# path lists: a table, then the worst path in full
+proc report_ends {title side ends} {
+  puts "\n$title ($side, [llength $ends] paths)"
+  if {![llength $ends]} return
+  puts [format "%10s  %-60s %s" slack startpoint endpoint]
+  foreach end $ends {
+    puts [format "%10.1f  %-60s %s" [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  set worst [lindex $ends 0]
+  report_checks -path_delay $side -through [get_property $worst startpoint] -to [get_property $worst endpoint] \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+
+# a path inside a partition starts and ends in one and never leaves it
+set boundary [get_pins [lmap instance $partitions {string cat $instance /*}]]
+set starts {}
+foreach pin [all_registers -clock_pins] {
+  if {[slice_of [get_full_name $pin]] in $partitions} {
+    lappend starts $pin
+  }
+}
+set ends {}
+foreach pin [all_registers -data_pins] {
+  if {[slice_of [get_full_name $pin]] in $partitions} {
+    lappend ends $pin
+  }
+}
+
+foreach side {max min} {
+  report_ends "worst paths" $side [lrange [find_timing_paths -path_delay $side -group_path_count 10 -sort_by_slack] 0 9]
+
+  report_ends "worst paths across the partition boundary" $side \
+    [find_timing_paths -path_delay $side -through $boundary -group_path_count 10 -sort_by_slack]
+
+  set inside {}
+  foreach end [find_timing_paths -path_delay $side -from $starts -to $ends -group_path_count 100 -sort_by_slack] {
+    set names [lmap point [get_property $end points] {get_full_name [get_property $point pin]}]
+    set slices [lsort -unique [lmap name $names {slice_of $name}]]
+    if {[llength $slices] == 1 && [lindex $slices 0] in $partitions} {
+      lappend inside $end
+    }
+  }
+  report_ends "worst paths inside a partition" $side [lrange $inside 0 9]
+}
+
+# clock arrival at the registers of each level
+puts "\nclock arrival at the registers (late, rising)"
+puts [format "%-10s %-10s %9s %9s %9s" clock level registers earliest latest]
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set level [slice_of [get_full_name $pin]]
+    if {$level ni $partitions} {
+      set level top
+    }
+    set time [get_property $pin arrival_max_rise]
+    if {$time ne "" && [string is double $time]} {
+      dict lappend arrivals $level $time
+    }
+  }
+  foreach level [lsort [dict keys $arrivals]] {
+    set times [dict get $arrivals $level]
+    puts [format "%-10s %-10s %9d %9.1f %9.1f" [get_name $clock] $level [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+
+puts "\nunconstrained endpoints"
+check_setup -unconstrained_endpoints -verbose
+
+# setup is judged at the slow corner only, hold at both
+set verdict PASS
+if {$corner eq "slow" && $setup < 0} {
+  set verdict FAIL
+}
+if {$hold < 0} {
+  set verdict FAIL
+}
+if {$corner eq "slow"} {
+  set setup_text [format "setup %.1f ps (TNS %.1f)" $setup $setup_tns]
+} else {
+  set setup_text "setup not judged"
+}
+puts [format "flat %s %s: %s, %s, hold %.1f ps (TNS %.1f)" $mode $corner $verdict $setup_text $hold $hold_tns]
+if {$verdict ne "PASS"} {
+  exit 1
+}
