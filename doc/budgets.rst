@@ -23,7 +23,7 @@ All figures are taken at SS (0.63 V, 100 C) with the 5% derate.
      - source
    * - ``spike_clk`` period, setup uncertainty
      - 1,176 ps, 35 ps
-     - locked limits
+     - the specification's limits
    * - repeated wire on M5 and M6
      - 0.7 ps/um
      - BUFx6f to BUFx12 every 80 um to 160 um, with the platform's wire

@@ -187,6 +187,15 @@ are placed MY and east ones R0. The egress pair is at the south end, next to
 the spike input, and the tag pair at the north end, next to the down tree
 input, with the tag compare between them. The middle band holds the queues.
 
+Signal pins are on M5, 0.384 um long and at least 0.288 um apart, which is six
+M6 tracks along each pin and six M5 tracks between neighbours. The abstract
+blocks M5 up to 23 nm past the edge, so the top reaches every pin by a via
+from an M6 track. Pins of the minimum length (84 nm) at two tracks left one M6
+track to each pin, and the vias of neighbouring pins collided. With six tracks
+the router can stagger them. In run ``route-3`` the 168 north pins spread over
+0.73 to 62.94 um of the edge, at most 49 within any 15 um, and the 28 core
+pins lie between 32.70 and 41.05 um on the south edge.
+
 Clock tree
 ^^^^^^^^^^
 
@@ -280,8 +289,8 @@ partition of width W and height H, 12 um channels and a 6 um margin on the
 other three sides, the die is ``4W + 3 * 12 + 2 * 6`` wide and ``D`` tall,
 where ``D = 2H + 12 + 6 + D/10``, so ``D = (2H + 18) / 0.9``.
 
-The placed partition measures W = 63.882 um by H = 128.52 um, which gives a
-die of 303.53 um by 305.60 um and a keep-out of 30.56 um. The flow derives
+The partition measures W = 63.882 um by H = 128.52 um, which gives a die of
+303.53 um by 305.60 um and a keep-out of 30.56 um. The flow derives
 the outline from the partition's abstract and puts it on the grids. A column
 (partition and channel) is a whole number of 0.432 um steps, the common
 multiple of the site width and the M5 pitch, so that every copy's M5 pins lie
@@ -293,10 +302,12 @@ Two corrections follow from the partition's pins. The pins lie inside the
 partition's M5 blockage, so the top reaches them only by a via up to an M6
 track, and each row is lowered by the least amount (under one M6 pitch of
 64 nm) that brings an M6 track close to the middle of every pin. The south
-row moves down by 16 nm. The core pins of slice 3 would otherwise end 0.8 um
-inside the keep-out's width, where its routing blockage shuts them in, so
-the columns move west in 0.432 um steps until those pins clear the keep-out
-by at least 1 um. The west margin shrinks and the east margin grows by 2.16 um.
+row moves down by 48 nm and the north row by 32 nm. The core pins of slice 3
+would otherwise end 1.9 um inside the keep-out's width, where its routing
+blockage shuts them in, so the columns move west in 0.432 um steps until
+those pins clear the keep-out by at least 1 um. The west margin shrinks and
+the east margin grows by 3.024 um. The placed figures below are those of run
+``top-route-1``.
 
 .. list-table::
    :header-rows: 1
@@ -318,22 +329,22 @@ by at least 1 um. The west margin shrinks and the east margin grows by 2.16 um.
      - 11.896 um
    * - west, east and north margins
      - 6 um
-     - 3.888, 8.208 and 5.940 um
+     - 3.024, 9.072 and 5.972 um
    * - south strip and keep-out side
      - 30.56 um
-     - 30.764 um
+     - 30.732 um
    * - clearance of slice 3's core pins from the keep-out
      -
-     - 1.39 um
+     - 1.16 um
    * - centre of the router
      -
-     - (149.229, 165.232) um
+     - (148.365, 165.200) um
 
-Slices 0 to 3 stand west to east in the south row at y = 30.764 um, and
-slices 4 to 7 in the north row at y = 171.18 um. The columns start at
-x = 3.888, 79.488, 155.088 and 230.688 um.
+Slices 0 to 3 stand west to east in the south row at y = 30.732 um, and
+slices 4 to 7 in the north row at y = 171.148 um. The columns start at
+x = 3.024, 78.624, 154.224 and 229.824 um.
 
-The keep-out covers (272.014, 0) to (302.778, 30.764) um. It holds a
+The keep-out covers (272.046, 0) to (302.778, 30.732) um. It holds a
 placement blockage, no cell rows (the row just above it is cut back too), and
 routing blockages on M1 to M7, so no cell, rail or signal wire enters it. The
 M9 straps of the grid pass over it, so the monitor can take its supply from
@@ -342,7 +353,7 @@ them.
 The top's own logic (about 4,500 um2 after the scan swap) is larger than the
 central channel can hold near the partitions, so it spreads into the vertical
 channels. The router's allocator and output ports are held to a cross on the
-two centre channels, with arms of 20.7 um from the crossing, sized for 20%
+two centre channels, with arms of 19.9 um from the crossing, sized for 20%
 cell density of their own, so that the router stays where the channels cross
 and the crossbar and the inputs find room beside it. Without it the placer
 may take the router into a side channel, 75 um from the north and south link
@@ -401,7 +412,7 @@ over every partition, and one in each side margin. Every rail is joined to
 them by a stack from M1 to M9. A stack closes the vertical layers under its
 strap and takes horizontal tracks at every rail it meets, so the straps are
 narrow and only nine pairs cross the central channel. The pair over a
-partition stands 50.76 um from its west edge, halfway between its last tree
+partition stands 59.67 um from its west edge, halfway between its last tree
 and configuration pin and its east edge, away from the pins that escape into
 the central channel. The M8 straps (1 um, pairs every 16.2 um) lie only over
 the partitions, where they take the M5 pins through stacks; over a channel
@@ -412,6 +423,35 @@ as the rule deck requires.
 Size
 ----
 
-The partition's planned size is 21,000 cells and the top's 17,000. The counts
-of the first synthesis, the value chosen for ``EGRESS_DEPTH`` and the
-corrected planned size are recorded in the run records.
+The statement's estimates were 21,000 cells for the partition and 17,000 for
+the top, about 185,000 in all. The first synthesis counted 4,611 cells for the
+partition at an ``EGRESS_DEPTH`` of 32 and 15,612 for the top's own logic
+(run records ``place-48`` and the top's placement). ``EGRESS_DEPTH`` only
+changes the egress queue, by about 37 cells per entry, so even at 48, the top
+of its range and the value chosen, the partition synthesizes to 5,418 cells.
+No unit was padded or cut to approach the estimate. The planned size is
+therefore corrected to the measured one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed and routed
+   * - partition (``EGRESS_DEPTH`` 48)
+     - 21,000
+     - 5,418 (2,359 flops)
+     - 7,185 (run ``route-2``, with the clock tree and hold buffers)
+   * - top, own logic
+     - 17,000
+     - 15,612 (7,188 flops)
+     - see the top's run records
+   * - hub, eight partitions and the top
+     - 185,000
+     - 58,956
+     -
+
+The egress queue holds most of the partition's flops (1,652 of 2,359). The specification's
+cell limits (42,000 for the partition, 34,000 for the top) are upper bounds
+for the synthesized netlists and are met.

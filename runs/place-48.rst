@@ -141,6 +141,6 @@ Even at the top of its range the partition is about a quarter of the
 statement's estimate, so the estimate is corrected and nothing is padded.
 The planned size of the partition is now 5,400 synthesized cells, or about
 7,200 placed cells with the clock tree and hold buffers (run ``route-1``) and
-1,268 taps. The locked limit of 42,000 cells is an upper bound and is met.
+1,268 taps. The specification's limit of 42,000 cells is an upper bound and is met.
 The early abstract (``abstract-placed-core_slice``) was written from this
 placement for the top's floorplan.

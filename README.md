@@ -33,7 +33,7 @@ placement and the whole sign-off are in progress. Open items are listed in
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | floorplan, grid, scan, placement, clock and routing scripts |
 | `tools/` | how each tool is invoked, the synthesis script and tool notes |
-| `signoff/` | sign-off configurations, the specification's locked limits, open items |
+| `signoff/` | sign-off configurations, the specification's limits, open items |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | specification, interface, budgets, design review |
 | `runs/` | run table and run records |
@@ -52,7 +52,7 @@ The test command is
 
     make ci
 
-It checks the locked limits, runs the benches of both levels with coverage and
+It checks the specification's limits, runs the benches of both levels with coverage and
 mutants, takes the partition through global placement with its flow checks
 and floorplan check, proves that netlist equal to the RTL, and runs the early
 constraint checks. `make signoff` rebuilds every level to GDS and runs the
