@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include flow/flat.mk
 
 SIGNOFF ?= signoff
 LEVELS = core_slice spike_hub

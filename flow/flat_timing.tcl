@@ -5,21 +5,29 @@ set failures {}
 
 # inputs
 set inputs [concat $::env(LIB_FILES) [list $::env(PARTITION_NETLIST) $::env(PARTITION_SPEF) \
-  $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SDC_FILE)]]
+  $::env(TOP_LAYOUT) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SDC_FILE)]]
 foreach file $inputs {
   if {![file readable $file] || [file size $file] == 0} {
     lappend failures "input missing or empty: $file"
   }
 }
+
+# a partition written after the top was laid out is not the one the top was built on
+if {![llength $failures] && [file mtime $::env(PARTITION_NETLIST)] > [file mtime $::env(TOP_LAYOUT)]} {
+  lappend failures "$::env(PARTITION_NETLIST) is newer than the top's layout $::env(TOP_LAYOUT)"
+}
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL: $failure"
   }
-  puts "flat $mode $corner: FAIL, [llength $failures] inputs missing"
+  puts "flat $mode $corner: FAIL, [llength $failures] inputs missing or out of date"
   exit 1
 }
 puts "flat timing of $::env(TOP_DESIGN), mode $mode, $corner corner"
+set listed {}
 foreach file [lrange $inputs [llength $::env(LIB_FILES)] end] {
+  if {$file in $listed} continue
+  lappend listed $file
   puts "  read [file normalize $file], [clock format [file mtime $file] -format {%Y-%m-%d %H:%M:%S}]"
 }
 
@@ -53,7 +61,9 @@ proc slice_of {name} {
 }
 
 proc read_parasitics {args} {
-  with_output_to_variable messages {read_spef {*}$args}
+  if {[catch {with_output_to_variable messages {read_spef {*}$args}} error]} {
+    return [list $error]
+  }
   set problems [lsearch -all -inline -regexp [split $messages \n] {WARNING|ERROR}]
   foreach line [split [string trim $messages] \n] {
     puts "  $line"
@@ -69,8 +79,8 @@ foreach instance $partitions {
   }
 }
 
-# a driver whose net has no load gets no wire and no entry in the SPEF;
-# those are the only drivers allowed to stay unannotated
+# a driver whose net has no load gets no wire and no entry in the SPEF, and
+# only such drivers may stay unannotated
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set kind ""
 set dangling {}
@@ -81,11 +91,18 @@ foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || $kind eq ""} continue
   set pin [get_pins -quiet $name]
+  set port {}
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+    set port $pin
+  }
   set loads {}
   if {[llength $pin] == 1} {
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net]} {
-      set loads [concat [lsearch -all -inline -not [get_pins -of_objects $net] $pin] [get_ports -quiet -of_objects $net]]
+      set loads [concat [get_pins -quiet -of_objects $net] \
+        [lsearch -all -inline -not [get_ports -quiet -of_objects $net] $port]]
+      set loads [lsearch -all -inline -not $loads $pin]
     }
   }
   if {$kind eq "unannotated" && [llength $pin] == 1 && ![llength $loads]} {
@@ -141,7 +158,7 @@ set hold [worst_slack -min]
 set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
 
-# path lists: a table, then the worst path in full
+# path lists, each a table and then its worst path in full
 proc report_ends {title side ends} {
   puts "\n$title ($side, [llength $ends] paths)"
   if {![llength $ends]} return
@@ -211,8 +228,11 @@ foreach clock [all_clocks] {
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
 
-puts "\nunconstrained endpoints"
-check_setup -unconstrained_endpoints -verbose
+puts "\nunconstrained endpoints and unclocked registers"
+with_output_to_variable gaps {check_setup -unconstrained_endpoints -no_clock -verbose}
+puts [string trimright $gaps]
+set unconstrained 0
+regexp {(\d+) unconstrained endpoints?} $gaps -> unconstrained
 
 # setup is judged at the slow corner only, hold at both
 set verdict PASS
@@ -227,7 +247,8 @@ if {$corner eq "slow"} {
 } else {
   set setup_text "setup not judged"
 }
-puts [format "flat %s %s: %s, %s, hold %.1f ps (TNS %.1f)" $mode $corner $verdict $setup_text $hold $hold_tns]
+puts [format "flat %s %s: %s, %s, hold %.1f ps (TNS %.1f), %d unconstrained endpoints" \
+  $mode $corner $verdict $setup_text $hold $hold_tns $unconstrained]
 if {$verdict ne "PASS"} {
   exit 1
 }
