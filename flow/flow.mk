@@ -46,6 +46,7 @@ $(CORE_SLICE_STAMPS)/2_1_floorplan: $(CORE_SLICE_CONFIG) flow/core_slice/outline
 $(CORE_SLICE_STAMPS)/2_2_floorplan_macro: flow/core_slice/macros.tcl
 $(CORE_SLICE_STAMPS)/2_4_floorplan_pdn: flow/core_slice/pdn.tcl
 $(CORE_SLICE_STAMPS)/3_1_place_gp_skip_io: flow/core_slice/scan_stitch.tcl
+$(CORE_SLICE_STAMPS)/3_2_place_iop: flow/core_slice/pin_length.tcl
 $(CORE_SLICE_STAMPS)/4_1_cts: flow/core_slice/cts.mk flow/core_slice/clock_prepare.tcl flow/core_slice/clock_repair.tcl \
 	$(CORE_SLICE_SDC)
 $(CORE_SLICE_STAMPS)/5_1_grt: flow/core_slice/route.mk
@@ -64,7 +65,7 @@ floorplan-core_slice: synth-core_slice $(CORE_SLICE_FLOORPLAN_STAMPS)
 	ODB_FILE=$(CORE_SLICE_RESULTS)/2_floorplan.odb DEF_FILE=$(CORE_SLICE_BUILD)/floorplan.def $(PNR) flow/write_def.tcl
 
 # global placement with the chains stitched, as the integration checks run it
-global-place-core_slice: floorplan-core_slice $(CORE_SLICE_STAMPS)/3_1_place_gp_skip_io
+global-place-core_slice: floorplan-core_slice $(CORE_SLICE_STAMPS)/3_1_place_gp_skip_io $(CORE_SLICE_STAMPS)/3_2_place_iop
 	$(CORE_SLICE_FLOW) $(CORE_SLICE_KEEP) $(abspath $(CORE_SLICE_RESULTS))/3_3_place_gp.odb
 	ODB_FILE=$(CORE_SLICE_RESULTS)/3_3_place_gp.odb DEF_FILE=$(CORE_SLICE_BUILD)/global_placed.def $(PNR) flow/write_def.tcl
 	ODB_FILE=$(CORE_SLICE_RESULTS)/3_3_place_gp.odb LIB_FILES="$(CORE_SLICE_SLOW_LIBS)" \

@@ -29,6 +29,13 @@ export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(SLICE_DIR)/pins.tcl
 
+# pins: the top reaches each pin by a via from an m6 track, since the
+# abstract blocks m5 up to the edge; six m5 tracks between pins and six m6
+# tracks along each pin leave room to stagger the vias of neighbours
+export PLACE_PINS_ARGS = -min_distance 0.288
+export SLICE_PIN_LENGTH = 0.384
+export PRE_IO_PLACEMENT_TCL = $(SLICE_DIR)/pin_length.tcl
+
 # sram columns
 export SLICE_WEST_ORIENTATION = MY
 export SLICE_EAST_ORIENTATION = R0
