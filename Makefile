@@ -6,6 +6,13 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 include flow/flat.mk
+include model/model.mk
+
+# the model checker comes from a Debian package
+$(MODEL_RUNS): | model-checker
+
+model-checker:
+	command -v $(RUMUR) >/dev/null || (apt-get update && apt-get install -y --no-install-recommends rumur)
 
 SIGNOFF ?= signoff
 LEVELS = core_slice spike_hub

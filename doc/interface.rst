@@ -33,16 +33,20 @@ Clocks and resets
 The two clocks are asynchronous. Every port is sampled and driven on the
 rising edge of its clock.
 
-``spike_rst_n`` is asynchronous and active low, and must be held low for at
-least two ``spike_clk`` cycles, because a shorter pulse may not pass the
-synchronizer. It is synchronized inside the hub, so the hub leaves reset two
+``spike_rst_n`` is asynchronous and active low. It is shared by every hub of
+the mesh, and no hub is reset alone. It must be held low for at least 17
+``spike_clk`` cycles, so that every hub is in reset together although the
+assertion, like the release, may reach neighbouring hubs up to 16 cycles
+apart. With a shorter pulse a flit sent on a credit from before the reset can
+reach a receiver during its holdoff, and the sender ends up with more credits
+than the receiver has room. It is synchronized inside the hub, so the hub leaves reset two
 or three ``spike_clk`` cycles after the pin rises, and the slices one cycle
 later. ``ahb_hresetn`` is HRESETn: it is
 synchronous to ``fabric_clk``, asserted and deasserted on its rising edge.
 
-The reset releases of two neighbouring hubs may differ by at most 16
-``spike_clk`` cycles. This bound is a chip-level requirement on the
-distribution of ``spike_rst_n``.
+The reset assertions and the reset releases of two neighbouring hubs may
+each differ by at most 16 ``spike_clk`` cycles. This bound is a chip-level
+requirement on the distribution of ``spike_rst_n``.
 
 A reset of one domain leaves the other working. The effects are listed under
 `Resets in mid-operation`_.
@@ -316,8 +320,11 @@ that stops taking axon events for longer than its slice's queues absorb holds
 up ejection for the whole cluster, and through the mesh's VC1 credits it can
 stall VC0 traffic in neighbouring hubs that is bound for this cluster, and
 traffic queued behind it. Through traffic in a hub is held up only when it
-waits behind such a packet. If a core also waits for its spike port before
-taking axon events, the mesh can deadlock.
+waits behind such a packet. A packet from the cluster's own cores for a
+stalled core also holds up the up tree: it waits at the head of its row, so
+the other cores of that row cannot send into the mesh until the stalled core
+takes events again. If a core also waits for its spike port before taking
+axon events, the mesh can deadlock.
 
 Mesh links
 ----------
@@ -402,7 +409,9 @@ Flits on different VCs or inputs may overtake one another.
 Down tree and ingress
 ---------------------
 
-Flits that leave the router through its local port enter the down tree. It
+Flits that leave the router through its local port enter the down tree,
+which takes them into an 8-entry queue on credits, as a mesh link with one
+channel. It
 drops a flit with bad parity and counts it in ``PARITY_DROPS``. It drops a
 flit with good parity and an empty core mask and counts it in ``MASK_DROPS``.
 A flit with both faults counts only as a parity drop. Otherwise it
