@@ -103,7 +103,8 @@ run ``+test=resets``).
        at part rate or hangs.
      - high
      - A receiver waits 32 cycles after its own reset before handing out
-       credits. The reset releases of neighbours may differ by at most 16
+       credits. The reset assertions and releases of neighbours may each
+       differ by at most 16 cycles, and the shared reset lasts at least 17
        cycles.
      - own test ``mesh_pair`` (both orders), Murphi credit model
    * - S2

@@ -186,6 +186,35 @@ check fails (``equiv-core_slice-fault``, ``scan-core_slice-fault``,
 floorplan checks, whose failure on a damaged layout is recorded in the run
 records.
 
+Model counterexamples
+---------------------
+
+Each counterexample of the protocol models (Protocol models) is meant to
+become a directed test. Their state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - covered by
+   * - reset releases 16 cycles apart, both orders
+     - own test ``mesh-pair``
+   * - reset pulse shorter than the assertion skew
+     - not covered: no test drives a short shared reset into skewed hubs
+   * - reset in mid-traffic, neighbours reset alike
+     - hub ``test=resets``
+   * - VC0 flits waiting for a VC1 credit one hop before a stalled cluster
+     - own test ``mesh-pair`` (row with a stalled core)
+   * - a packet for a stalled core holding up its row's egress
+     - not covered
+   * - down tree flit waiting on one stalled core of its mask
+     - hub ``test=stalls``
+   * - longest wait of an eligible head at the allocator (3 cycles)
+     - not covered as a bound; round-robin rotation is checked in hub
+       ``test=local``
+   * - credit loop against a 6-flit VC
+     - hub ``test=workload`` (``mesh_rate``)
+
 Not checked
 -----------
 
