@@ -407,14 +407,19 @@ The partition's grid is M1 rails with M4 and M5 straps, tied to the SRAMs'
 M4 rails, with its supply pins on M5. The top's grid is M1 rails in the
 channels and M8 and M9 straps, with via stacks down to the partitions' M5
 pins. The M9 straps are the top's supply pins. They come in pairs of
-0.288 um straps 1 um apart: one pair centred on every vertical channel, one
+0.288 um straps 1 um apart: one pair centred on every vertical channel, four
 over every partition, and one in each side margin. Every rail is joined to
 them by a stack from M1 to M9. A stack closes the vertical layers under its
 strap and takes horizontal tracks at every rail it meets, so the straps are
-narrow and only nine pairs cross the central channel. The pair over a
-partition stands 59.67 um from its west edge, halfway between its last tree
-and configuration pin and its east edge, away from the pins that escape into
-the central channel. The M8 straps (1 um, pairs every 16.2 um) lie only over
+narrow. The last pair over a partition stands 59.67 um from its west edge,
+halfway between its last tree and configuration pin and its east edge. The
+other three stand evenly between the channel pair to the west and that pair,
+so that 21 pairs cross the central channel and no rail or M8 strap lies more
+than about 16 um from a feed. With one pair over each partition, the
+partitions were fed through M8 straps up to 60 um long and the central
+channel's rails ran up to 65 um between stacks, and the drop was 17.4%. With
+the added pairs it is 9.05% at the partitions' supply and 1.83% at the top's
+own cells, against 2% (run ``top-route-1``). The M8 straps (1 um, pairs every 16.2 um) lie only over
 the partitions, where they take the M5 pins through stacks; over a channel
 they would block the stacks to the rails. The vias above M6 are drawn at a
 cut pitch of 0.078 um (M5 to M8) and 0.114 um (M8 to M9 and the rail stacks),

@@ -24,7 +24,7 @@ SPIKE_HUB_CLOCK_SKEW = $(shell sed -n 's/^export HUB_CLOCK_SKEW *= *//p' $(SPIKE
 SPIKE_HUB_KEEP = -o $(abspath $(SPIKE_HUB_RESULTS))/1_2_yosys.v -o $(abspath $(SPIKE_HUB_RESULTS))/1_2_yosys.sdc
 
 .PHONY: synth-spike_hub floorplan-spike_hub global-place-spike_hub place-spike_hub check-spike_hub \
-	cts-spike_hub grt-spike_hub route-spike_hub
+	cts-spike_hub grt-spike_hub route-spike_hub final-spike_hub
 
 # synthesis, with the partition as a macro
 $(SPIKE_HUB_BUILD)/synth/spike_hub.v: $(SPIKE_HUB_SOURCES) $(SPIKE_HUB_SDC) tools/synth.tcl $(CORE_SLICE_VIEW_FILES)
@@ -44,6 +44,9 @@ $(SPIKE_HUB_STAMPS)/2_3_floorplan_tapcell: flow/spike_hub/keepout.tcl
 $(SPIKE_HUB_STAMPS)/2_4_floorplan_pdn: flow/spike_hub/pdn.tcl
 $(SPIKE_HUB_STAMPS)/3_1_place_gp_skip_io: flow/spike_hub/router.tcl flow/core_slice/scan_stitch.tcl
 $(SPIKE_HUB_STAMPS)/4_1_cts: flow/spike_hub/clock_prepare.tcl flow/spike_hub/clock_repair.tcl $(SPIKE_HUB_SDC)
+$(SPIKE_HUB_STAMPS)/5_1_grt: flow/spike_hub/route_layers.tcl
+$(SPIKE_HUB_STAMPS)/5_2_route: flow/core_slice/via_keepout.tcl flow/core_slice/via_keepout_remove.tcl
+$(SPIKE_HUB_STAMPS)/6_1_fill: flow/spike_hub/final_rc.tcl
 $(SPIKE_HUB_STAMPS)/%:
 	mkdir -p $(@D)
 	rm -f $(SPIKE_HUB_RESULTS)/$*.odb
@@ -95,7 +98,7 @@ check-spike_hub:
 
 # timing of a stage in both modes, setup at the slow corner and hold at the fast one
 spike_hub_timing = for mode in func shift; do for corner in slow fast; do \
-	ODB_FILE=$(1) SDC_FILE=constraints/spike_hub_$$mode.sdc RC_FILE=$(PLATFORM_DIR)/setRC.tcl TREE_BUILT=1 CORNER=$$corner \
+	ODB_FILE=$(1) SDC_FILE=constraints/spike_hub_$$mode.sdc RC_FILE=$(PLATFORM_DIR)/setRC.tcl TREE_BUILT=1 CORNER=$$corner $(3) \
 	LIB_FILES="$$(if [ $$corner = slow ]; then echo $(SPIKE_HUB_SLOW_LIBS); else echo $(SPIKE_HUB_FAST_LIBS); fi)" \
 	$(PNR) flow/report_timing.tcl > $(SPIKE_HUB_BUILD)/$(2)_timing_$${mode}_$$corner.txt || exit 1; done; done
 
@@ -105,12 +108,23 @@ cts-spike_hub: place-spike_hub $(SPIKE_HUB_STAMPS)/4_1_cts
 	$(call spike_hub_timing,$(SPIKE_HUB_RESULTS)/4_cts.odb,cts)
 
 # global route with repair; its congestion report is read before going on
-grt-spike_hub: cts-spike_hub
+grt-spike_hub: cts-spike_hub $(SPIKE_HUB_STAMPS)/5_1_grt
 	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) grt
 	grep -h "overflow\|Total\|GRT-9010" $(SPIKE_HUB_BUILD)/logs/asap7/spike_hub/base/5_1_grt.log | tail -12
 	$(call spike_hub_timing,$(SPIKE_HUB_RESULTS)/5_1_grt.odb,grt)
 
 # detailed route
-route-spike_hub: grt-spike_hub
+route-spike_hub: grt-spike_hub $(SPIKE_HUB_STAMPS)/5_2_route
 	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) route
 	ODB_FILE=$(SPIKE_HUB_RESULTS)/5_route.odb DEF_FILE=$(SPIKE_HUB_BUILD)/routed.def $(PNR) flow/write_def.tcl
+
+# final database, DEF, netlist, parasitics and GDS with the partitions' own
+# GDS merged in, copied out for the sign-off
+SPIKE_HUB_FINAL = $(SPIKE_HUB_BUILD)/final
+final-spike_hub: route-spike_hub $(SPIKE_HUB_STAMPS)/6_1_fill
+	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) finish
+	mkdir -p $(SPIKE_HUB_FINAL)
+	for kind in def v spef sdc gds; do cp $(SPIKE_HUB_RESULTS)/6_final.$$kind $(SPIKE_HUB_FINAL)/spike_hub.$$kind || exit 1; done
+	$(call spike_hub_timing,$(SPIKE_HUB_RESULTS)/6_final.odb,final,SPEF_FILE=$(SPIKE_HUB_FINAL)/spike_hub.spef)
+	DEF_FILE=$(SPIKE_HUB_FINAL)/spike_hub.def LEF_FILES="$(SPIKE_HUB_LEFS)" IMAGE_FILE=$(SPIKE_HUB_FINAL)/spike_hub.png \
+		IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/save_image.tcl

@@ -1,12 +1,13 @@
 Runs
 ====
 
-Runs of the partition ``core_slice``. Setup WNS and TNS are at SS, hold at FF,
-both in the functional mode; a figure in brackets was taken at another corner
-or with an ideal clock, as its note says. Overflow is that of global routing,
-DRC the markers that the sign-off judges. Area is the core and the cell area
-(taps, fill and SRAMs aside). Each run that decided something has a record
-of its own.
+Runs of the partition ``core_slice`` and of the top ``spike_hub``, whose
+names begin with ``top-``. Setup WNS and TNS are at SS, hold at FF, both in
+the functional mode; a figure in brackets was taken at another corner or with
+an ideal clock, as its note says. Overflow is that of global routing, in
+tracks over the router's adjusted capacity, DRC the markers that the
+sign-off judges. Area is the core and the cell area (taps, fill, SRAMs and
+partitions aside). Each run that decided something has a record of its own.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +75,59 @@ of its own.
      - 0 (three draws of 36 of 91 windows)
      - 8,182, 1,391
      - ``route-2``
+   * - ``route-3``
+     - GDS and routed views, pins 0.384 um long and 0.288 um apart
+     - +257.1 ps
+     - 0
+     - +13.0 ps
+     - 1
+     - router 0
+     - 8,182, 1,388
+     - ``route-3``
+   * - ``signoff-3``
+     - whole sign-off of ``route-3``: FAIL (record)
+     - +259.6 ps
+     - 0
+     - +12.0 ps
+     - 1
+     - 0 (36 of 91 windows)
+     - 8,182, 1,388
+     - ``route-3``
+   * - ``signoff-4``
+     - whole sign-off of ``route-3`` with ``--record``: PASS
+     - +259.6 ps
+     - 0
+     - +12.0 ps
+     - 1
+     - 0 (36 of 91 windows)
+     - 8,182, 1,388
+     - ``route-3``
+   * - ``top-route-1``
+     - top routed with the ``route-3`` views, fill, final views and GDS
+     - +98.4 ps
+     - 0
+     - +9.9 ps
+     - 162
+     - router 0
+     - 92,475, 5,612
+     - ``top-route-1``
+   * - ``top-signoff-1``
+     - whole sign-off of the top before the feed pairs, stopped in drc:
+       FAIL (structure, ir)
+     -
+     -
+     -
+     - 26
+     - not finished
+     - 92,475, 5,605
+     - ``top-route-1``
+   * - ``top-signoff-2``
+     - whole sign-off of ``top-route-1``: FAIL (ir, record), drc open
+     - +98.2 ps
+     - 0
+     - +9.9 ps
+     - 162
+     - 180 (M6.W.2 166, V1.S.3 14; 193 of 961 windows)
+     - 92,475, 5,612
+     - ``top-route-1``
+

@@ -29,6 +29,11 @@ lef = "$core_slice_views/core_slice.lef"
 gds = "build/core_slice/final/core_slice.gds"
 lib = { slow = "$core_slice_views/core_slice_slow.lib", typical = "$core_slice_views/core_slice_typical.lib", fast = "$core_slice_views/core_slice_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both start a single-word register transfer, so only htrans[1] is decoded"
+
 # static, tied at the chip level; registered once beside the router
 [[timing.port]]
 name = ["cluster_id*"]

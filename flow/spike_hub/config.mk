@@ -40,6 +40,7 @@ export PRE_TAPCELL_TCL = $(HUB_DIR)/keepout.tcl
 
 # power grid and layers
 export PDN_TCL = $(HUB_DIR)/pdn.tcl
+export HUB_FEED_PAIRS = 3
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
@@ -71,3 +72,15 @@ export HOLD_SLACK_MARGIN = 15
 
 # global route: congestion is read from its report before detailed routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export HUB_UPPER_ADJUSTMENT = 0.10
+export PRE_GLOBAL_ROUTE_TCL = $(HUB_DIR)/route_layers.tcl
+
+# detailed route: signal v1 cuts kept off the grid's via arrays, as in the partition
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/core_slice/via_keepout.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/core_slice/via_keepout_remove.tcl
+
+# final: the partitions' GDS is merged into the top's; the srams inside them
+# have no layout of their own
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/core_slice/final/core_slice.gds
+export GDS_ALLOW_EMPTY = fakeram.*
+export PRE_FINAL_REPORT_TCL = $(HUB_DIR)/final_rc.tcl

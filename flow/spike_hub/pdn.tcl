@@ -49,6 +49,17 @@ set over_partition [expr {$west_margin + ($pins_end + $partition_width) / 2}]
 add_pdn_stripe -grid core_grid -layer M9 -width $width -spacing $spacing -pitch $column \
   -offset [pair_offset $over_partition $width $spacing $core_edge] -number_of_straps 4
 
+# feed pairs between the channel pair to the west of each partition and the
+# partition's own pair; the central channel's rails run the whole width and
+# are fed only where a pair crosses, and without these up to 65 um of rail
+# lay between two stacks
+set west_feed [expr {$first_channel - $column}]
+for {set feed 1} {$feed <= $::env(HUB_FEED_PAIRS)} {incr feed} {
+  set centre [expr {$west_feed + $feed * ($over_partition - $west_feed) / ($::env(HUB_FEED_PAIRS) + 1)}]
+  add_pdn_stripe -grid core_grid -layer M9 -width $width -spacing $spacing -pitch $column \
+    -offset [pair_offset $centre $width $spacing $core_edge] -number_of_straps 4
+}
+
 set west_centre [expr {$west_margin / 2}]
 set east_centre [expr {$die_width - [hub_um [dict get $plan east_margin]] / 2}]
 foreach centre [list $west_centre $east_centre] {

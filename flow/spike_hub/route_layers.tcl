@@ -1,0 +1,5 @@
+# m6 and m7 carry no cell pins at the top, and their via stacks are already
+# blockages, so they keep more of their tracks than the platform's flat share
+foreach layer {M6 M7} {
+  set_global_routing_layer_adjustment $layer $::env(HUB_UPPER_ADJUSTMENT)
+}

@@ -8,18 +8,21 @@ two virtual channels, and filters arriving packets through 4-way subscription
 tables into axon events. The design has two levels: the partition
 `core_slice` (four 256x64 SRAMs), placed eight times, and the top `spike_hub`.
 
-![placed core_slice partition](doc/images/core_slice.png)
+![routed core_slice partition](doc/images/core_slice.png)
+
+![routed spike_hub top with its eight partitions](doc/images/spike_hub.png)
 
 ## Status
 
-Not signed off. The RTL of both levels is complete and passes its
-testbenches. Both levels are taken through placement; the back end beyond
-placement and the whole sign-off are in progress. Open items are listed in
-`signoff/pending`.
+The partition `core_slice` is signed off (run `signoff-4`). The top
+`spike_hub` is routed without router violations and streamed with the
+partitions' GDS merged in (run `top-route-1`). Its sign-off is not yet
+passed. Open items are listed in `signoff/pending`, and the run records in
+`runs/` give the figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| spike clock | 850 MHz at SS, 5% OCV | see runs/ | |
+| spike clock | 850 MHz at SS, 5% OCV | setup slack +259.6 ps (`core_slice`), +98.2 ps (`spike_hub`) | `signoff-4`, `top-signoff-2` |
 
 ## Layout of the repository
 
