@@ -18,7 +18,7 @@ SIGNOFF ?= signoff
 LEVELS = core_slice spike_hub
 CI_OUT = build/ci
 
-.PHONY: help ci lock bench early early-core_slice early-spike_hub check-core_slice-placed scan-core_slice-placed threshold-core_slice-placed threshold-core_slice-fault mesh-pair signoff model
+.PHONY: help ci lock bench early early-core_slice early-spike_hub check-core_slice-placed scan-core_slice-placed threshold-core_slice-placed threshold-core_slice-fault mesh-pair signoff signoff-own-checks threshold-final model model-checker
 
 help:
 	@echo "make ci        checks run on every change (see README)"
@@ -70,6 +70,25 @@ mesh-pair:
 # scan shift through the chains as stitched at global placement
 scan-core_slice-placed: global-place-core_slice
 	$(MAKE) --no-print-directory scan-core_slice CORE_SLICE_SCAN_ODB=$(CORE_SLICE_RESULTS)/3_3_place_gp.odb
+
+# every level from RTL to GDS, the whole sign-off of each, then the project's
+# own checks on the final layouts; the partition comes first, since the top
+# reads its abstract, views and sign-off report
+signoff:
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory abstract-core_slice
+	set -o pipefail; $(SIGNOFF) run signoff/core_slice.toml --out build/signoff/core_slice 2>&1 | tee build/signoff/core_slice.log
+	$(MAKE) --no-print-directory final-spike_hub
+	set -o pipefail; status=0; \
+	$(SIGNOFF) run signoff/spike_hub.toml --out build/signoff/spike_hub 2>&1 | tee build/signoff/spike_hub.log || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own-checks || status=1; \
+	exit $$status
+
+signoff-own-checks: scan-core_slice scan-spike_hub xprop flat-timing check-core_slice check-spike_hub threshold-final
+
+threshold-final:
+	$(call threshold_check,$(CORE_SLICE_BUILD)/final/core_slice.def)
+	DEF_FILE=$(SPIKE_HUB_BUILD)/final/spike_hub.def LEF_FILES="$(SPIKE_HUB_LEFS)" $(OPENROAD) -no_splash -exit flow/check_threshold.tcl
 
 # slvt share of the placed partition, and the check seen failing on a copy
 # whose cells are all swapped to slvt
