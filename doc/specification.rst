@@ -460,3 +460,35 @@ therefore corrected to the measured one:
 The egress queue holds most of the partition's flops (1,652 of 2,359). The specification's
 cell limits (42,000 for the partition, 34,000 for the top) are upper bounds
 for the synthesized netlists and are met.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``a4895e9``. The last change
+before the freeze moved the choice of the granted VC's flit into the
+crossbar cycle, because the top missed setup by 38 ps after global routing
+on the path from the allocator's grant through a 35-bit select. Later RTL
+changes need a reason from a report, a review or a failing test, and the B0
+change is made as a patch outside the frozen RTL.
+
+The outlines that the 52% utilization and the floorplan give are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - derivation
+     - die
+     - area
+   * - partition
+     - measured cell area with 10% growth, taps and the four SRAMs, over
+       52%, at an aspect of 2, on whole sites and rows with two sites of
+       margin on the east and west edges
+     - 63.882 um by 128.52 um
+     - 8,210 um2
+   * - top
+     - four partitions and three 12 um channels across, two partitions, the
+       central channel, a north margin and the keep-out strip up, each put on
+       the grids of the top's tracks and rows (section Top)
+     - 302.778 um by 305.640 um
+     - 92,541 um2
