@@ -457,9 +457,11 @@ therefore corrected to the measured one:
      - 58,956
      -
 
-The egress queue holds most of the partition's flops (1,652 of 2,359). The specification's
-cell limits (42,000 for the partition, 34,000 for the top) are upper bounds
-for the synthesized netlists and are met.
+The egress queue holds most of the partition's flops (1,652 of 2,359). The
+specification's cell limits are upper bounds for the synthesized netlists and
+are met: 11,000 for the partition, twice its corrected size, and 34,000 for
+the top. Its area goals hold the outlines below with 1% for the grid: at most
+8,300 um2 for the partition and 93,500 um2 for the top.
 
 RTL freeze
 ----------
