@@ -7,6 +7,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include flow/flat.mk
 include model/model.mk
+include eco/eco.mk
 
 # the model checker comes from a Debian package
 $(MODEL_RUNS): | model-checker

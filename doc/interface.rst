@@ -149,7 +149,33 @@ the packet's. When several ways of the set hit, the lowest way wins. A hit
 delivers one axon event with the entry's axon base as its index. A miss
 delivers nothing and is not counted.
 
-In the base revision the wildcard bit takes no part in the compare.
+In the base revision the wildcard bit takes no part in the compare: it is
+stored and read back, and an entry with it set hits only its own source
+cluster.
+
+Stepping B0
+~~~~~~~~~~~
+
+In stepping B0 an entry with the wildcard bit set hits when it is valid and
+its source core and neuron equal the packet's, whatever the packet's source
+cluster. The entry's source cluster field is then ignored, and it is still
+stored and read back. An entry with the bit clear hits as in the base
+revision.
+
+When several ways of the set hit, exact and wildcard entries alike, the
+lowest way wins. A hit on a wildcard entry delivers the index::
+
+    index[11:0] = (axon_base + source_cluster) mod 4096
+
+where ``source_cluster`` is the packet's 4-bit source cluster, zero-extended.
+The carry out of bit 11 is dropped, so an entry whose axon base lies above
+4,080 wraps to the bottom of the axon range for the highest clusters. The
+mapping software keeps a wildcard entry's axon base at most 4,080, so that
+the 16 clusters' axons lie in one run. A hit on an exact entry delivers its
+axon base as in the base revision.
+
+Table writes and reads over the configuration port are the same in both
+revisions, and the lookup's latency and rate are unchanged.
 
 Top ports
 ---------
