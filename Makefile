@@ -85,7 +85,7 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-own-checks || status=1; \
 	exit $$status
 
-signoff-own-checks: scan-core_slice scan-spike_hub xprop flat-timing check-core_slice check-spike_hub threshold-final
+signoff-own-checks: scan-core_slice scan-spike_hub xprop flat-timing clock-skew check-core_slice check-spike_hub threshold-final
 
 threshold-final:
 	$(call threshold_check,$(CORE_SLICE_BUILD)/final/core_slice.def)

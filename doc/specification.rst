@@ -400,6 +400,34 @@ chain 36. No chain ends on the first stage of a synchronizer. Each slice's
 four chains run from ``scan_in[4s+c]`` to the slice and from it to
 ``scan_out[4s+c]`` through buffers only. ``scan_en`` is buffered as a tree.
 
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - ``4s`` (chain 0 of slice s)
+     - ``spike_clk``
+     - 589
+   * - ``4s+1`` to ``4s+3``
+     - ``spike_clk``
+     - 590
+   * - 32 and 34
+     - ``spike_clk``
+     - 1,814
+   * - 33 and 35
+     - ``spike_clk``
+     - 1,815
+   * - 36
+     - ``fabric_clk``
+     - 110
+
+All chains shift together, and each pattern is shifted in while the response
+to the one before is shifted out. A pattern therefore takes 1,815 shift
+cycles, set by the top's own ``spike_clk`` chains, and one capture cycle.
+N patterns take (N + 1) x 1,815 + N cycles, 18.16 us a pattern at the 10 ns
+shift period. A partition chain keeps only what the last 590 of them shift in.
+
 Power
 ~~~~~
 

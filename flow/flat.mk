@@ -9,65 +9,112 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_SDC_DIR ?= constraints
 FLAT_PARTITIONS = u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
+flat_libs = $(if $(filter slow,$(1)),$(CORE_SLICE_SLOW_LIBS),$(CORE_SLICE_FAST_LIBS))
 
-# the top's netlist and parasitics are the final views once the flow has
-# copied them out, else they are written here from the newest routed database.
-# A later route leaves the older 6_final.odb and final views in place, so the
-# newest file wins.
-FLAT_TOP_FINAL = $(SPIKE_HUB_BUILD)/final
-FLAT_TOP_DATABASES = $(wildcard $(SPIKE_HUB_RESULTS)/6_final.odb $(SPIKE_HUB_RESULTS)/5_route.odb)
-FLAT_TOP_ODB = $(if $(FLAT_TOP_DATABASES),$(firstword $(shell ls -t $(FLAT_TOP_DATABASES))))
-FLAT_TOP_FINAL_NEWEST = $(shell [ -s $(FLAT_TOP_FINAL)/spike_hub.v ] && [ -s $(FLAT_TOP_FINAL)/spike_hub.spef ] \
-	&& [ ! $(FLAT_TOP_FINAL)/spike_hub.v -ot "$(FLAT_TOP_ODB)" ] && echo yes)
-FLAT_EXTRACTED = $(SPIKE_HUB_BUILD)/extracted
-ifeq ($(FLAT_TOP_FINAL_NEWEST),yes)
-FLAT_TOP_LAYOUT ?= $(FLAT_TOP_FINAL)/spike_hub.v
-FLAT_TOP_NETLIST ?= $(FLAT_TOP_FINAL)/spike_hub.v
-FLAT_TOP_SPEF ?= $(FLAT_TOP_FINAL)/spike_hub.spef
-else
-FLAT_TOP_LAYOUT ?= $(FLAT_TOP_ODB)
-FLAT_TOP_NETLIST ?= $(FLAT_EXTRACTED)/spike_hub.v
-FLAT_TOP_SPEF ?= $(FLAT_EXTRACTED)/spike_hub.spef
-endif
+# the partition as read here, paired by content with the one that the top's
+# floorplan recorded: netlist, parasitics, GDS and the routed views
+FLAT_PARTITION_DIR ?= $(CORE_SLICE_FINAL)
+FLAT_PARTITION_RECORD ?= $(SPIKE_HUB_RESULTS)/2_floorplan_core_slice.sha256
+FLAT_PARTITION_FILES = $(addprefix $(FLAT_PARTITION_DIR)/core_slice.,v spef gds) \
+	$(addprefix $(CORE_SLICE_ABSTRACT)/,core_slice.lef core_slice_slow.lib core_slice_fast.lib)
+FLAT_PARTITION_ENV = PARTITION_NETLIST=$(FLAT_PARTITION_DIR)/core_slice.v PARTITION_SPEF=$(FLAT_PARTITION_DIR)/core_slice.spef \
+	PARTITION_RECORD=$(FLAT_PARTITION_RECORD) PARTITION_FILES="$(FLAT_PARTITION_FILES)" \
+	PARTITION_INSTANCES="$(FLAT_PARTITIONS)"
 
 # extraction stops on shorts and opens, and
 # FLAT_EXTRACT_ARGS=-allow_connection_faults extracts a top that the router
-# has not closed. The options are kept in a file of their own, so that a
-# changed setting extracts again rather than reuse the other parasitics.
+# has not closed
 FLAT_EXTRACT_ARGS ?=
+FLAT_EXTRACTED = $(SPIKE_HUB_BUILD)/extracted
+FLAT_TOP_VIEWS = $(FLAT_BUILD)/top_views.txt
 
-.PHONY: flat-timing
+.PHONY: flat-top-views flat-timing flat-timing-fault clock-skew clock-skew-fault
 
-$(FLAT_EXTRACTED)/options.txt: flat-force
-	mkdir -p $(@D)
-	echo '$(FLAT_EXTRACT_ARGS)' | cmp -s - $@ || echo '$(FLAT_EXTRACT_ARGS)' > $@
-
-flat-force:
-
-$(FLAT_EXTRACTED)/spike_hub.v: $(FLAT_TOP_ODB)
-	@test -n "$(FLAT_TOP_ODB)" || (echo "flat timing: no routed database in $(SPIKE_HUB_RESULTS)"; exit 1)
-	mkdir -p $(@D)
-	ODB_FILE=$(FLAT_TOP_ODB) NETLIST_FILE=$@ $(PNR) flow/write_netlist.tcl
-
-$(FLAT_EXTRACTED)/spike_hub.spef: $(FLAT_TOP_ODB) $(FLAT_EXTRACTED)/options.txt
-	@test -n "$(FLAT_TOP_ODB)" || (echo "flat timing: no routed database in $(SPIKE_HUB_RESULTS)"; exit 1)
-	ODB_FILE=$(FLAT_TOP_ODB) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_ARGS="$(FLAT_EXTRACT_ARGS)" \
-		SPEF_FILE=$@ $(PNR) flow/write_spef.tcl
+# the top's netlist and parasitics are the final views when they equal the
+# final stage's own and that stage began from the present route (its first
+# database is a copy of 5_route.odb). Otherwise they are written from the
+# routed database into $(FLAT_EXTRACTED), and kept while that database and the
+# options have the same digest.
+flat-top-views:
+	mkdir -p $(FLAT_BUILD) $(FLAT_EXTRACTED)
+	results=$(SPIKE_HUB_RESULTS); final=$(SPIKE_HUB_FINAL); extracted=$(FLAT_EXTRACTED); \
+	if cmp -s $$final/spike_hub.v $$results/6_final.v && cmp -s $$final/spike_hub.spef $$results/6_final.spef \
+		&& cmp -s $$results/6_1_fill.odb $$results/5_route.odb; then \
+		echo "$$results/6_final.odb $$final/spike_hub.v $$final/spike_hub.spef" > $(FLAT_TOP_VIEWS); \
+	else \
+		odb=$$results/5_route.odb; [ -s $$odb ] || odb=$$results/6_final.odb; \
+		[ -s $$odb ] || { echo "flat timing: no routed database in $$results"; exit 1; }; \
+		source="$$(sha256sum < $$odb | cut -c1-64) $(FLAT_EXTRACT_ARGS)"; \
+		if [ "$$(cat $$extracted/source.txt 2>/dev/null)" != "$$source" ] \
+			|| [ ! -s $$extracted/spike_hub.v ] || [ ! -s $$extracted/spike_hub.spef ]; then \
+			rm -f $$extracted/source.txt; \
+			ODB_FILE=$$odb NETLIST_FILE=$$extracted/spike_hub.v $(PNR) flow/write_netlist.tcl || exit 1; \
+			ODB_FILE=$$odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_ARGS="$(FLAT_EXTRACT_ARGS)" \
+				SPEF_FILE=$$extracted/spike_hub.spef $(PNR) flow/write_spef.tcl || exit 1; \
+			echo "$$source" > $$extracted/source.txt; \
+		fi; \
+		echo "$$odb $$extracted/spike_hub.v $$extracted/spike_hub.spef" > $(FLAT_TOP_VIEWS); \
+	fi
+	@echo "flat timing reads the top's layout, netlist and parasitics: $$(cat $(FLAT_TOP_VIEWS))"
 
 # every run goes ahead and leaves its report and one line in the summary, and
 # the target fails if any run failed
-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
-	mkdir -p $(FLAT_BUILD)
+flat-timing: flat-top-views
 	rm -f $(FLAT_BUILD)/summary.txt
+	read layout netlist spef < $(FLAT_TOP_VIEWS); \
 	status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 		report=$(FLAT_BUILD)/flat_$${mode}_$$corner.txt; \
 		MODE=$$mode CORNER=$$corner SDC_FILE=$(FLAT_SDC_DIR)/spike_hub_$$mode.sdc \
-		LIB_FILES="$$(if [ $$corner = slow ]; then echo $(CORE_SLICE_SLOW_LIBS); else echo $(CORE_SLICE_FAST_LIBS); fi)" \
-		TOP_DESIGN=spike_hub TOP_LAYOUT=$(FLAT_TOP_LAYOUT) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-		PARTITION_NETLIST=$(CORE_SLICE_FINAL)/core_slice.v PARTITION_SPEF=$(CORE_SLICE_FINAL)/core_slice.spef \
-		PARTITION_INSTANCES="$(FLAT_PARTITIONS)" \
+		LIB_FILES="$$(if [ $$corner = slow ]; then echo $(call flat_libs,slow); else echo $(call flat_libs,fast); fi)" \
+		TOP_DESIGN=spike_hub TOP_LAYOUT=$$layout TOP_NETLIST=$$netlist TOP_SPEF=$$spef $(FLAT_PARTITION_ENV) \
 		$(PNR) flow/flat_timing.tcl > $$report 2>&1 || status=1; \
 		grep "^flat $$mode $$corner:" $$report >> $(FLAT_BUILD)/summary.txt \
 			|| echo "flat $$mode $$corner: FAIL, no result (see $$report)" >> $(FLAT_BUILD)/summary.txt; \
 	done; done; \
 	cat $(FLAT_BUILD)/summary.txt; exit $$status
+
+# the pairing seen failing: one buffer of a copy of the partition's netlist
+# is made stronger, and flat timing must refuse the copy
+FLAT_FAULT_BUILD = build/checks/flat_fault
+
+flat-timing-fault:
+	mkdir -p $(FLAT_FAULT_BUILD)/partition
+	cp $(CORE_SLICE_FINAL)/core_slice.spef $(CORE_SLICE_FINAL)/core_slice.gds $(FLAT_FAULT_BUILD)/partition
+	sed '0,/ BUFx2_ASAP7_75t_R /s// BUFx3_ASAP7_75t_R /' $(CORE_SLICE_FINAL)/core_slice.v > $(FLAT_FAULT_BUILD)/partition/core_slice.v
+	! cmp -s $(CORE_SLICE_FINAL)/core_slice.v $(FLAT_FAULT_BUILD)/partition/core_slice.v
+	if $(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(FLAT_FAULT_BUILD) FLAT_PARTITION_DIR=$(FLAT_FAULT_BUILD)/partition \
+		FLAT_MODES=func FLAT_CORNERS=slow; then \
+		echo "flat timing passed a partition netlist that the top was not built on"; exit 1; fi
+	grep "^FAIL: .*core_slice.v is not the partition the top was built on" $(FLAT_FAULT_BUILD)/flat_func_slow.txt
+
+# clock arrival at every register, clock gate and sram of the flat design in
+# the functional mode, one corner a session
+CLOCK_SKEW_CORNERS ?= slow fast
+
+clock-skew: flat-top-views
+	rm -f $(FLAT_BUILD)/clock_skew_summary.txt
+	read layout netlist spef < $(FLAT_TOP_VIEWS); \
+	status=0; for corner in $(CLOCK_SKEW_CORNERS); do \
+		report=$(FLAT_BUILD)/clock_skew_$$corner.txt; \
+		CORNER=$$corner SDC_FILE=$(FLAT_SDC_DIR)/spike_hub_func.sdc CLOCKS="spike_clk fabric_clk" \
+		LIB_FILES="$$(if [ $$corner = slow ]; then echo $(call flat_libs,slow); else echo $(call flat_libs,fast); fi)" \
+		TOP_DESIGN=spike_hub TOP_LAYOUT=$$layout TOP_NETLIST=$$netlist TOP_SPEF=$$spef $(FLAT_PARTITION_ENV) \
+		$(PNR) flow/clock_skew.tcl > $$report 2>&1 || status=1; \
+		grep "^clock skew .* $$corner:" $$report >> $(FLAT_BUILD)/clock_skew_summary.txt \
+			|| echo "clock skew $$corner: FAIL, no result (see $$report)" >> $(FLAT_BUILD)/clock_skew_summary.txt; \
+	done; \
+	cat $(FLAT_BUILD)/clock_skew_summary.txt; exit $$status
+
+# the check seen failing: in a copy of the constraints one clock gate of
+# u_slice5 passes no clock, so the registers behind it have no arrival
+CLOCK_SKEW_FAULT_BUILD = build/checks/clock_skew_fault
+CLOCK_SKEW_FAULT_GATE = u_slice5/u_egress_queue/entry[30].u_clock_gate/u_icg
+
+clock-skew-fault:
+	mkdir -p $(CLOCK_SKEW_FAULT_BUILD)
+	cp constraints/spike_hub_func.sdc $(CLOCK_SKEW_FAULT_BUILD)
+	echo 'set_disable_timing -from CLK -to GCLK [get_cells {$(CLOCK_SKEW_FAULT_GATE)}]' >> $(CLOCK_SKEW_FAULT_BUILD)/spike_hub_func.sdc
+	if $(MAKE) --no-print-directory clock-skew FLAT_BUILD=$(CLOCK_SKEW_FAULT_BUILD) FLAT_SDC_DIR=$(CLOCK_SKEW_FAULT_BUILD) \
+		CLOCK_SKEW_CORNERS=slow; then \
+		echo "clock skew passed registers without a clock"; exit 1; fi
+	grep "^FAIL: .*no clock arrival" $(CLOCK_SKEW_FAULT_BUILD)/clock_skew_slow.txt

@@ -12,15 +12,41 @@ foreach file $inputs {
   }
 }
 
-# a partition written after the top was laid out is not the one the top was built on
-if {![llength $failures] && [file mtime $::env(PARTITION_NETLIST)] > [file mtime $::env(TOP_LAYOUT)]} {
-  lappend failures "$::env(PARTITION_NETLIST) is newer than the top's layout $::env(TOP_LAYOUT)"
+# the partition must be the one the top was built on, file by file, as its
+# floorplan recorded it
+set built {}
+if {[file readable $::env(PARTITION_RECORD)]} {
+  set record [open $::env(PARTITION_RECORD)]
+  foreach line [split [read $record] \n] {
+    if {[llength $line] == 2} {
+      dict set built [file tail [lindex $line 1]] $line
+    }
+  }
+  close $record
+} else {
+  lappend failures "no record of the partition the top was built on: $::env(PARTITION_RECORD)"
+}
+foreach file $::env(PARTITION_FILES) {
+  set name [file tail $file]
+  if {![file readable $file]} {
+    lappend failures "partition file missing: $file"
+  } elseif {![dict exists $built $name]} {
+    lappend failures "$name is not in the record of the partition the top was built on ($::env(PARTITION_RECORD))"
+  } else {
+    lassign [dict get $built $name] digest source
+    set now [lindex [exec sha256sum $file] 0]
+    if {$now ne $digest} {
+      lappend failures "$file is not the partition the top was built on: sha256 $now, the top's floorplan read $source with sha256 $digest"
+    } else {
+      puts "  paired $file, sha256 $now"
+    }
+  }
 }
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL: $failure"
   }
-  puts "flat $mode $corner: FAIL, [llength $failures] inputs missing or out of date"
+  puts "flat $mode $corner: FAIL, [llength $failures] inputs missing or not paired"
   exit 1
 }
 puts "flat timing of $::env(TOP_DESIGN), mode $mode, $corner corner"

@@ -55,10 +55,12 @@ $(SPIKE_HUB_STAMPS)/%:
 SPIKE_HUB_FLOORPLAN_STAMPS = $(addprefix $(SPIKE_HUB_STAMPS)/,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
 	2_4_floorplan_pdn)
 
-# outline, partitions, keep-out, pins, power grid and scan swap
+# outline, partitions, keep-out, pins, power grid and scan swap; a new
+# floorplan records the digests of the partition files it was built on
 floorplan-spike_hub: synth-spike_hub $(SPIKE_HUB_FLOORPLAN_STAMPS)
 	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) floorplan
 	ODB_FILE=$(SPIKE_HUB_RESULTS)/2_floorplan.odb DEF_FILE=$(SPIKE_HUB_BUILD)/floorplan.def $(PNR) flow/write_def.tcl
+	[ $(SPIKE_HUB_RESULTS)/2_floorplan_core_slice.sha256 -nt $(SPIKE_HUB_RESULTS)/2_floorplan.odb ] || sha256sum $(wildcard $(CORE_SLICE_VIEW_FILES) $(addprefix $(CORE_SLICE_BUILD)/final/core_slice.,v spef gds)) < /dev/null > $(SPIKE_HUB_RESULTS)/2_floorplan_core_slice.sha256
 
 # global placement with the router held to the centre and the chains stitched
 global-place-spike_hub: floorplan-spike_hub $(SPIKE_HUB_STAMPS)/3_1_place_gp_skip_io

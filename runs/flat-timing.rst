@@ -20,10 +20,14 @@ Inputs
      - written
    * - partition netlist and parasitics
      - ``build/core_slice/final/core_slice.v``, ``core_slice.spef``
-     - 19:37, signed off with setup +259.6 ps and hold +12.0 ps
+     - 19:37, run ``route-3``, signed off with setup +259.6 ps and hold
+       +12.0 ps
    * - top netlist and parasitics
      - ``build/spike_hub/final/spike_hub.v``, ``spike_hub.spef``
-     - 19:57, from ``6_final.odb``, router violations 0
+     - 20:17, run ``top-route-1`` from ``6_final.odb``, router violations 0
+   * - the partition the top was built on
+     - ``2_floorplan_core_slice.sha256`` in the top's results
+     - written for this layout (see below)
    * - Liberty
      - the platform's NLDM cells at SS or FF (RVT, LVT, SLVT) and
        ``fakeram_256x64`` (typical, derated 10% by the constraints)
@@ -32,21 +36,58 @@ Inputs
      - ``constraints/spike_hub_func.sdc``, ``constraints/spike_hub_shift.sdc``
      -
 
-The linked design has 94,181 cells, 37,293 of the top and 7,111 in each
+The linked design has 93,943 cells, 37,055 of the top and 7,111 in each
 partition. A run is one session of the place-and-route tool (``$(PNR)``, four
-threads) and takes about 15 s. Until ``build/spike_hub/final`` holds the
-netlist and the SPEF, the target writes both from the newest routed database
-(``6_final.odb`` or ``5_route.odb``) into ``build/spike_hub/extracted``, with
-the platform's ``rcx_patterns.rules``. Extraction stops on shorts and opens,
-and ``FLAT_EXTRACT_ARGS=-allow_connection_faults`` lets it go on where the
-router has not closed the top. The parasitics are read before the
+threads) and takes about 15 s. The parasitics are read before the
 constraints, as the sign-off does, because the port budgets count from the
 registers' mean clock arrival.
 
+Pairing
+-------
+
+The top must be timed with the partition it was built on. When the top's
+floorplan is made anew, its rule in ``flow/spike_hub.mk`` records the
+SHA-256 of the partition files it was built on: the abstract and the slow
+and fast views that the floorplan reads, and the partition's final netlist,
+parasitics and GDS. Flat timing takes the digest of the netlist and
+parasitics it reads, of the partition's GDS and of its routed views, and
+compares each with the record by file name. A file that differs, is missing
+or is not in the record fails the run. Dates play no part, so a copy with
+the same content passes and a rebuilt partition with the same date fails.
+
+The top's netlist and parasitics are the final views when they equal the
+final stage's ``6_final.v`` and ``6_final.spef`` and that stage began from
+the present route (its ``6_1_fill.odb`` equals ``5_route.odb``). Otherwise
+the target writes both from ``5_route.odb`` into ``build/spike_hub/extracted``
+with the platform's ``rcx_patterns.rules``, and writes them again whenever
+the database's digest or the extraction options change. Extraction stops on
+shorts and opens, and ``FLAT_EXTRACT_ARGS=-allow_connection_faults`` lets it
+go on where the router has not closed the top. Here the final views passed,
+and the run read::
+
+  paired build/core_slice/final/core_slice.v, sha256 18e2b1cd9374c2ba7c0975b6b5442aa3ba39f0c619ef6d47dd06b0b0b5183b1b
+  flat timing reads the top's layout, netlist and parasitics: build/spike_hub/results/asap7/spike_hub/base/6_final.odb build/spike_hub/final/spike_hub.v build/spike_hub/final/spike_hub.spef
+
+The layout of ``top-route-1`` is older than the record. Its record was
+written by the same command as the rule's, after its floorplan log showed
+that it had read ``build/core_slice/abstract``, and after every partition
+file was seen unchanged since 19:37, before the top's floorplan at 20:03.
+
+``make flat-timing-fault`` makes a copy of the partition's netlist in
+which one ``BUFx2`` becomes a ``BUFx3``, and passes only if flat timing
+refuses it::
+
+  FAIL: build/checks/flat_fault/partition/core_slice.v is not the partition the top was built on: sha256 8a10e3736cdbefa64e96e3fba7b8c91bf2c29bf43e540238e96f7b9d4c4b30f6, the top's floorplan read build/core_slice/final/core_slice.v with sha256 18e2b1cd9374c2ba7c0975b6b5442aa3ba39f0c619ef6d47dd06b0b0b5183b1b
+  flat func slow: FAIL, 1 inputs missing or not paired
+
+A plain copy of the same three partition files, written at 22:16, passed
+with the same slack as the originals (``FLAT_PARTITION_DIR``, func at SS,
+setup +98.4 ps).
+
 A run fails, with ``FAIL`` in its summary line and a non-zero exit, when:
 
-- an input is missing or empty, or the partition's netlist is newer than the
-  top's layout, which was then built on an earlier partition,
+- an input is missing or empty, or the partition is not the one the top was
+  built on,
 - a cell is in no Liberty file, or a partition instance is not linked as a
   module,
 - ``read_spef`` warns or stops, a driver is annotated only in part, or a
@@ -65,10 +106,10 @@ Setup is judged at SS only. The reports are
 ``build/flat/flat_{func,shift}_{slow,fast}.txt``, and
 ``build/flat/summary.txt`` holds their last lines::
 
-  flat func slow: PASS, setup 52.7 ps (TNS 0.0), hold 31.5 ps (TNS 0.0), 1 unconstrained endpoints
-  flat func fast: PASS, setup not judged, hold 12.3 ps (TNS 0.0), 1 unconstrained endpoints
-  flat shift slow: PASS, setup 589.9 ps (TNS 0.0), hold 31.5 ps (TNS 0.0), 1 unconstrained endpoints
-  flat shift fast: PASS, setup not judged, hold 12.3 ps (TNS 0.0), 1 unconstrained endpoints
+  flat func slow: PASS, setup 98.4 ps (TNS 0.0), hold 23.4 ps (TNS 0.0), 1 unconstrained endpoints
+  flat func fast: PASS, setup not judged, hold 9.9 ps (TNS 0.0), 1 unconstrained endpoints
+  flat shift slow: PASS, setup 596.8 ps (TNS 0.0), hold 23.4 ps (TNS 0.0), 1 unconstrained endpoints
+  flat shift fast: PASS, setup not judged, hold 9.9 ps (TNS 0.0), 1 unconstrained endpoints
 
 .. list-table::
    :header-rows: 1
@@ -81,36 +122,37 @@ Setup is judged at SS only. The reports are
      - hold TNS
    * - func
      - SS
-     - +52.7 ps
+     - +98.4 ps
      - 0
-     - +31.5 ps
+     - +23.4 ps
      - 0
    * - func
      - FF
      -
      -
-     - +12.3 ps
+     - +9.9 ps
      - 0
    * - shift
      - SS
-     - +589.9 ps
+     - +596.8 ps
      - 0
-     - +31.5 ps
+     - +23.4 ps
      - 0
    * - shift
      - FF
      -
      -
-     - +12.3 ps
+     - +9.9 ps
      - 0
 
-The worst setup path runs from ``u_output_west/out_flit[16]`` to the port
-``west_out_flit[16]``. In shift mode it is the crossing from
+The worst setup path runs from the credit of ``u_output_north`` to the credit
+count of ``u_output_south`` (``g_mesh.u_credit0``), and the next ones end at
+the mesh output ports. In shift mode it is the crossing from
 ``u_bridge/spike_active`` into its synchronizer, bounded to 1,176 ps. The
-worst hold paths are scan paths of the top's own queues
-(``u_row0/g_slice[3].u_queue``). The only unconstrained endpoint is the
-input ``ahb_htrans[0]``, which no logic reads, and no register clock pin is
-without a clock in either mode.
+worst hold paths are scan paths of the top's own queues, in
+``u_row0/g_slice[3].u_queue`` at SS and a VC buffer of ``u_input_west`` at
+FF. The only unconstrained endpoint is the input ``ahb_htrans[0]``, which no
+logic reads, and no register clock pin is without a clock in either mode.
 
 A path crosses the boundary when its data passes a pin of a partition
 instance. A path lies inside a partition when every pin of it lies in the
@@ -125,16 +167,16 @@ same instance.
      - path
    * - boundary
      - setup, SS
-     - +102.5 ps
-     - ``u_down/down_valid[0]`` to ``u_slice0/u_ingress_queue/arrival_source[6]``
+     - +120.9 ps
+     - ``u_slice6/u_up_port/up_flit[28]`` to ``u_row1/g_slice[2].u_queue/head_info``
    * - boundary
      - hold, SS
-     - +47.6 ps
-     - ``core1_axon_ready`` to ``u_slice1/u_axon_queue/core_axon_valid``
+     - +42.2 ps
+     - ``core5_axon_ready`` to ``u_slice5/u_axon_queue/core_axon_valid``
    * - boundary
      - hold, FF
-     - +12.6 ps
-     - ``core1_spike_neuron[0]`` to ``u_slice1/u_egress_lookup/skid_neuron[0]``
+     - +13.9 ps
+     - ``core5_spike_timestep[1]`` to ``u_slice5/u_egress_lookup/skid_timestep[1]``
    * - inside
      - setup, SS
      - +306.1 ps
@@ -148,193 +190,96 @@ same instance.
      - +14.2 ps
      - ``u_egress_queue/entry[1].word[25]`` to ``entry[4].word[11]`` (SI)
 
-Comparison
-----------
+The paths inside a partition have the same slack as on the earlier layout
+and as the partition alone, because launch and capture share the partition's
+own tree and the common part of the top's tree is taken back as
+reconvergence pessimism. The clock arrival at every register and SRAM of the
+flat design is in run record ``clock-skew``.
 
-The partition's own sign-off is bound by its port budgets, with setup
-+259.6 ps from ``core_axon_ready`` and hold +12.0 ps from ``scan_in[0]`` at
-FF. At the top these are boundary paths, with the top's real port delays and
-buffers in place of the budgets, and they keep more slack. Paths inside a
-partition have the same slack flat as alone (the partition's database with the
-same parasitics), to 0.1 ps at both corners, because launch and capture share
-the partition's own tree and the common part of the top's tree is taken back
-as reconvergence pessimism.
+Against the sign-off
+--------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - check
-     - partition alone
-     - flat, worst copy
-   * - ``core_axon_ready`` to ``u_axon_queue/storage[2][3]``
-     - setup, SS
-     - +259.6 ps (sign-off)
-     - +262.7 ps (``u_slice5``)
-   * - ``scan_in[0]`` to ``u_egress_queue/entry[44].word[17]`` (SI)
-     - hold, FF
-     - +12.0 ps (sign-off)
-     - +57.1 ps (``u_slice5``)
-   * - ``head_descriptors[14]`` to ``tail_timestep[2]``
-     - setup, SS
-     - +306.1 ps
-     - +306.1 ps
-   * - ``entry[1].word[25]`` to ``entry[4].word[11]`` (SI)
-     - hold, FF
-     - +14.2 ps
-     - +14.2 ps
-
-The top timed through the partition's routed views, on the same database and
-top parasitics (parasitics read before the constraints), gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - views
-     - flat
-   * - setup WNS, func, SS
-     - +46.8 ps (``west_out_flit[16]``)
-     - +52.7 ps (the same path)
-   * - hold WNS, func, SS
-     - +31.5 ps
-     - +31.5 ps
-   * - hold WNS, FF
-     - +11.5 ps (``core1_spike_neuron[0]`` into ``u_slice1``)
-     - +12.3 ps (top scan path), +12.6 ps on the same path
-   * - boundary setup into a partition, SS
-     - +101.0 ps (``u_down/down_valid[0]`` to ``u_slice0``)
-     - +102.5 ps
-   * - boundary setup out of a partition, SS
-     - +115.6 ps (``u_slice0/up_flit[30]`` to ``u_row0``)
-     - +120.3 ps
-   * - boundary hold into a partition, SS
-     - +45.7 ps (``core1_axon_ready``)
-     - +47.6 ps
-
-The views are 1 to 5 ps pessimistic at the boundary, so they hide no miss.
-The difference on ``west_out_flit[16]`` comes from the port budgets. They count
-from the register nearest the mean clock arrival, and flat the mean takes in
-the partitions' registers, which the views leave out (476.5 ps against
-480.8 ps for ``spike_clk`` at SS), so another register is chosen. The flow's
-own final report (``build/spike_hub/final_timing_*.txt``) reads the
-constraints before the parasitics, chooses its registers on clock wires
-without parasitics, and gave the views +63.0 ps of setup at SS and +7.1 ps of
-hold at FF.
-
-The top's sign-off run of the same layout (timing stage, in
-``build/signoff/spike_hub/timing``) extracts both levels itself. Read flat,
-its parasitics (``build/signoff/*/parasitics``) move the figures by up to
-4 ps against the flow's:
+The top's sign-off run of the same layout (``top-signoff-2``) times the
+partitions through their views and extracts both levels itself.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - sign-off of the top, views
-     - flat, sign-off's parasitics
-     - flat, flow's parasitics
+     - flat
    * - setup, func, SS
-     - +74.0 ps at registers, +98.4 ps at ports (``west_out_flit[16]``)
-     - +56.5 ps (``west_out_flit[16]``)
-     - +52.7 ps
-   * - hold, SS
-     - +29.3 ps (scan path in ``u_row0/g_slice[3].u_queue``)
-     - +29.3 ps (the same path)
-     - +31.5 ps
-   * - hold, FF
-     - +10.1 ps (``core1_spike_neuron[0]`` into ``u_slice1``)
-     - +10.9 ps (top scan path), +11.2 ps on the same path
-     - +12.3 ps, +12.6 ps
+     - +98.2 ps (``u_output_north`` credit to ``u_output_south`` credit count)
+     - +98.4 ps (the same credit path)
+   * - hold, func, SS
+     - +25.6 ps
+     - +23.4 ps
+   * - hold, func, FF
+     - +9.9 ps (within a VC buffer of ``u_input_west``)
+     - +9.9 ps (a VC buffer of ``u_input_west``)
 
-The flow's extraction reads hold about 2 ps better than the sign-off's. The
-sign-off judges output ports apart from registers, and its +98.4 ps on
-``west_out_flit[16]`` against +56.5 ps flat on the same parasitics was not
-traced.
+Flat and through the views the figures agree to 2.2 ps. The port budgets
+count from the mean clock arrival over the flat design, 440.3 ps for
+``spike_clk`` at SS, where the views give 454.6 ps.
 
-The partitions' registers are clocked up to 59 ps before the top's at SS:
+Earlier layouts
+---------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - registers of
-     - count
-     - ``spike_clk`` arrival, SS
-     - arrival, FF
-   * - top
-     - 7,258
-     - 493.4 to 538.0 ps
-     - 274.6 to 307.1 ps
-   * - ``u_slice0``, ``u_slice4``
-     - 2,363 each
-     - 438.5 to 503.7 ps
-     - 252.0 to 289.9 ps
-   * - ``u_slice1``, ``u_slice2``, ``u_slice6``
-     - 2,363 each
-     - 454.4 to 523.4 ps
-     - 257.4 to 301.4 ps
-   * - ``u_slice3``, ``u_slice7``
-     - 2,363 each
-     - 434.3 to 499.2 ps
-     - 245.2 to 282.8 ps
-   * - ``u_slice5``
-     - 2,363
-     - 471.0 to 535.8 ps
-     - 269.5 to 307.0 ps
-
-First routed top
-----------------
-
-The first route of the top (19:21, on the partition written at 18:13) was
-timed flat while it still had 4,741 router violations. Its extraction
-stopped on 321 layout faults, nets touching others, and ran again with
-``FLAT_EXTRACT_ARGS=-allow_connection_faults``.
+The first routed top (19:21, on the partition written at 18:13) still had
+4,741 router violations, and its extraction needed
+``FLAT_EXTRACT_ARGS=-allow_connection_faults``. A later top (19:57) on the
+partition of ``route-3`` was compared in detail with the views and with the
+sign-off's parasitics. The views were 1 to 5 ps pessimistic at the boundary,
+and the sign-off's parasitics moved the flat figures by up to 4 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - first route
-     - final
+     - top at 19:57
+     - ``top-route-1``
    * - setup WNS, func, SS
-     - +3.5 ps (router credit to ``u_input_local/switch_flit[8]``)
+     - +3.5 ps
      - +52.7 ps
+     - +98.4 ps
    * - hold WNS, SS
      - +30.7 ps
      - +31.5 ps
+     - +23.4 ps
    * - hold WNS, FF
-     - +8.8 ps (scan path in ``u_input_west``)
+     - +8.8 ps
      - +12.3 ps
+     - +9.9 ps
    * - boundary setup, SS
      - +132.2 ps
      - +102.5 ps
+     - +120.9 ps
    * - boundary hold, FF
      - +17.4 ps
      - +12.6 ps
+     - +13.9 ps
    * - inside hold, FF
-     - +13.6 ps (the partition's sign-off +12.9 ps)
-     - +14.2 ps (partition alone +14.2 ps)
+     - +13.6 ps
+     - +14.2 ps
+     - +14.2 ps
 
-The partition was then laid out again with new pins, after the top had been
-routed. The next ``make flat-timing`` refused the pair, and passed once the
-top was routed on the new partition::
-
-  FAIL: build/core_slice/final/core_slice.v is newer than the top's layout build/spike_hub/results/asap7/spike_hub/base/5_route.odb
-  flat func slow: FAIL, 1 inputs missing or out of date
+When the partition was laid out again with new pins after the first route,
+the date check of that time refused the pair. The content pairing has
+replaced it.
 
 Failure on a short period
 -------------------------
 
-A copy of ``spike_hub_func.sdc`` with ``spike_period`` set to 500 in place of
-1176 must fail::
+On the top at 19:57, a copy of ``spike_hub_func.sdc`` with ``spike_period``
+set to 500 in place of 1176 failed::
 
   make flat-timing FLAT_SDC_DIR=build/flat/short FLAT_BUILD=build/flat/short \
       FLAT_MODES=func FLAT_CORNERS=slow
 
   flat func slow: FAIL, setup -623.3 ps (TNS -2719748.3), hold 31.5 ps (TNS 0.0), 1 unconstrained endpoints
-  make: *** [flow/flat.mk:61: flat-timing] Error 1
 
-Every class loses the same 676 ps. The boundary path falls to -573.5 ps and
+Every class lost the same 676 ps. The boundary path fell to -573.5 ps and
 the path inside the partitions to -369.9 ps.
 
 Not checked
@@ -353,3 +298,7 @@ Not checked
 - The port budgets count from a register chosen over the top and the
   partitions together, not over the top alone as the sign-off of the top
   counts them.
+- A floorplan made again without the later stages leaves a record newer than
+  the routed layout, which then reads as built on the new partition. The
+  record is written only when the floorplan database is new, but the flow
+  keeps no digest of it in the routed database.
