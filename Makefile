@@ -8,6 +8,7 @@ include tools/sim.mk
 include flow/flat.mk
 include model/model.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # the model checker comes from a Debian package
 $(MODEL_RUNS): | model-checker

@@ -1,0 +1,502 @@
+Integration
+===========
+
+The hub ``spike_hub`` holds eight copies of the hardened partition
+``core_slice``, which is laid out and signed off once and placed as a block.
+This document is the reference for placing, supplying, clocking and timing
+the partition in the top, and for the views that both levels hand over to
+chip integration. The ports and their protocols are specified in Interface
+(sections Partition ports and Top ports), the floorplan and the clocking in
+the specification (sections Floorplan and Clocks and resets), and the port
+budgets in Partition port budgets.
+
+Figures are those of the base revision: the partition of run ``route-3``,
+signed off as ``signoff-4``, and the top of run ``top-route-1``, signed off
+as ``top-signoff-2`` (open for IR drop and DRC). Figures that rest on the
+SRAM's typical-only timing view are marked as estimates.
+
+Placement
+---------
+
+The partition measures 63.882 um by 128.52 um. The south row is placed R0,
+so its core port faces the south edge of the die, and the north row is placed
+MX, so its core port faces the north edge. The tree, configuration, scan and
+clock pins of both rows face the central channel. Every copy is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - row
+     - orientation
+     - lower left corner (um)
+   * - ``u_slice0`` to ``u_slice3``
+     - south
+     - R0
+     - (3.024, 30.732), (78.624, 30.732), (154.224, 30.732), (229.824, 30.732)
+   * - ``u_slice4`` to ``u_slice7``
+     - north
+     - MX
+     - (3.024, 171.148), (78.624, 171.148), (154.224, 171.148), (229.824, 171.148)
+
+The column pitch of 75.600 um is a whole number of 0.432 um steps, so every
+copy's M5 pins lie on the top's M5 tracks. Each row is lowered by less than
+one M6 pitch so that an M6 track crosses the middle of every pin (48 nm for
+the south row, 32 nm for the north row), and the corners above include that
+shift. The partition uses M1 to M5. Its abstract blocks every layer up to M5
+over the whole outline, so the top routes over it on M6 and M7 and reaches
+each pin only by a via from an M6 track.
+
+Supply
+------
+
+The partition has one supply, ``VDD`` and ``VSS``, and no internal switch.
+Inside it, M1 rails run under the rows. M4 straps (0.024 um) and M5 straps
+(0.12 um) stand upright at a pitch of 6.48 um for each net, and the M5
+straps also run over the SRAMs and take their M4 rails. There are 9 ``VDD``
+and 10 ``VSS`` straps on M5. The M4 straps are one track wide and lie between
+two rails, because a wider strap, or one over a rail, blocks the via stacks
+from the rails up to M5.
+
+The supply pins are windows on the M5 straps, placed after the grid is built.
+Windows are 2.0 um tall, in rows across the partition at a pitch of 8.1 um.
+Rows alternate between ground and power at half that pitch, ground taking the
+outer rows, and the set is symmetric about the partition's middle so that the
+same top straps serve the mirrored north row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - window rows, centre (um from the partition's south edge)
+     - rows
+     - windows
+   * - ``VSS``
+     - 3.51 + 8.1 k, for k = 0 to 15 (3.51 to 125.01)
+     - 16
+     - 160, one on each of 10 straps in every row
+   * - ``VDD``
+     - 7.56 + 8.1 k, for k = 0 to 14 (7.56 to 120.96)
+     - 15
+     - 135, one on each of 9 straps in every row
+
+The top lands its M5 to M8 via stacks inside these windows and nowhere else
+on the partition. Over each partition it runs M8 straps of 0.48 um, one on
+every window row, ground straps centred on the ``VSS`` rows and power straps
+on the ``VDD`` rows, and joins them to the M9 straps above. The vias from M5
+to M8 are drawn at a cut pitch of 0.078 um and those from M8 to M9 at
+0.114 um, as the rule deck requires.
+
+The layouts of runs ``route-3`` and ``top-route-1`` predate these windows.
+Their partition pins are the full length of the M5 straps, and the top
+reaches them with 1 um M8 straps at a pitch of 16.2 um. The hand-off views of
+the base revision are those layouts.
+
+The top's static drop at the partitions' supply node is 9.05% on ``VDD`` and
+7.03% on ``VSS`` (run ``top-signoff-2``), against 2%. Inside the partition the
+drop is 0.54% on ``VDD`` and 0.79% on ``VSS`` (run ``signoff-4``), against
+1.0%. Both drops count the SRAMs at the 3.0 mW a macro that the
+specification's limits assume, so they are estimates.
+
+Pins
+----
+
+Every signal pin is on M5, 0.384 um long into the partition and at least
+0.288 um from its neighbours. The core port is on the south edge and every
+other pin on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span along the edge (um)
+     - ports
+   * - north
+     - 168
+     - 0.732 to 62.940
+     - ``up_*``, ``down_*``, ``cfg_*``, ``slice_id``, ``cluster_id``,
+       ``scan_*``, ``spike_clk``, ``spike_rst_n``
+   * - south
+     - 28
+     - 32.700 to 41.052
+     - ``core_spike_*``, ``core_axon_*``
+
+The pins of a bus are spread along the edge and interleaved with other
+ports. The order and position of every pin, west to east along each edge, is
+in the pin order file of the hand-off (``core_slice_pins.txt``), written from
+the routed layout. The clock, reset and scan pins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - x (um)
+   * - ``spike_clk``
+     - 54.012
+   * - ``spike_rst_n``
+     - 54.300
+   * - ``scan_en``
+     - 6.492
+   * - ``scan_in[0]`` to ``scan_in[3]``
+     - 5.052, 17.436, 51.996, 52.284
+   * - ``scan_out[0]`` to ``scan_out[3]``
+     - 17.148, 16.860, 52.572, 52.860
+
+All are on the north edge, at a pin centre 0.192 um inside it.
+
+Clocks
+------
+
+``spike_clk`` is the partition's only clock (1.176 ns in the functional mode,
+10 ns in shift). It enters at the north edge and drives one buffered tree to
+every register, clock gate and SRAM of the partition, with its skew between
+registers bounded at 30 ps. The SRAM clock pins are clocked early against the
+registers' mean, by 43.4 ps at SS, 30.9 ps at TT and 24.0 ps at FF. These
+leads are estimates, since the load of the SRAM clock pins comes from the
+typical view.
+
+The port budgets count from the mean clock arrival at the partition's
+registers (midway between early and late), so the top must bring
+``spike_clk`` to the partition's pin early by the partition's insertion
+delay. With an ideal edge at the pin, as in the timing views, that delay is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay
+     - late arrival at the registers
+   * - SS
+     - 175.2 ps
+     - 188.1 to 194.6 ps
+   * - TT
+     - 128.9 ps
+     - 136.1 to 143.8 ps
+   * - FF
+     - 102.9 ps
+     - 106.8 to 115.8 ps
+
+Behind the ``BUFx4_ASAP7_75t_R`` that drives the clock in the partition's
+sign-off constraints, the mean is 203.6 ps at SS, 144.9 ps at TT and 112.5 ps
+at FF after the driver's input.
+
+The budgets assume that the partition's registers and the top's registers
+have the same mean arrival. A difference comes out of one side's share, and
+the top's timing through the views accounts for it. Timed flat, with each
+copy's registers linked in, the means in run ``top-route-1`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers of
+     - SS
+     - FF
+   * - top
+     - 442.6 ps
+     - 241.8 ps
+   * - ``u_slice0``, ``u_slice4``
+     - 429.2 ps
+     - 235.6 ps
+   * - ``u_slice1``, ``u_slice5``
+     - 444.7 ps
+     - 249.6 ps
+   * - ``u_slice2``, ``u_slice6``
+     - 434.5 ps
+     - 245.8 ps
+   * - ``u_slice3``, ``u_slice7``
+     - 449.3 to 449.8 ps
+     - 258.4 to 258.9 ps
+
+The copies lie between 13.4 ps before and 7.2 ps after the top's
+registers at SS, and between 6.2 ps before and 17.1 ps after them at FF.
+Inside each copy the late arrivals lie within 6.5 ps at SS and 9.0 ps at FF.
+The late arrival at every register of the flat design is given in Run
+clock-skew.
+
+Resets
+------
+
+``spike_rst_n`` at the partition is the top's reset after its two-stage
+synchronizer (``u_spike_reset_sync``), active low and synchronous to
+``spike_clk``. The partition registers it at once and also takes it into its
+output registers through one gate. It must arrive within 0 to 600 ps of the
+partition's registers' mean clock arrival, the same bound at every copy, so
+the copies leave reset in the same cycle. In run ``top-route-1``, timed
+flat, it arrives 342.8 ps (``u_slice0``) to 585.8 ps (``u_slice3``) after
+that mean at SS, and 171.3 to 306.3 ps after it at FF.
+
+The top's own ``spike_rst_n`` pin is asynchronous and shared by the mesh.
+Its pulse width and its skew between neighbouring hubs are chip-level
+requirements, given in Interface (section Clocks and resets).
+
+Scan
+----
+
+Every flop of the partition is a scan flop on one of four ``spike_clk``
+chains. ``scan_en`` is 0 by case analysis in the functional mode and 1 in the
+shift mode, where both clocks run at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition chain
+     - flops
+     - output
+   * - 0
+     - 589
+     - inverted
+   * - 1
+     - 590
+     - true
+   * - 2
+     - 590
+     - true
+   * - 3
+     - 590
+     - true
+
+Chain ``c`` of ``u_slice<s>`` is top chain ``4s + c``, from ``scan_in[4s+c]``
+to ``scan_out[4s+c]`` through buffers only, so top chains 0 to 31 repeat the
+table. The top's own chains 32 to 35 hold 1,814, 1,815, 1,814 and 1,815
+``spike_clk`` flops (33 and 35 inverted), and chain 36 holds the 110
+``fabric_clk`` flops. No chain mixes clocks or ends on the first stage of a
+synchronizer. The lengths were traced on the final netlists by the scan shift
+tests (``scan-core_slice``, ``scan-spike_hub``), which shift without delays.
+
+Constraints for integration
+---------------------------
+
+The partition was signed off against the budgets of Partition port budgets
+(section Budgets), every input driven by ``BUFx2_ASAP7_75t_R``, the clock by
+``BUFx4_ASAP7_75t_R``, and every output loaded with 10 fF. A top that keeps
+within these at every copy needs no further check of the partition's side.
+The clock insertion delay above is part of the same contract.
+
+A top that goes beyond a budget, a driver or a load relies on the partition's
+own slack at that port, which the port budget reports of the hand-off list
+(``core_slice_ports_<mode>_<corner>.txt``), and must be timed through the
+partition's views or flat. The base top goes beyond them in several places.
+The arrivals below were timed flat, at SS and FF, against the mean of each
+copy's own registers. Unread ``down_flit`` bits are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget (ps)
+     - top-route-1 (ps)
+   * - ``core_*`` inputs
+     - 0 to 570
+     - -11.9 (``u_slice5/core_axon_ready``, SS) to 609.3
+       (``u_slice7/core_spike_neuron[2]``)
+   * - ``down_*``, ``up_credit``
+     - 0 to 400
+     - 44.5 to 773.1 (``u_slice4/down_flit[5]``)
+   * - ``cfg_*`` inputs
+     - 0 to 400
+     - 22.7 to 816.5 (``u_slice3/cfg_wdata[31]``)
+   * - ``cluster_id``
+     - 0 to 400
+     - 93.7 to 597.3
+   * - ``spike_rst_n``
+     - 0 to 600
+     - 171.3 to 585.8
+   * - ``scan_in``
+     - 0 to 353
+     - 33.6 to 712.2
+   * - input drivers
+     - ``BUFx2_ASAP7_75t_R`` or stronger
+     - 7 inputs on weaker ``INVx1`` or ``INVxp33`` cells (``cfg_valid`` of
+       six copies and ``u_slice0/cfg_wdata[8]``)
+   * - output loads
+     - 10 fF
+     - 164 of 696 outputs above 10 fF, at most 13.46 fF
+       (``u_slice2/up_flit[18]``)
+
+The longest of these, the configuration bus into ``u_slice3``, runs through
+15 buffers from ``u_bridge`` and still meets setup by 151.5 ps through the
+view, because the partition's own side of ``cfg_wdata`` is short. Every path
+across the boundary meets in the top's sign-off and in the flat timing. The
+tree and table budgets were set at two and a half times an estimate of
+160 ps (Partition port budgets, section Tree and table ports), and the base
+top's paths are longer than the budgets at every port class but the reset.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions, ``base`` and ``b0``, into
+``build/handoff/<revision>/core_slice`` and ``build/handoff/<revision>/spike_hub``.
+``make handoff-base`` and ``make handoff-b0`` make one revision. The views are
+written from the final layouts that the flow copies out (the DEF, netlist,
+parasitics and GDS of each level), and the IR reports are those of the level's
+whole sign-off run. The folder names of each input are make variables
+(``HANDOFF_BASE_CORE_SLICE_FINAL``, ``HANDOFF_B0_SPIKE_HUB_SIGNOFF`` and so
+on), as are the run names that the manifest records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - level
+     - contents
+   * - ``<level>.gds``
+     - both
+     - layout, with the partitions' GDS merged into the top's
+   * - ``core_slice.lef``
+     - partition
+     - abstract, every layer up to M5 blocked over the outline
+   * - ``core_slice_pins.txt``
+     - partition
+     - pin order and positions
+   * - ``core_slice_<corner>.lib``
+     - partition
+     - timing view at SS, TT and FF (``slow``, ``typical``, ``fast``)
+   * - ``<level>.v``
+     - both
+     - netlist of the final layout
+   * - ``<level>_<corner>.spef``
+     - both
+     - parasitics for each corner
+   * - ``<level>_<mode>.sdc``
+     - both
+     - the constraints of the ``func`` and ``shift`` modes as read on the
+       final layout at SS, with the reference pins of the port budgets
+   * - ``<level>_timing_<mode>_<corner>.txt``
+     - both
+     - setup and hold, worst paths, clock latency and skew, electrical
+       violators, unconstrained endpoints
+   * - ``<level>_ports_<mode>_<corner>.txt``
+     - both
+     - each port's outside delay and clock, and the worst setup and hold
+       slack through it
+   * - ``ir/``
+     - both
+     - static drop of ``VDD`` and ``VSS`` from the whole sign-off run, report
+       and node voltages
+   * - ``MANIFEST.txt``
+     - both
+     - sha256 and size of every file, the run or commit that made it, the
+       sign-off verdict and the timing summary
+
+Each timing view is written in a session of its own, from the partition's
+view constraints, which have no ``set_driving_cell`` lines: a driving cell
+on the clock port would be counted into every arc of the view. The timing
+reports read the parasitics before the constraints, as the sign-off does,
+so that the port budgets count from a register chosen on extracted clock
+wires. ASAP7 has one set of RC rules, so one extraction serves every corner
+and the three SPEF files of a level are the same, unless a corner's own is
+named (for example ``HANDOFF_B0_CORE_SLICE_FAST_SPEF``).
+
+A level fails, with ``FAIL`` and the reason on its last line, when:
+
+- an input is missing or empty, each missing file being named,
+- the sign-off run whose IR reports are taken did not read the same DEF (its
+  report lists the digest of every input),
+- the partition's pin order or abstract differs from the views that the top
+  was laid out with (``build/core_slice/abstract``), pin by pin,
+- a session of the layout tool stops, the parasitics or constraints warn, or
+  a cell has no timing view at the corner,
+- setup at SS, or hold at SS or FF, is negative in either mode.
+
+The typical corner and setup at FF are reported only. Constants on a
+partition's pins do not reach into its timing view, and the top's timing
+session warns of it (STA-3793). The views are written without case analysis
+and keep the arcs of both values, which can only be pessimistic, so the
+warning is listed in the report and does not fail the level.
+
+Each check was seen to fail on a bad input: the placed views as the top's
+views (pin order), a copy of the abstract with one ``VDD`` rectangle widened
+(abstract), the partition's sign-off run given to the top (layout), the
+functional period set to 500 ps (setup -419.2 ps at SS), and the B0 inputs
+before the ECO (missing files).
+
+The base revision
+~~~~~~~~~~~~~~~~~
+
+The timing of the hand-off views of the base revision, in the functional
+mode (the shift mode has more slack at every corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - ``core_slice``
+     - +256.8 ps
+     - +36.9 ps
+     - +352.9 ps
+     - +21.1 ps
+     - +396.3 ps
+     - +12.3 ps
+   * - ``spike_hub``
+     - +98.4 ps
+     - +23.4 ps
+     - +236.8 ps
+     - +16.9 ps
+     - +307.7 ps
+     - +9.9 ps
+
+The partition's figures include the paths into and out of its SRAMs, which
+are estimates: +349.7 ps of setup from an SRAM and +399.8 ps into one at SS,
+and +26.5 ps of hold into one at FF. The worst paths quoted above do not pass
+an SRAM, and no path from a port reaches one, so the partition's timing views
+carry no SRAM arc.
+
+Stepping B0
+~~~~~~~~~~~
+
+The B0 partition comes from an ECO on the routed base partition, and the B0
+top is the base top's layout with the B0 partition merged into its GDS. Both
+revisions therefore share the top's netlist, parasitics and placement, and
+the B0 partition must keep the base abstract and pin order exactly, which
+``make handoff`` checks. Its inputs are taken from
+``build/b0/core_slice/final`` and ``build/b0/spike_hub/final``, and its IR
+reports from the sign-off runs in ``build/signoff/core_slice_b0`` and
+``build/signoff/spike_hub_b0``. Until these exist ``make handoff-b0`` fails
+and names every missing file.
+
+What the views were checked against
+-----------------------------------
+
+The base partition's hand-off views are byte for byte the views that the top
+was laid out and signed off with. They were checked in two ways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - the top's whole sign-off (``top-signoff-2``), timed through the
+       partition's slow, typical and fast views
+     - setup +98.2 ps at SS (``u_output_north`` credit to the credit count
+       of ``u_output_south``), hold +25.6 ps at SS and +9.9 ps at FF, met in
+       both modes (its ir and drc checks are open)
+   * - flat timing of the same layout with every partition read from its own
+       netlist and parasitics (``flat-timing``)
+     - setup +98.4 ps at SS on the same path, hold +23.4 ps at SS and
+       +9.9 ps at FF
+
+Flat and through the views the figures agree to 2.2 ps, and paths inside a
+partition have the same slack flat as alone. On an earlier top, routed on the
+same partition, the views were 1 to 5 ps pessimistic at the boundary (Run
+flat-timing, sections Against the sign-off and Earlier layouts).
+
+Not checked:
+
+- the typical views against flat timing, and setup at FF,
+- crosstalk, since coupling capacitance is taken to ground,
+- separate parasitics for each corner,
+- the merged GDS of the B0 top against the B0 partition's GDS,
+- the B0 views in any way, since they do not exist yet,
+- the supply windows, which no layout has yet.
+
+The hand-off's own timing reports differ from the sign-off's by a few
+picoseconds (setup +256.8 ps against +259.6 ps, hold +12.3 ps against
++12.0 ps for the partition). The sign-off extracts its own parasitics,
+while the hand-off uses the flow's.

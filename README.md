@@ -56,7 +56,7 @@ records in `runs/` hold the report excerpts.
 | `tools/` | how each tool is invoked, the synthesis script and tool notes |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `designs/` | design descriptions for the sign-off command |
-| `doc/` | specification, interface, budgets, design review, verification, protocol models |
+| `doc/` | specification, interface, budgets, integration, design review, verification, protocol models |
 | `runs/` | run table and run records |
 
 ## Tools
