@@ -1,10 +1,13 @@
+ifndef ECO_MK
+ECO_MK := $(lastword $(MAKEFILE_LIST))
+
 # stepping B0: the frozen sources copied and patched, then the ECO on the
 # routed base partition
 B0_BUILD = build/b0
 B0_SOURCES = $(B0_BUILD)/src
 B0_PATCHES = $(wildcard eco/rtl.patch eco/bench.patch)
 
-.PHONY: b0-sources
+.PHONY: b0-sources synth-core_slice-b0
 
 # a fresh copy on every change of the frozen sources or the patches
 $(B0_SOURCES)/stamp: $(B0_PATCHES) $(wildcard rtl/*.v sim/*.v tb/*.sv tb/ref/*.sv tb/cells/*.v tests/*.sv)
@@ -15,3 +18,138 @@ $(B0_SOURCES)/stamp: $(B0_PATCHES) $(wildcard rtl/*.v sim/*.v tb/*.sv tb/ref/*.s
 	touch $@
 
 b0-sources: $(B0_SOURCES)/stamp
+
+# synthesis of the patched sources, as the base partition's
+B0_DESIGN = designs/core_slice-b0.json
+B0_SOURCE_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(B0_DESIGN)"))["files"])')
+B0_SYNTH = $(B0_BUILD)/synth
+
+$(B0_SYNTH)/core_slice.v: $(B0_SOURCES)/stamp $(B0_DESIGN) $(CORE_SLICE_SDC) tools/synth.tcl
+	$(call synthesize,core_slice,$(B0_SYNTH),constraints/core_slice_flow.sdc,$(B0_SOURCE_FILES),$(CORE_SLICE_VT),$(FLOW_DONT_USE))
+
+synth-core_slice-b0: $(B0_SYNTH)/core_slice.v
+
+# the routed base partition that the change is made on; a newly routed base
+# is given as ECO_BASE=FILE.odb, with its .sdc beside it
+ECO_BASE ?= $(CORE_SLICE_RESULTS)/6_final.odb
+ECO_BASE_SDC ?= $(ECO_BASE:.odb=.sdc)
+ECO_BASE_SPEF ?= $(ECO_BASE:.odb=.spef)
+
+# registers whose next state differs in B0; no new register is needed
+B0_REGISTERS = u_ingress_filter/hit_index* u_ingress_filter/hit_valid u_ingress_filter/miss
+
+B0_ECO = $(B0_BUILD)/eco
+B0_RESULTS = $(B0_ECO)/results/asap7/core_slice/b0
+B0_REPORTS = $(B0_ECO)/reports/asap7/core_slice/b0
+B0_FINAL = $(B0_BUILD)/final
+B0_ABSTRACT = $(B0_BUILD)/abstract
+
+# setup margin of the repair on the new cells, in ps, against the estimate by
+# placement that the repair reads before routing
+B0_SETUP_MARGIN = 20
+
+# settings that the ECO takes from the partition's flow as it stands
+B0_FLOW_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS \
+	PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL PYTHON_EXE
+
+# a base routed with other router hooks than the flow's present ones names
+# them here, since a hook that reworks the grid must not run on the ECO alone
+# (B0_BASE_HOOKS="PRE_DETAIL_ROUTE_TCL=$(abspath flow/core_slice/via_keepout.tcl)")
+B0_BASE_HOOKS ?=
+
+B0_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(CORE_SLICE_CONFIG)) \
+	WORK_HOME=$(abspath $(B0_ECO)) FLOW_VARIANT=b0 \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: eco-core_slice-b0 abstract-core_slice-b0 final-spike_hub-b0
+
+# fan-in cones of the changed registers in the new netlist
+$(B0_ECO)/cone.tcl: $(B0_SYNTH)/core_slice.v flow/core_slice/eco_cone.tcl
+	mkdir -p $(@D)
+	DESIGN_NAME=core_slice NETLIST_FILE=$< LEF_FILES="$(CORE_SLICE_LEFS)" LIB_FILES="$(CORE_SLICE_SLOW_LIBS)" \
+		ECO_REGISTERS="$(B0_REGISTERS)" CONE_FILE=$@ $(PNR) flow/core_slice/eco_cone.tcl > $(B0_ECO)/cone.txt 2>&1 \
+		|| (tail -20 $(B0_ECO)/cone.txt; exit 1)
+	grep -h '^eco cone:' $(B0_ECO)/cone.txt
+
+# the cones patched into the routed base, placed and routed with every base
+# cell held, then filled
+$(B0_RESULTS)/6_1_fill.odb: $(ECO_BASE) $(B0_ECO)/cone.tcl flow/core_slice/eco_patch.tcl
+	mkdir -p $(B0_RESULTS) $(B0_REPORTS)
+	$(B0_FLOW) $(B0_BASE_HOOKS) $(addprefix print-,$(B0_FLOW_SETTINGS)) | sed "s/^\([A-Z_]*\): \(.*\)$$/export \1='\2'/" > $(B0_ECO)/flow_settings.sh
+	. $(B0_ECO)/flow_settings.sh && RESULTS_DIR=$(abspath $(B0_RESULTS)) PLATFORM_DIR=$(PLATFORM_DIR) \
+		ECO_BASE=$(ECO_BASE) CONE_FILE=$(B0_ECO)/cone.tcl ECO_ODB=$@ ECO_REPORTS=$(B0_REPORTS) \
+		LIB_FILES="$(CORE_SLICE_SLOW_LIBS)" SDC_FILE=constraints/core_slice_flow.sdc RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+		DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) \
+		$(PNR) flow/core_slice/eco_patch.tcl > $(B0_ECO)/patch.txt 2>&1 || (tail -30 $(B0_ECO)/patch.txt; exit 1)
+	grep -h '^eco patch:' $(B0_ECO)/patch.txt
+	cp $(ECO_BASE_SDC) $(B0_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE_SDC) $(B0_RESULTS)/6_final.sdc
+
+# final report, netlist, parasitics and GDS by the flow's own finishing steps
+$(B0_FINAL)/core_slice.def: $(B0_RESULTS)/6_1_fill.odb
+	$(B0_FLOW) do-6_report do-gds
+	mkdir -p $(B0_FINAL)
+	for kind in def v spef sdc gds; do cp $(B0_RESULTS)/6_final.$$kind $(B0_FINAL)/core_slice.$$kind || exit 1; done
+
+# one file a corner, although the platform has a single set of extraction rules
+$(B0_FINAL)/core_slice_slow.spef $(B0_FINAL)/core_slice_fast.spef: $(B0_FINAL)/core_slice.def
+	$(foreach corner,slow fast,ODB_FILE=$(B0_RESULTS)/6_final.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		SPEF_FILE=$(B0_FINAL)/core_slice_$(corner).spef $(PNR) flow/write_spef.tcl > $(B0_ECO)/spef_$(corner).txt 2>&1 &&) true
+
+# the tag compare before and after, and the whole partition after, in a
+# session a corner: setup at the slow corner and hold at the fast one
+b0_libs = $(if $(filter slow,$(1)),$(CORE_SLICE_SLOW_LIBS),$(CORE_SLICE_FAST_LIBS))
+b0_path = ODB_FILE=$(1) SPEF_FILE=$(2) SDC_FILE=constraints/core_slice_func.sdc CORNER=$(3) LIB_FILES="$(call b0_libs,$(3))" \
+	ECO_REGISTERS="$(B0_REGISTERS)" $(PNR) flow/core_slice/eco_path.tcl > $(4) 2>&1
+b0_timing = ODB_FILE=$(B0_RESULTS)/6_final.odb SPEF_FILE=$(B0_FINAL)/core_slice_$(2).spef SDC_FILE=constraints/core_slice_$(1).sdc \
+	CORNER=$(2) LIB_FILES="$(call b0_libs,$(2))" $(PNR) flow/report_timing.tcl > $(B0_ECO)/timing_$(1)_$(2).txt
+
+$(B0_ECO)/timing.stamp: $(B0_FINAL)/core_slice_slow.spef
+	@$(foreach corner,slow fast,$(call b0_path,$(ECO_BASE),$(ECO_BASE_SPEF),$(corner),$(B0_ECO)/path_base_$(corner).txt) &&) true
+	@$(foreach corner,slow fast,$(call b0_path,$(B0_RESULTS)/6_final.odb,$(B0_FINAL)/core_slice_$(corner).spef,$(corner),$(B0_ECO)/path_b0_$(corner).txt) &&) true
+	@$(foreach mode,func shift,$(foreach corner,slow fast,$(call b0_timing,$(mode),$(corner)) &&)) true
+	grep -h -A3 '^Endpoint' $(B0_ECO)/path_base_slow.txt $(B0_ECO)/path_b0_slow.txt | grep -v '^--' | head -12
+	touch $@
+
+# the grid is never touched: its wiring in the DEF must equal the base's
+b0_supplies = sed -n '/^SPECIALNETS/,/^END SPECIALNETS/p' $(1)
+
+eco-core_slice-b0: $(B0_ECO)/timing.stamp
+	cmp <($(call b0_supplies,$(ECO_BASE:.odb=.def))) <($(call b0_supplies,$(B0_FINAL)/core_slice.def))
+	ODB_FILE=$(ECO_BASE) DEF_FILE=$(B0_ECO)/base_routed.def $(PNR) flow/write_def.tcl > $(B0_ECO)/base_routed.txt 2>&1
+	DEF_FILE=$(B0_FINAL)/core_slice.def LEF_FILES="$(CORE_SLICE_LEFS)" IMAGE_FILE=$(B0_FINAL)/core_slice.png \
+		IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/save_image.tcl
+
+# routed abstract, pin order and a timing view per corner, each in its own session
+abstract-core_slice-b0: eco-core_slice-b0
+	mkdir -p $(B0_ABSTRACT)
+	ODB_FILE=$(B0_RESULTS)/6_final.odb LEF_FILE=$(B0_ABSTRACT)/core_slice.lef \
+		PINS_FILE=$(B0_ABSTRACT)/core_slice_pins.txt $(PNR) flow/write_abstract.tcl
+	for corner in slow typical fast; do \
+		ODB_FILE=$(B0_RESULTS)/6_final.odb SDC_FILE=$(CORE_SLICE_VIEWS_SDC) SPEF_FILE=$(B0_FINAL)/core_slice.spef \
+		LIB_FILES="$$(case $$corner in slow) echo $(CORE_SLICE_SLOW_LIBS);; typical) echo $(CORE_SLICE_TYPICAL_LIBS);; \
+			fast) echo $(CORE_SLICE_FAST_LIBS);; esac)" \
+		LIBRARY_NAME=core_slice_$$corner LIB_FILE=$(B0_ABSTRACT)/core_slice_$$corner.lib \
+		$(PNR) flow/write_timing_view.tcl || exit 1; done
+
+# the routed top finished again with the B0 partition's views and GDS; its
+# own layout is the base's, written out once more as the start of [frozen]
+SPIKE_HUB_B0 = $(B0_BUILD)/spike_hub
+SPIKE_HUB_B0_RESULTS = $(SPIKE_HUB_B0)/results/asap7/spike_hub/b0
+SPIKE_HUB_B0_FINAL = $(SPIKE_HUB_B0)/final
+SPIKE_HUB_BASE ?= $(SPIKE_HUB_RESULTS)/6_final.odb
+
+final-spike_hub-b0: abstract-core_slice-b0
+	mkdir -p $(SPIKE_HUB_B0_RESULTS) $(SPIKE_HUB_B0_FINAL)
+	cp $(dir $(SPIKE_HUB_BASE))6_1_fill.odb $(dir $(SPIKE_HUB_BASE))6_1_fill.sdc $(dir $(SPIKE_HUB_BASE))6_final.sdc \
+		$(SPIKE_HUB_B0_RESULTS)/
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SPIKE_HUB_CONFIG)) \
+		WORK_HOME=$(abspath $(SPIKE_HUB_B0)) FLOW_VARIANT=b0 CORE_SLICE_VIEWS=$(abspath $(B0_ABSTRACT)) \
+		ADDITIONAL_GDS=$(abspath $(B0_FINAL)/core_slice.gds) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
+		DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_report do-gds
+	for kind in def v spef sdc gds; do cp $(SPIKE_HUB_B0_RESULTS)/6_final.$$kind $(SPIKE_HUB_B0_FINAL)/spike_hub.$$kind || exit 1; done
+	ODB_FILE=$(SPIKE_HUB_BASE) DEF_FILE=$(SPIKE_HUB_B0)/base_routed.def $(PNR) flow/write_def.tcl > $(SPIKE_HUB_B0)/base_routed.txt 2>&1
+
+endif
