@@ -105,3 +105,54 @@ equiv-spike_hub: $(SPIKE_HUB_EQUIV_SYNTH)/spike_hub.v $(SPIKE_HUB_EQUIV)/in/refe
 	cp -r $(SPIKE_HUB_EQUIV_SYNTH)/stages $(SPIKE_HUB_EQUIV)/in/stages
 	$(call equiv_job,$(SPIKE_HUB_EQUIV),spike_hub,spike_clk fabric_clk,,$(SPIKE_HUB_EQUIV_LIBS),"control_rule: off")
 	$(call equiv_run,$(SPIKE_HUB_EQUIV),0)
+
+# stepping B0: the ECO's netlist against the patched RTL, a damaged copy of it,
+# and the routed base against the frozen RTL, all from the routed databases
+ifndef ECO_MK
+include $(dir $(EQUIV_MK))../eco/eco.mk
+endif
+
+.PHONY: equiv-core_slice-b0 equiv-core_slice-b0-fault equiv-core_slice-base-routed
+
+B0_EQUIV = $(B0_BUILD)/equiv
+
+$(B0_EQUIV)/b0/in/reference.v: $(B0_SOURCES)/stamp $(B0_DESIGN) $(EQUIV_MK)
+	mkdir -p $(@D)
+	$(EQUIV_REF) --top core_slice $(addprefix --lib ,$(CORE_SLICE_SLOW_LIBS)) --remove-port scan_out \
+		--findings $(@D)/findings.txt -o $@ $(B0_SOURCE_FILES) > $(@D)/reference.txt 2>&1 \
+		|| (cat $(@D)/reference.txt; exit 1)
+
+$(B0_EQUIV)/base/in/reference.v: $(CORE_SLICE_SOURCES) designs/core_slice.json $(EQUIV_MK)
+	mkdir -p $(@D)
+	$(EQUIV_REF) --top core_slice $(addprefix --lib ,$(CORE_SLICE_SLOW_LIBS)) --remove-port scan_out \
+		--findings $(@D)/findings.txt -o $@ $(CORE_SLICE_SOURCES) > $(@D)/reference.txt 2>&1 \
+		|| (cat $(@D)/reference.txt; exit 1)
+
+# netlist of a database without the scan outputs: $(call b0_equiv_netlist,ODB,FOLDER[,MORE])
+b0_equiv_netlist = mkdir -p $(2)/in && ODB_FILE=$(1) NETLIST_FILE=$(2)/in/netlist.v DROP_PORTS='scan_out*' $(3) \
+	$(PNR) flow/write_netlist.tcl > $(2)/netlist.txt 2>&1 || (tail -20 $(2)/netlist.txt; exit 1)
+
+equiv-core_slice-b0: $(B0_FINAL)/core_slice.def $(B0_EQUIV)/b0/in/reference.v
+	$(call b0_equiv_netlist,$(B0_RESULTS)/6_final.odb,$(B0_EQUIV)/b0)
+	rm -rf $(B0_EQUIV)/b0/in/stages
+	cp -r $(B0_SYNTH)/stages $(B0_EQUIV)/b0/in/stages
+	$(call equiv_job,$(B0_EQUIV)/b0,core_slice,spike_clk,$(CORE_SLICE_EQUIV_CONSTANTS),$(CORE_SLICE_SLOW_LIBS))
+	$(call equiv_run,$(B0_EQUIV)/b0,0)
+
+# one AND gate of the tag compare made an OR gate must come out not equivalent
+equiv-core_slice-b0-fault: $(B0_FINAL)/core_slice.def $(B0_EQUIV)/b0/in/reference.v
+	$(call b0_equiv_netlist,$(B0_RESULTS)/6_final.odb,$(B0_EQUIV)/b0_fault,FAULT_UNIT=u_ingress_filter)
+	grep -h '^write netlist:' $(B0_EQUIV)/b0_fault/netlist.txt
+	cp $(B0_EQUIV)/b0/in/reference.v $(B0_EQUIV)/b0/in/reference.v.boxes $(B0_EQUIV)/b0_fault/in/
+	rm -rf $(B0_EQUIV)/b0_fault/in/stages
+	cp -r $(B0_SYNTH)/stages $(B0_EQUIV)/b0_fault/in/stages
+	$(call equiv_job,$(B0_EQUIV)/b0_fault,core_slice,spike_clk,$(CORE_SLICE_EQUIV_CONSTANTS),$(CORE_SLICE_SLOW_LIBS))
+	$(call equiv_run,$(B0_EQUIV)/b0_fault,1)
+
+# the routed base that the ECO starts from, against the frozen RTL
+equiv-core_slice-base-routed: $(B0_EQUIV)/base/in/reference.v
+	$(call b0_equiv_netlist,$(ECO_BASE),$(B0_EQUIV)/base)
+	rm -rf $(B0_EQUIV)/base/in/stages
+	cp -r $(CORE_SLICE_BUILD)/synth/stages $(B0_EQUIV)/base/in/stages
+	$(call equiv_job,$(B0_EQUIV)/base,core_slice,spike_clk,$(CORE_SLICE_EQUIV_CONSTANTS),$(CORE_SLICE_SLOW_LIBS))
+	$(call equiv_run,$(B0_EQUIV)/base,0)
