@@ -51,6 +51,13 @@ export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# supply pins: windows on the m5 straps, a row under each of the top's m8
+# straps
+export POST_PDN_TCL = $(SLICE_DIR)/supply_pins.tcl
+export SLICE_SUPPLY_PITCH = 8.1
+export SLICE_SUPPLY_STRAP = 0.48
+export SLICE_SUPPLY_WINDOW = 2.0
+
 # scan
 export SCAN_CHAINS = spike_clk 0 1 2 3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/scan_stitch.tcl

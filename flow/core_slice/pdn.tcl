@@ -4,8 +4,9 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# m1 rails under the rows, m4 and m5 straps on their tracks, supply pins on m5
-define_pdn_grid -name core_grid -voltage_domains CORE -pins M5
+# m1 rails under the rows, m4 and m5 straps on their tracks; the supply pins
+# are windows on the m5 straps, made after the grid (supply_pins.tcl)
+define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 
 # the m4 straps are one track wide and lie between two rails: a wider strap, or
