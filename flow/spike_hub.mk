@@ -43,9 +43,11 @@ $(SPIKE_HUB_STAMPS)/2_2_floorplan_macro: flow/spike_hub/partitions.tcl
 $(SPIKE_HUB_STAMPS)/2_3_floorplan_tapcell: flow/spike_hub/keepout.tcl
 $(SPIKE_HUB_STAMPS)/2_4_floorplan_pdn: flow/spike_hub/pdn.tcl
 $(SPIKE_HUB_STAMPS)/3_1_place_gp_skip_io: flow/spike_hub/router.tcl flow/core_slice/scan_stitch.tcl
-$(SPIKE_HUB_STAMPS)/4_1_cts: flow/spike_hub/clock_prepare.tcl flow/spike_hub/clock_repair.tcl $(SPIKE_HUB_SDC)
+$(SPIKE_HUB_STAMPS)/4_1_cts: flow/spike_hub/clock_prepare.tcl flow/spike_hub/clock_repair.tcl flow/scan_restitch.tcl \
+	$(SPIKE_HUB_SDC)
 $(SPIKE_HUB_STAMPS)/5_1_grt: flow/spike_hub/route_layers.tcl
-$(SPIKE_HUB_STAMPS)/5_2_route: flow/core_slice/via_keepout.tcl flow/core_slice/via_keepout_remove.tcl
+$(SPIKE_HUB_STAMPS)/5_2_route: flow/pre_detail_route.tcl flow/grid_cut_clearance.tcl flow/cell_cuts.py \
+	flow/core_slice/via_keepout.tcl flow/core_slice/via_keepout_remove.tcl
 $(SPIKE_HUB_STAMPS)/6_1_fill: flow/spike_hub/final_rc.tcl
 $(SPIKE_HUB_STAMPS)/%:
 	mkdir -p $(@D)

@@ -75,8 +75,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export HUB_UPPER_ADJUSTMENT = 0.10
 export PRE_GLOBAL_ROUTE_TCL = $(HUB_DIR)/route_layers.tcl
 
-# detailed route: signal v1 cuts kept off the grid's via arrays, as in the partition
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/core_slice/via_keepout.tcl
+# detailed route: grid v1 arrays cleared of cell cuts, and signal v1 cuts
+# kept off them, as in the partition
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/core_slice/via_keepout_remove.tcl
 
 # final: the partitions' GDS is merged into the top's; the srams inside them

@@ -1,0 +1,289 @@
+# the grid's m1 to m2 via arrays come within 30 nm, corner to corner, of v1
+# cuts drawn inside some cells (flops, clock gates, latches), which the rule
+# deck flags and the router cannot see. Such a cell moves to the nearest
+# free room in its row, at most 40 sites away. Where there is none, the array
+# is removed if its rail keeps another array, else it loses the cuts that
+# meet the cell's.
+set table [file join $::env(RESULTS_DIR) cell_cuts.tcl]
+if {![file exists $table]} {
+  exec $::env(PYTHON_EXE) [file join [file dirname [info script]] cell_cuts.py] --output $table \
+    {*}[glob $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds]
+}
+source $table
+set ::grid_cell_cuts $cell_cuts
+
+set block [ord::get_db_block]
+set ::clearance [expr {round(0.030 * [$block getDbUnitsPerMicron])}]
+set ::bucket [expr {[$block getDbUnitsPerMicron]}]
+
+# grid cuts by micron square
+set ::grid_cuts [dict create]
+set ::rail_arrays [dict create]
+set arrays 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] ne "M1"} continue
+      incr arrays
+      lassign [$box getViaXY] x y
+      dict lappend ::rail_arrays "[$net getName] $y" [list $x $box]
+      foreach cut [$via getBoxes] {
+        if {[[$cut getTechLayer] getName] ne "V1"} continue
+        set rect [list [expr {$x + [$cut xMin]}] [expr {$y + [$cut yMin]}] [expr {$x + [$cut xMax]}] [expr {$y + [$cut yMax]}]]
+        dict lappend ::grid_cuts "[expr {[lindex $rect 0] / $::bucket}] [expr {[lindex $rect 1] / $::bucket}]" [list $box $rect]
+      }
+    }
+  }
+}
+
+proc corner_conflict {a b clearance} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+  set dy [expr {max($by0 - $ay1, $ay0 - $by1)}]
+  expr {$dx >= 0 && $dy >= 0 && $dx * $dx + $dy * $dy < $::clearance * $::clearance}
+}
+
+# cuts of a cell at a given place
+proc placed_cuts {cuts transform_orient x y width height} {
+  switch $transform_orient {
+    R0 { set sx 1; set sy 1; set ox $x; set oy $y }
+    MX { set sx 1; set sy -1; set ox $x; set oy [expr {$y + $height}] }
+    MY { set sx -1; set sy 1; set ox [expr {$x + $width}]; set oy $y }
+    R180 { set sx -1; set sy -1; set ox [expr {$x + $width}]; set oy [expr {$y + $height}] }
+    default { error "grid cut clearance: a cell is placed $transform_orient" }
+  }
+  set placed {}
+  foreach cut $cuts {
+    lassign $cut x0 y0 x1 y1
+    set xa [expr {$ox + $sx * $x0}]
+    set xb [expr {$ox + $sx * $x1}]
+    set ya [expr {$oy + $sy * $y0}]
+    set yb [expr {$oy + $sy * $y1}]
+    lappend placed [list [expr {min($xa, $xb)}] [expr {min($ya, $yb)}] [expr {max($xa, $xb)}] [expr {max($ya, $yb)}]]
+  }
+  return $placed
+}
+
+# grid arrays that a cell's cuts would meet
+proc conflicts {placed} {
+  set found {}
+  foreach rect $placed {
+    set bx [expr {[lindex $rect 0] / $::bucket}]
+    set by [expr {[lindex $rect 1] / $::bucket}]
+    foreach i {-1 0 1} {
+      foreach j {-1 0 1} {
+        set key "[expr {$bx + $i}] [expr {$by + $j}]"
+        if {![dict exists $::grid_cuts $key]} continue
+        foreach entry [dict get $::grid_cuts $key] {
+          lassign $entry box grid_rect
+          if {[corner_conflict $grid_rect $rect $::clearance]} {
+            lappend found $box
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# occupied spans of each row
+set ::rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set ::core [$block getCoreArea]
+
+proc free_span {row low high self} {
+  if {$low < [$::core xMin] || $high > [$::core xMax]} {
+    return 0
+  }
+  foreach span [dict get $::rows $row] {
+    lassign $span x0 x1 other
+    if {$other ne $self && $x0 < $high && $x1 > $low} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth]}]
+set moved 0
+set doomed [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $cell_cuts [$master getName]]} continue
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+  set cuts [dict get $cell_cuts [$master getName]]
+  lassign [$inst getLocation] x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set hits [conflicts [placed_cuts $cuts $orient $x $y $width $height]]
+  if {![llength $hits]} continue
+
+  set row [[$inst getBBox] yMin]
+  set done 0
+  set steps {}
+  for {set step 1} {$step <= 40} {incr step} {
+    lappend steps $step [expr {-$step}]
+  }
+  foreach step $steps {
+    set new_x [expr {$x + $step * $site}]
+    if {![free_span $row $new_x [expr {$new_x + $width}] $inst]} continue
+    if {[llength [conflicts [placed_cuts $cuts $orient $new_x $y $width $height]]]} continue
+    $inst setLocation $new_x $y
+    set spans {}
+    foreach span [dict get $::rows $row] {
+      if {[lindex $span 2] eq $inst} {
+        lappend spans [list $new_x [expr {$new_x + $width}] $inst]
+      } else {
+        lappend spans $span
+      }
+    }
+    dict set ::rows $row $spans
+    incr moved
+    set done 1
+    break
+  }
+  if {!$done} {
+    foreach box $hits {
+      dict set doomed $box [$inst getName]
+    }
+  }
+}
+
+# an array goes only where its rail keeps another one
+set rails [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M1" || [$box dx] < [$box dy]} continue
+      dict lappend rails "[$net getName] [expr {([$box yMin] + [$box yMax]) / 2}]" [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set removed 0
+set thinned {}
+foreach box [dict keys $doomed] {
+  set net [[$box getSWire] getNet]
+  lassign [$box getViaXY] x y
+  set key "[$net getName] $y"
+  set span {}
+  if {[dict exists $rails $key]} {
+    foreach rail [dict get $rails $key] {
+      if {[lindex $rail 0] <= $x && $x <= [lindex $rail 1]} {
+        set span $rail
+      }
+    }
+  }
+  set others 0
+  if {[llength $span]} {
+    foreach entry [dict get $::rail_arrays $key] {
+      lassign $entry other_x other
+      if {$other ne $box && [lindex $span 0] <= $other_x && $other_x <= [lindex $span 1]} {
+        incr others
+      }
+    }
+  }
+  if {$others} {
+    set remaining {}
+    foreach entry [dict get $::rail_arrays $key] {
+      if {[lindex $entry 1] ne $box} {
+        lappend remaining $entry
+      }
+    }
+    dict set ::rail_arrays $key $remaining
+    odb::dbSBox_destroy $box
+    incr removed
+  } else {
+    lappend thinned $box
+  }
+}
+
+# the cuts of a rail's last array that meet no cell's cut, as one narrower array
+proc cell_cut_rects {box} {
+  set placed {}
+  set block [ord::get_db_block]
+  set area [$box getBox]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $::grid_cell_cuts [$master getName]]} continue
+    set bbox [$inst getBBox]
+    if {[$bbox xMax] < [$area xMin] - 200 || [$bbox xMin] > [$area xMax] + 200} continue
+    if {[$bbox yMax] < [$area yMin] - 200 || [$bbox yMin] > [$area yMax] + 200} continue
+    lassign [$inst getLocation] x y
+    lappend placed {*}[placed_cuts [dict get $::grid_cell_cuts [$master getName]] [$inst getOrient] $x $y \
+      [$master getWidth] [$master getHeight]]
+  }
+  return $placed
+}
+
+set narrowed 0
+set kept 0
+foreach box $thinned {
+  set via [$box getBlockVia]
+  set params [$via getViaParams]
+  lassign [$box getViaXY] x y
+  set columns [$params getNumCutCols]
+  set pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+  set placed [cell_cut_rects $box]
+  set clear {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set centre [expr {$x + round(($column - ($columns - 1) / 2.0) * $pitch)}]
+    set half [expr {[$params getXCutSize] / 2}]
+    set half_y [expr {[$params getYCutSize] / 2}]
+    set cut [list [expr {$centre - $half}] [expr {$y - $half_y}] [expr {$centre + $half}] [expr {$y + $half_y}]]
+    set free 1
+    foreach rect $placed {
+      if {[corner_conflict $cut $rect $::clearance]} {
+        set free 0
+      }
+    }
+    lappend clear $free
+  }
+
+  # the longest run of free cuts
+  set best_first -1
+  set best_count 0
+  set first -1
+  for {set column 0} {$column <= $columns} {incr column} {
+    if {$column < $columns && [lindex $clear $column]} {
+      if {$first < 0} {
+        set first $column
+      }
+    } elseif {$first >= 0} {
+      if {$column - $first > $best_count} {
+        set best_first $first
+        set best_count [expr {$column - $first}]
+      }
+      set first -1
+    }
+  }
+  if {!$best_count || $best_count == $columns} {
+    puts "grid cut clearance: the array at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) is its rail's last and keeps its cuts"
+    incr kept
+    continue
+  }
+
+  set name "[$via getName]_keep${best_count}"
+  set narrow [$block findVia $name]
+  if {$narrow eq "NULL"} {
+    set narrow [odb::dbVia_create $block $name]
+    $narrow setViaGenerateRule [$via getViaGenerateRule]
+    $params setNumCutCols $best_count
+    $narrow setViaParams $params
+  }
+  set centre [expr {$x + round(($best_first + ($best_count - 1) / 2.0 - ($columns - 1) / 2.0) * $pitch)}]
+  set swire [$box getSWire]
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $narrow $centre $y STRIPE
+  incr narrowed
+}
+puts "grid cut clearance: $moved cells moved along their rows, $removed of $arrays m1 to m2 via arrays removed, $narrowed narrowed, $kept left whole"
