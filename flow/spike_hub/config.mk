@@ -40,7 +40,8 @@ export PRE_TAPCELL_TCL = $(HUB_DIR)/keepout.tcl
 
 # power grid and layers
 export PDN_TCL = $(HUB_DIR)/pdn.tcl
-export HUB_FEED_PAIRS = 3
+export HUB_FEED_PAIRS = 5
+export HUB_PARTITION_STRAP = 0.48
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4

@@ -70,9 +70,30 @@ foreach centre [list $west_centre $east_centre] {
 # vias above m6 at the pitches the rule deck wants; the default arrays break its spacing rules
 add_pdn_connect -grid core_grid -layers {M1 M9} -cut_pitch 0.114
 
-# m8 straps only over the partitions, across their m5 supply pins; over a
-# channel they would stand in the way of the stacks from m9 to the rails
+# m8 straps only over the partitions, one on each row of the partition's
+# supply windows; over a channel they would stand in the way of the stacks
+# from m9 to the rails. The windows' rows are symmetric about the partition's
+# middle, so that one offset from the lower edge serves both rows.
+set windows {}
+foreach mpin [[[dict get $plan master] findMTerm VSS] getMPins] {
+  foreach box [$mpin getGeometry] {
+    lappend windows [expr {round(([$box yMin] + [$box yMax]) / 2.0)}]
+  }
+}
+set windows [lsort -integer -unique $windows]
+if {[llength $windows] < 2} {
+  error "partition grid: the partition's ground pins give [llength $windows] window rows"
+}
+set window_step [expr {[lindex $windows 1] - [lindex $windows 0]}]
+foreach low [lrange $windows 0 end-1] high [lrange $windows 1 end] {
+  if {$high - $low != $window_step} {
+    error "partition grid: the partition's ground windows are not evenly spaced ([hub_um $low] and [hub_um $high] um)"
+  }
+}
+set window_pitch [hub_um $window_step]
+set strap $::env(HUB_PARTITION_STRAP)
 define_pdn_grid -name partition_grid -macro -cells core_slice -voltage_domains CORE
-add_pdn_stripe -grid partition_grid -layer M8 -width 1.0 -spacing 1.0 -pitch 16.2 -offset 4.0
+add_pdn_stripe -grid partition_grid -layer M8 -width $strap -spacing [expr {$window_pitch / 2 - $strap}] \
+  -pitch $window_pitch -offset [expr {[hub_um [lindex $windows 0]] - $strap / 2}] -starts_with GROUND
 add_pdn_connect -grid partition_grid -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid partition_grid -layers {M8 M9} -cut_pitch 0.114
