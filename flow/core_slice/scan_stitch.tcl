@@ -121,8 +121,14 @@ proc output_net {block inst} {
 }
 
 # each clock's flops are cut into strips from west to east, one a chain; a
-# chain runs down the west half of its strip and back up the east half, so
-# that both ends lie at the north edge with the scan pins
+# chain runs down and up the columns of its strip in turn, an even number of
+# them, so that both ends lie at the north edge with the scan pins. Narrow
+# columns keep neighbours in the chain on one leaf of the clock tree, where a
+# shift path needs no hold delay.
+set columns [expr {[info exists ::env(SCAN_COLUMNS)] ? $::env(SCAN_COLUMNS) : 2}]
+if {$columns < 2 || $columns % 2} {
+  error "scan stitch: SCAN_COLUMNS must be even, not $columns"
+}
 set summary {}
 set chain_file [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach {clock} [dict keys $flops] {
@@ -148,23 +154,19 @@ foreach {clock} [dict keys $flops] {
     set first [expr {$count * $strip / $strips}]
     set last [expr {$count * ($strip + 1) / $strips - 1}]
     set group [lrange $members $first $last]
-    set middle [expr {[llength $group] / 2}]
-    set down {}
-    set up {}
-    foreach inst [lrange $group 0 [expr {$middle - 1}]] {
-      lassign [$inst getLocation] x y
-      lappend down [list $inst $x $y]
-    }
-    foreach inst [lrange $group $middle end] {
-      lassign [$inst getLocation] x y
-      lappend up [list $inst $x $y]
-    }
     set order {}
-    foreach item [lsort -integer -decreasing -index 2 $down] {
-      lappend order [lindex $item 0]
-    }
-    foreach item [lsort -integer -index 2 $up] {
-      lappend order [lindex $item 0]
+    for {set column 0} {$column < $columns} {incr column} {
+      set column_first [expr {[llength $group] * $column / $columns}]
+      set column_last [expr {[llength $group] * ($column + 1) / $columns - 1}]
+      set placed {}
+      foreach inst [lrange $group $column_first $column_last] {
+        lassign [$inst getLocation] x y
+        lappend placed [list $inst $y]
+      }
+      set direction [expr {$column % 2 ? "-increasing" : "-decreasing"}]
+      foreach item [lsort -integer $direction -index 1 $placed] {
+        lappend order [lindex $item 0]
+      }
     }
 
     # a synchronizer's first stage never drives the scan output

@@ -1,3 +1,6 @@
+# shift paths kept inside the tree's leaves before hold repair
+source [file join [file dirname [info script]] .. scan_restitch.tcl]
+
 # port budgets count from the registers' mean clock arrival once the tree stands
 set ::clock_tree_built 1
 source $::env(HUB_SDC)

@@ -57,6 +57,7 @@ export PLACE_DENSITY = 0.45
 
 # scan
 export SCAN_CHAINS = spike_clk 32 33 34 35 fabric_clk 36
+export SCAN_COLUMNS = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/core_slice/scan_stitch.tcl
 
 # clock tree: the partitions' clock pins are sinks, balanced with the
