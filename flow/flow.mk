@@ -46,7 +46,7 @@ $(CORE_SLICE_STAMPS)/2_1_floorplan: $(CORE_SLICE_CONFIG) flow/core_slice/outline
 $(CORE_SLICE_STAMPS)/2_2_floorplan_macro: flow/core_slice/macros.tcl
 $(CORE_SLICE_STAMPS)/2_4_floorplan_pdn: flow/core_slice/pdn.tcl flow/core_slice/supply_pins.tcl
 $(CORE_SLICE_STAMPS)/3_1_place_gp_skip_io: flow/core_slice/scan_stitch.tcl
-$(CORE_SLICE_STAMPS)/3_2_place_iop: flow/core_slice/pin_length.tcl
+$(CORE_SLICE_STAMPS)/3_2_place_iop: flow/core_slice/pin_access.tcl
 $(CORE_SLICE_STAMPS)/4_1_cts: flow/core_slice/cts.mk flow/core_slice/clock_prepare.tcl flow/core_slice/clock_repair.tcl \
 	$(CORE_SLICE_SDC)
 $(CORE_SLICE_STAMPS)/5_1_grt: flow/core_slice/route.mk

@@ -34,7 +34,8 @@ export IO_CONSTRAINTS = $(SLICE_DIR)/pins.tcl
 # tracks along each pin leave room to stagger the vias of neighbours
 export PLACE_PINS_ARGS = -min_distance 0.288
 export SLICE_PIN_LENGTH = 0.384
-export PRE_IO_PLACEMENT_TCL = $(SLICE_DIR)/pin_length.tcl
+export SLICE_PIN_STRAP_CLEARANCE = 0.1
+export PRE_IO_PLACEMENT_TCL = $(SLICE_DIR)/pin_access.tcl
 
 # sram columns
 export SLICE_WEST_ORIENTATION = MY

@@ -9,3 +9,7 @@ export POST_CTS_TCL = $(SLICE_DIR)/clock_repair.tcl
 export SLICE_SDC = $(PROJECT_DIR)/constraints/core_slice_flow.sdc
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
+
+# setup repair keeps the port buffers: without this it once took the buffer
+# of core_axon_ready away and left the port on a gate
+export SKIP_BUFFER_REMOVAL = 1
