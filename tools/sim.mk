@@ -12,7 +12,7 @@ SIM_RUN = timeout $(SIM_TIMEOUT_S) $(SIM) --threads $(SIM_THREADS) --seed $(SIM_
 TESTS_BUILD = build/tests
 
 .PHONY: scan-core_slice scan-core_slice-fault scan-spike_hub xprop xprop-core_slice xprop-spike_hub \
-	xprop-core_slice-fault
+	xprop-core_slice-fault mesh-pair
 
 # simulation: $(call sim_run,FOLDER,TOP,MORE_OPTIONS), which leaves the exit in FOLDER/run.status
 sim_run = start=$$(date +%s); status=0; \
@@ -121,3 +121,14 @@ xprop-core_slice-fault:
 	grep -q '^X on up_valid in cycle' $(XPROP_FAULT)/run.log
 	grep -q '^xprop: .* [1-9][0-9]* samples with X$$' $(XPROP_FAULT)/run.log
 	@echo "xprop-core_slice-fault: up_valid went unknown as it must"
+
+# two hubs, then a row of four, joined by their mesh links, on the RTL
+
+MESH_PAIR_BUILD = $(TESTS_BUILD)/mesh_pair
+
+mesh-pair:
+	mkdir -p $(MESH_PAIR_BUILD) && rm -f $(MESH_PAIR_BUILD)/run.status $(MESH_PAIR_BUILD)/run.log
+	printf '%s\n' sim/fakeram_256x64.v $(SPIKE_HUB_SOURCES) tb/ref/hub_model.sv tests/mesh_pair_tb.sv \
+		$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(MESH_PAIR_BUILD)/files.f
+	$(call sim_run,$(MESH_PAIR_BUILD),mesh_pair_tb,)
+	test "$$(cat $(MESH_PAIR_BUILD)/run.status)" = 0 && grep -qx 'mesh pair: PASS' $(MESH_PAIR_BUILD)/run.log
