@@ -60,15 +60,6 @@ early-spike_hub: abstract-placed-core_slice
 	mkdir -p $(CI_OUT)
 	set -o pipefail; $(SIGNOFF) run signoff/spike_hub.toml --early $(SPIKE_HUB_BUILD)/synth/spike_hub.v -D core_slice_views=$(CI_VIEWS) 2>&1 | tee $(CI_OUT)/spike_hub.early.log
 
-# two hubs, then a row of four, joined by their mesh links
-MESH_PAIR_BUILD = build/tests/mesh_pair
-mesh-pair:
-	mkdir -p $(MESH_PAIR_BUILD)
-	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module mesh_pair_tb \
-		-Mdir $(MESH_PAIR_BUILD) sim/fakeram_256x64.v $(SPIKE_HUB_SOURCES) tb/ref/hub_model.sv tests/mesh_pair_tb.sv \
-		$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(MESH_PAIR_BUILD)/build.log 2>&1 || (tail -20 $(MESH_PAIR_BUILD)/build.log; exit 1)
-	$(MESH_PAIR_BUILD)/Vmesh_pair_tb | tee $(MESH_PAIR_BUILD)/run.log
-
 # scan shift through the chains as stitched at global placement
 scan-core_slice-placed: global-place-core_slice
 	$(MAKE) --no-print-directory scan-core_slice CORE_SLICE_SCAN_ODB=$(CORE_SLICE_RESULTS)/3_3_place_gp.odb

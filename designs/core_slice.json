@@ -40,7 +40,8 @@
       "+test=tables",
       "+test=reset",
       "+test=stalls",
-      "+test=drops"
+      "+test=drops",
+      "+test=retention"
     ]
   },
   "spec": "doc/interface.rst",

@@ -76,7 +76,8 @@
       "+test=resets",
       "+test=errors",
       "+test=stalls",
-      "+test=local"
+      "+test=local",
+      "+test=retention"
     ]
   },
   "spec": "doc/interface.rst",

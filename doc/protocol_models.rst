@@ -491,9 +491,11 @@ Tests 7 and 8 check the allocator.
    local output stays idle. It picks east again and wins, and then input 0
    wins the local output. The local flit has lost 3 eligible cycles.
 
-   Stimulus: flits on the west and north inputs, on VC 0 to the east and
-   on VC 1 for the local port, with east and local credits held back and
-   returned one at a time so that both outputs are contested.
+   Stimulus: flits on the west and east inputs, on VC 0 to the north and
+   on VC 1 for the local port, with north and local credits held back and
+   returned one at a time so that both outputs are contested. A flit from
+   the north input may not turn east under dimension-order routing, so the
+   case of the model is built with the west and east inputs.
 
    Expected: every flit is delivered in order. While only these two inputs
    are active, no head waits more than 3 cycles in which it could be

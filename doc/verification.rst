@@ -43,6 +43,12 @@ Benches
      - ``test=drops``
      - misses and other slices' flits beyond the queue depth, followed by a
        good flit, with every credit returned
+   * - ``core_slice``
+     - ``test=retention``
+     - every word of both tables written, each group of four words upward or
+       downward, then a reset of 12 cycles and one of one cycle in
+       mid-traffic, with table requests offered inside the reset and in the
+       cycle the port rises; every word read back after each reset
    * - ``spike_hub``
      - ``test=workload``
      - idle latency from every input to every output, all four inputs
@@ -70,11 +76,18 @@ Benches
    * - ``spike_hub``
      - ``test=stalls``
      - a core stalled for 200 cycles beside full through traffic, short axon
-       stalls, a neighbour that stops taking flits
+       stalls, a neighbour that stops taking flits, a packet for a stalled
+       core holding up its row of the up tree
    * - ``spike_hub``
      - ``test=local``
      - the down tree and the up tree at one flit a cycle, round-robin at every
-       output
+       output, the allocator's longest wait
+   * - ``spike_hub``
+     - ``test=retention``
+     - four groups of four words in each of the 16 tables besides the words
+       that traffic reads (352 words), each group written upward or downward,
+       then the spike reset alone and the fabric reset alone in mid-traffic;
+       every written word read back after each
 
 Results
 -------
@@ -86,60 +99,125 @@ Results
      - ``core_slice``
      - ``spike_hub``
    * - bench runs passing
-     - 8 of 8
-     - 11 of 11
+     - 9 of 9
+     - 12 of 12
    * - line and branch coverage
      - 100% and 100%
      - 100% and 100%
    * - mutants caught (all / control)
-     - 29 of 30, 19 of 20
-     - 26 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 27 of 30, 20 of 20
    * - workload figures
      - ``egress_rate`` 1.000, ``filter_rate`` 1.000
      - ``mesh_rate`` 1.000, ``mesh_latency`` 4
 
-The partition's figures come from its whole sign-off run (``route-2``, see the
-run records). The hub's come from ``signoff run --only coverage,mutants`` on
-the RTL after the crossbar-cycle VC select.
+The workload figures come from the whole sign-off runs (``route-2`` for the
+partition, see the run records). The other figures come from the runs
+``verif-core_slice`` and ``verif-spike_hub``, made one after the other on the
+frozen RTL with ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants``. Before and after the retention, stall
+and allocator tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants before (all / control)
+     - mutants after (all / control)
+     - coverage before and after
+   * - ``core_slice``
+     - 29 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+     - 218 of 218 lines, 124 of 124 branches
+   * - ``spike_hub``
+     - 26 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+     - 464 of 464 lines, 248 of 248 branches
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-These mutants survive the benches. None is caught by a port check that the
-specification supports, and each stays listed until a better test catches it.
+Two survivors of the earlier runs now have a test that catches them. Both are
+caught by ``test=retention`` of their level.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - mutant
-     - why the benches miss it
+     - caught by
    * - ``core_slice``
-     - ``u_table_port.write`` inverted (``table_port.v``)
-     - the register is reloaded at every access start and read only after
-       that
-   * - ``core_slice``
-     - ``u_table_port`` reset stuck at 0 in its state register
-     - a write cut short by a reset completes afterwards, which the
-       specification allows, and the next access waits for it
+     - ``u_table_port.reading`` loses its reset (``table_port.v`` line 38)
+     - a table request in the cycle in which ``spike_rst_n`` is first sampled
+       high again. The table port is still in reset in that cycle, so the
+       request must be ignored. With the mutant it is performed without its
+       SRAM read, and ``cfg_done`` follows with no access outstanding.
    * - ``spike_hub``
-     - a reset constant inverted in ``table_port.v`` (SRAM write enable during
-       reset)
-     - the SRAM is written during reset only with a word that the bench then
-       rewrites before reading it
-   * - ``spike_hub``
-     - ``u_bridge.accept`` stuck at 1 at the address capture
-     - the address register is reloaded only while the handshake is idle, and
-       the fabric side holds it in that state
-   * - ``spike_hub``
-     - a slice's axon output register leaves reset with the port reset instead
-       of one cycle later
-     - the axon queue is empty at that point, so the output register loads
-       nothing visible
-   * - ``spike_hub``
-     - an SRAM ``ce_in`` stuck at 1
-     - reads with no consumer change no port; the sign-off command sets such
-       mutants aside only when its analysis finishes
+     - an SRAM ``ce_in`` stuck at 1 (egress SRAM 1 of slice 4)
+     - groups written downward. A write to the other SRAM of the table then
+       also lands in this one, on a word that is not written again. Written
+       upward, the corrupted word was rewritten by the write of its own half
+       before it was read.
+
+The remaining survivors change no port under any input sequence that the
+specification allows. Each stays listed, with the argument below.
+
+``core_slice``: ``u_table_port.write`` inverted (``table_port.v`` line 49)
+    The mutant inverts the register's output, and the inverted value is also
+    what the register reloads when no access starts. Between accesses the
+    register therefore toggles in every cycle. It is loaded with
+    ``cfg_write`` when an access starts and is read in one cycle only, the
+    cycle in which ``merging`` is high (the SRAM write, its enable and
+    ``cfg_done`` of a read). ``merging`` is high exactly two cycles after
+    the start, because ``reading`` follows ``start`` and ``merging`` follows
+    ``reading``, and a reset clears both. In that cycle the register has
+    toggled once since its load, so its inverted output equals
+    ``cfg_write``. No other logic reads it. The mutant is equivalent, and
+    the sign-off command's proof does not find the relation between the
+    register and the two state bits.
+
+``spike_hub``: reset value of ``sram_write`` inverted (``table_port.v`` line 38, slice 2)
+    During the slice's reset the mutant holds ``sram_write`` at 1, but the
+    SRAM enables are held at 0 by their own reset, so no SRAM is written,
+    and ``test=retention`` does not catch it. In the first cycle after
+    the slice's reset ``sram_write`` is still 1, which blocks a request in
+    that cycle, and in the second cycle it pulses ``cfg_done``. In the hub no
+    request can reach a slice in those cycles. ``cfg_regs`` is reset with
+    the slices, and the bridge accepts no request until the spike side has
+    been active for 32 cycles. The stray ``cfg_done`` reaches ``cfg_regs``
+    and the bridge's ``ack``, but the fabric side completes a transfer only
+    while it holds a request and sees the spike side active, neither of
+    which is true then. The stray ``ack`` can restart the bridge's count of
+    8 idle cycles after a fabric reset. That count ends at most about 31 ns
+    after the hub's reset ends, and the fabric side sees the spike side
+    active no earlier than 39 ns after it, so the first transfer is served
+    in the same cycle either way. The register that the stray done loads in
+    ``cfg_regs`` is reloaded by the next access before it is read.
+
+``spike_hub``: ``u_bridge.accept`` stuck at 1 at the address capture (``cfg_bridge.v`` line 141)
+    With the mutant the spike side copies the request's write bit, address
+    and data in every cycle instead of only when it accepts a request. The
+    fabric side changes these registers only when it starts a request, and
+    only after the spike side has been idle (neither busy nor acknowledging)
+    for the synchronizer delay, and for 8 cycles after a fabric reset. The
+    spike side uses the copies only from its acceptance until ``cfg_done``,
+    and is busy all that time, so the copies hold the accepted values in
+    every cycle in which they are used. ``cfg_regs`` decodes the address
+    for a slice's ``cfg_done`` in every cycle, but a slice raises
+    ``cfg_done`` only for an access in progress.
+
+``spike_hub``: a slice's axon output register reset by the port alone (``core_slice.v`` line 51, slice 6)
+    The mutant drops the retimed reset from the output register of the axon
+    queue, so the register leaves reset one cycle before the rest of the
+    slice. In that cycle the queue's pointers and ``hit_valid`` are still
+    held in reset, unless the reset lasted one cycle only, in which case
+    they hold the values from before it and a stale event is put out. The
+    specification requires ``spike_rst_n`` to be held low for at least 17
+    cycles, and the two-stage synchronizer passes it on to the slices with
+    at least 16. With any reset of two cycles or more at a slice, the queue
+    is empty and ``hit_valid`` is 0 in the cycle in question, and the
+    output stays low. The partition's ``test=reset`` resets the slice for
+    one cycle and fails on the same fault ("output active in reset").
 
 Own tests
 ---------
@@ -156,8 +234,11 @@ These tests stand beside the sign-off benches.
      - ``mesh-pair``
      - two hubs, then a row of four, joined by their links: reset releases up
        to 16 cycles apart in both orders (every sender ends with 8 credits per
-       VC, traffic at full rate), and a stalled core in the row (VC0 traffic
-       bound for it waits, nothing is lost after the core resumes)
+       VC, traffic at full rate), a shared reset of 17 cycles in mid-traffic
+       reaching neighbours 16 cycles apart in both orders (no flit reaches a
+       hub between its reset and its first credit on that link), and a
+       stalled core in the row (VC0 traffic bound for it waits, nothing is
+       lost after the core resumes)
    * - scan shift
      - ``scan-core_slice``, ``scan-spike_hub``
      - a pattern through every chain of the final netlist, with length and
@@ -200,20 +281,61 @@ become a directed test. Their state:
    * - reset releases 16 cycles apart, both orders
      - own test ``mesh-pair``
    * - reset pulse shorter than the assertion skew
-     - not covered: no test drives a short shared reset into skewed hubs
+     - own test ``mesh-pair`` (17-cycle reset, neighbours 16 cycles apart)
    * - reset in mid-traffic, neighbours reset alike
      - hub ``test=resets``
    * - VC0 flits waiting for a VC1 credit one hop before a stalled cluster
      - own test ``mesh-pair`` (row with a stalled core)
    * - a packet for a stalled core holding up its row's egress
-     - not covered
+     - hub ``test=stalls``
    * - down tree flit waiting on one stalled core of its mask
      - hub ``test=stalls``
    * - longest wait of an eligible head at the allocator (3 cycles)
-     - not covered as a bound; round-robin rotation is checked in hub
-       ``test=local``
+     - hub ``test=local``
    * - credit loop against a 6-flit VC
      - hub ``test=workload`` (``mesh_rate``)
+
+The directed tests for a short reset, a stalled core in the own cluster and
+the allocator's wait work as follows.
+
+Short shared reset
+    A row of four hubs carries traffic in both directions. The shared reset
+    is then held low for 17 cycles at each hub, with the hubs' delays
+    alternating between 0 and 16 cycles, so that every hub is in reset in
+    the same cycle only, and again with the delays swapped. Flits and
+    credits in flight are lost, and the scoreboard starts again once every
+    hub is in reset. A checker on every link between hubs fails when a flit
+    reaches a hub after its reset and before its first credit pulse on that
+    link. Afterwards every sender must hold 8 credits per VC, and traffic
+    must cross the row at one flit a cycle. With the pulse shortened to 3
+    cycles the checker fails, as the model predicts.
+
+Stalled core in the own cluster
+    Core 0 holds its axon port off. Core 1 streams a neuron whose first
+    descriptor is a packet for core 0 of the own cluster (a hit in its
+    subscription table) and whose other three lead to three sides. Once that
+    path is full, the packet for core 0 waits at the head of row 0 of the up
+    tree. Cores 2 and 3 then start streaming to the mesh as well, and cores
+    4 to 7 in row 1. Over a window of 100 cycles cores 1 to 3 must send
+    nothing into the mesh, and row 1 must send at least 90 packets, each of
+    its cores some. After core 0 takes events again, every packet and event
+    must be delivered, and the packets of one core on one output must carry
+    consecutive timesteps. The model routes no packet from the local input
+    back to the local output, so the bench expands these spikes itself.
+
+Allocator wait
+    The west and east inputs each carry VC0 flits to the north output and
+    VC1 flits for one core (west to core 2, east to core 3). The north
+    neighbour takes its flits at random with 30% probability, so the north
+    credits come back one at a time and both outputs stay contested. The
+    path from the local output to the cores is never backed up here, so a
+    VC1 head is eligible from the cycle it reaches the allocator, and its
+    grant is found from its axon event a fixed number of cycles later. A
+    lone flit of each stream first gives that latency. The bench counts the
+    cycles each head waited and fails when a head waits more than
+    ``wait_limit`` cycles (3). The longest wait seen is 3 cycles on both
+    inputs. With ``+wait_limit=2`` the run fails with ``allocator wait: VC1
+    head from east lost 3 eligible cycles, more than 2``.
 
 Not checked
 -----------
@@ -223,5 +345,12 @@ Not checked
 - The four-state test uses one seed, one traffic pattern and one cluster
   position, and checks control outputs only.
 - Drop counters are not driven to saturation (0xFFFF).
+- The hub's retention test reads back 352 words, not all 16,384. Every word
+  of a table goes through the same SRAMs, which the partition's retention
+  test reads back in full, and the hub's transfers take 8 to 20
+  ``fabric_clk`` cycles each, so a full read-back would take about a
+  minute of simulation for each reset.
+- The allocator's wait bound is checked for two inputs and the VC1 heads
+  only, as the model states it.
 - The equivalence of the top holds ``control_rule`` off, because of its two
   clocks, so glitches and crossings are left to the crossings check.

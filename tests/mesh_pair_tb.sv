@@ -3,6 +3,8 @@ module mesh_pair_tb;
 
   localparam int HUBS = 4;
   localparam int ROW = 1;
+  localparam int RESET_WIDTH = 17;
+  localparam int RESET_SKEW = 16;
 
   real period_ns = 1.176;
   logic spike_clk = 1'b0;
@@ -159,6 +161,7 @@ module mesh_pair_tb;
   end
 
   int failures = 0;
+  bit skewed_assertion = 0;
   longint cycle = 0;
   int low_cycles [HUBS];
   int since_rise [HUBS];
@@ -278,10 +281,11 @@ module mesh_pair_tb;
         for (int v = 0; v < 2; v++)
           if (in_credit[h][s][v] === 1'b1) begin
             if (linked(h, s)) begin
-              // a credit that reaches a hub still in reset is lost
-              if (in_reset(peer_of(h, s)))
+              // a credit that reaches a hub still in reset is lost, which only a skewed assertion allows
+              if (in_reset(peer_of(h, s)) && !skewed_assertion)
                 fail($sformatf("hub %0d sent a credit to hub %0d while that hub was in reset", h, peer_of(h, s)));
-              link_credit[peer_of(h, s)][opposite(s)][v]++;
+              if (!in_reset(peer_of(h, s)) || !skewed_assertion)
+                link_credit[peer_of(h, s)][opposite(s)][v]++;
             end else if (!in_reset(h)) begin
               send_credit[h][s][v]++;
             end
@@ -305,6 +309,25 @@ module mesh_pair_tb;
         end
       end
   end
+
+  // a flit that reaches a hub after its reset and before its first credit on that link overruns
+  // the credits it hands out
+  bit credit_seen [HUBS][4];
+
+  always @(posedge spike_clk)
+    for (int h = 0; h < HUBS; h++)
+      for (int s = 0; s < 4; s++)
+        if (in_reset(h)) begin
+          credit_seen[h][s] = 0;
+          if (skewed_assertion && linked(h, s))
+            for (int v = 0; v < 2; v++)
+              link_credit[h][s][v] = 0;
+        end else if (linked(h, s)) begin
+          if (in_valid[h][s] === 1'b1 && !credit_seen[h][s])
+            fail($sformatf("hub %0d took a flit on its %s side before handing out credits there", h, side_name(s)));
+          if (in_credit[h][s] != 2'b00)
+            credit_seen[h][s] = 1;
+        end
 
   // bench neighbours as receivers, taking every flit at once
 
@@ -451,6 +474,10 @@ module mesh_pair_tb;
           spike_rst_n[h] = 1'b1;
     end
     repeat (80) @(posedge spike_clk);
+    check_held($sformatf("releases %p", releases), active);
+  endtask
+
+  task automatic check_held(string what, logic [HUBS-1:0] active);
     for (int h = 0; h < HUBS; h++)
       if (active[h])
         for (int s = 0; s < 4; s++)
@@ -459,9 +486,59 @@ module mesh_pair_tb;
             if (linked(h, s) && !active[peer_of(h, s)])
               continue;
             if (held != VC_DEPTH)
-              fail($sformatf("releases %p: hub %0d %s side holds %0d credits on vc %0d", releases, h, side_name(s), held,
-                             v));
+              fail($sformatf("%s: hub %0d %s side holds %0d credits on vc %0d", what, h, side_name(s), held, v));
           end
+  endtask
+
+  // the shared reset at its shortest, reaching each hub after its own delay, in mid-traffic. flits and
+  // credits in flight are lost, so the scoreboard starts again once every hub is in reset
+  task automatic skewed_pulse(int delays[HUBS]);
+    int latest = 0;
+    real rate_east;
+    real rate_west;
+    for (int h = 0; h < HUBS; h++)
+      if (delays[h] > latest)
+        latest = delays[h];
+    for (int i = 0; i < 400; i++) begin
+      send_queue[0][WEST].push_back(flit_to(3, 1, 8'h01, i));
+      send_queue[3][EAST].push_back(flit_to(-3, -1, 8'h01, 2048 + i));
+    end
+    repeat (150) @(posedge spike_clk);
+    skewed_assertion = 1;
+    for (int t = 0; t <= latest + RESET_WIDTH; t++) begin
+      @(posedge spike_clk);
+      #0.2;
+      for (int h = 0; h < HUBS; h++) begin
+        if (t == delays[h])
+          spike_rst_n[h] = 1'b0;
+        if (t == delays[h] + RESET_WIDTH)
+          spike_rst_n[h] = 1'b1;
+      end
+      if (spike_rst_n == '0) begin
+        for (int h = 0; h < HUBS; h++)
+          for (int s = 0; s < 4; s++) begin
+            send_queue[h][s].delete();
+            for (int e = 0; e < 32; e++)
+              expect_q[h * 4 + s][e].delete();
+          end
+        for (int h = 0; h < HUBS; h++)
+          for (int c = 0; c < 8; c++)
+            axon_expect[h][c].delete();
+        expected = 0;
+      end
+    end
+    repeat (80) @(posedge spike_clk);
+    skewed_assertion = 0;
+    check_held($sformatf("%0d-cycle reset, delays %p", RESET_WIDTH, delays), '1);
+    fork
+      stream(0, WEST, 3, 1, 3, NORTH, 300, rate_east);
+      stream(3, EAST, -3, -1, 0, SOUTH, 300, rate_west);
+    join
+    drain("skewed reset");
+    $display("%0d-cycle reset, delays %p: %0.3f flits a cycle east, %0.3f west", RESET_WIDTH, delays, rate_east,
+             rate_west);
+    if (rate_east < 1.0 || rate_west < 1.0)
+      fail("row traffic below one flit a cycle after a skewed reset");
   endtask
 
   task automatic stream(int from_hub, int from_side, int x, int y, int to_hub, int to_side, int count,
@@ -533,6 +610,10 @@ module mesh_pair_tb;
       if (rate_east < 1.0 || rate_west < 1.0)
         fail("row traffic below one flit a cycle");
     end
+
+    // the shortest reset with neighbours 16 cycles apart, each hub first and last
+    skewed_pulse('{0, RESET_SKEW, 0, RESET_SKEW});
+    skewed_pulse('{RESET_SKEW, 0, RESET_SKEW, 0});
 
     // a stalled core in hub 3 holds up VC0 traffic for it in hub 2, and traffic queued behind it
     begin
