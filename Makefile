@@ -8,6 +8,7 @@ include tools/sim.mk
 include flow/flat.mk
 include model/model.mk
 include eco/eco.mk
+include eco/bench.mk
 include flow/handoff.mk
 
 # the model checker comes from a Debian package
@@ -66,16 +67,28 @@ scan-core_slice-placed: global-place-core_slice
 
 # every level from RTL to GDS, the whole sign-off of each, then the project's
 # own checks on the final layouts; the partition comes first, since the top
-# reads its abstract, views and sign-off report
+# reads its abstract, views and sign-off report. Stepping B0 follows, made
+# from the base layouts. From the top on, every step runs even where one
+# before it failed, and a step that fails is listed in build/signoff/failed.
+# No line holds both a sign-off run and $(MAKE), so make -n runs nothing.
+SIGNOFF_FAILED = build/signoff/failed
+signoff_step = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) 2>&1 | tee build/signoff/$(1).log \
+	|| echo "sign-off $(1)" >> $(SIGNOFF_FAILED)
+
 signoff:
 	mkdir -p build/signoff
+	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory abstract-core_slice
 	set -o pipefail; $(SIGNOFF) run signoff/core_slice.toml --out build/signoff/core_slice 2>&1 | tee build/signoff/core_slice.log
 	$(MAKE) --no-print-directory final-spike_hub
-	set -o pipefail; status=0; \
-	$(SIGNOFF) run signoff/spike_hub.toml --out build/signoff/spike_hub 2>&1 | tee build/signoff/spike_hub.log || status=1; \
-	$(MAKE) --no-print-directory -k signoff-own-checks || status=1; \
-	exit $$status
+	set -o pipefail; $(call signoff_step,spike_hub)
+	$(MAKE) --no-print-directory -k signoff-own-checks || echo "own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory final-spike_hub-b0 || echo "layout b0" >> $(SIGNOFF_FAILED)
+	set -o pipefail; $(call signoff_step,core_slice-b0)
+	set -o pipefail; $(call signoff_step,spike_hub-b0)
+	$(MAKE) --no-print-directory -k signoff-own-checks-b0 || echo "own checks b0" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: every step passed"
 
 signoff-own-checks: scan-core_slice scan-spike_hub xprop flat-timing clock-skew check-core_slice check-spike_hub threshold-final
 
@@ -94,7 +107,60 @@ threshold-core_slice-fault: global-place-core_slice
 	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(CORE_SLICE_BUILD)/global_placed.def > $(CORE_SLICE_BUILD)/all_slvt.def
 	if $(call threshold_check,$(CORE_SLICE_BUILD)/all_slvt.def); then echo "slvt check passed a design of slvt cells alone"; exit 1; fi
 
-CI_STEPS = lock bench mesh-pair xprop xprop-core_slice-fault check-core_slice-placed scan-core_slice-placed threshold-core_slice-placed threshold-core_slice-fault \
+# the same checks on stepping B0, with its layouts, netlists and sources, each
+# into a folder of its own so that the base results stay
+B0_CHECKS = build/b0/checks
+B0_SCAN_BUILD = $(TESTS_BUILD)/scan-b0
+B0_HUB_SOURCE_FILES = $(shell python3 -c 'import json; print(*json.load(open("designs/spike_hub-b0.json"))["files"])')
+
+.PHONY: signoff-own-checks-b0 scan-core_slice-b0 scan-spike_hub-b0 xprop-b0 check-core_slice-b0 threshold-final-b0
+
+signoff-own-checks-b0: scan-core_slice-b0 scan-spike_hub-b0 xprop-b0 flat-timing-b0 clock-skew-b0 check-core_slice-b0 \
+	threshold-final-b0
+
+scan-core_slice-b0:
+	$(MAKE) --no-print-directory scan-core_slice SCAN_BUILD=$(B0_SCAN_BUILD) CORE_SLICE_SCAN_NETLIST=$(B0_FINAL)/core_slice.v
+
+scan-spike_hub-b0:
+	$(MAKE) --no-print-directory scan-spike_hub SCAN_BUILD=$(B0_SCAN_BUILD) CORE_SLICE_SCAN_NETLIST=$(B0_FINAL)/core_slice.v \
+		SPIKE_HUB_SCAN_NETLIST=$(SPIKE_HUB_B0_FINAL)/spike_hub.v
+
+xprop-b0: $(B0_SOURCES)/stamp
+	$(MAKE) --no-print-directory xprop XPROP_BUILD=$(TESTS_BUILD)/xprop-b0 \
+		CORE_SLICE_SOURCES="$(B0_SOURCE_FILES)" SPIKE_HUB_SOURCES="$(B0_HUB_SOURCE_FILES)"
+
+# the B0 partition exists only as routed. The floorplan check counts fill
+# cells into the utilization and stops at the first routed signal net, so it
+# reads a copy of the final DEF without fill cells and signal wiring, and the
+# layers of that wiring are checked on the DEF itself.
+placed_copy = awk 'NR == FNR { if (/^COMPONENTS /) inside = 1; else if (/^END COMPONENTS/) inside = 0; \
+		else if (inside && $$1 == "-" && $$3 ~ /^(DECAP|FILLER)/) fills++; next } \
+	/^COMPONENTS / { print "COMPONENTS", $$2 - fills, ";"; section = "components"; next } \
+	/^NETS / { section = "nets" } \
+	/^END (COMPONENTS|NETS)/ { section = "" } \
+	section == "components" && $$1 == "-" && $$3 ~ /^(DECAP|FILLER)/ { next } \
+	section == "nets" && ($$1 == "NEW" || ($$1 == "+" && $$2 == "ROUTED")) { if ($$NF == ";") print "      ;"; next } \
+	{ print }' $(1) $(1) > $(2)
+
+check-core_slice-b0:
+	mkdir -p $(B0_CHECKS)
+	$(call placed_copy,$(B0_FINAL)/core_slice.def,$(B0_CHECKS)/core_slice_cells.def)
+	set -o pipefail; DEF_FILE=$(B0_CHECKS)/core_slice_cells.def LEF_FILES="$(CORE_SLICE_LEFS)" CONFIG_FILE=$(CORE_SLICE_CONFIG) \
+		$(OPENROAD) -no_splash -exit flow/check_floorplan.tcl 2>&1 | tee $(B0_CHECKS)/check_core_slice.txt
+	sed -n '/^NETS /,/^END NETS/p' $(B0_FINAL)/core_slice.def > $(B0_CHECKS)/core_slice_nets.def
+	test -s $(B0_CHECKS)/core_slice_nets.def
+	if grep -E '^ *(\+ ROUTED|NEW) M[6-9] |VIA(56|67|78|89)' $(B0_CHECKS)/core_slice_nets.def | head -5 | grep .; then \
+		echo "FAIL: signal wiring above M5 in $(B0_FINAL)/core_slice.def"; exit 1; fi
+	@echo "pass: signal wiring of $(B0_FINAL)/core_slice.def up to M5"
+
+threshold-final-b0:
+	mkdir -p $(B0_CHECKS)
+	set -o pipefail; $(call threshold_check,$(B0_FINAL)/core_slice.def) 2>&1 | tee $(B0_CHECKS)/threshold_core_slice.txt
+	set -o pipefail; DEF_FILE=$(SPIKE_HUB_B0_FINAL)/spike_hub.def \
+		LEF_FILES="$(filter-out %/core_slice.lef,$(SPIKE_HUB_LEFS)) $(B0_ABSTRACT)/core_slice.lef" \
+		$(OPENROAD) -no_splash -exit flow/check_threshold.tcl 2>&1 | tee $(B0_CHECKS)/threshold_spike_hub.txt
+
+CI_STEPS = lock bench bench-b0 mesh-pair xprop xprop-core_slice-fault check-core_slice-placed scan-core_slice-placed threshold-core_slice-placed threshold-core_slice-fault \
 	early equiv-core_slice equiv-core_slice-fault equiv-spike_hub
 
 # every step must pass; the last line counts them for the CI log

@@ -222,16 +222,23 @@ specification allows. Each stays listed, with the argument below.
 Own tests
 ---------
 
-These tests stand beside the sign-off benches.
+These tests stand beside the sign-off benches. ``make signoff`` runs the
+scan, four-state, flat timing, clock skew, floorplan and SLVT checks on the
+final layouts of each revision (``signoff-own-checks`` and
+``signoff-own-checks-b0``). The B0 targets read the B0 partition's netlist,
+DEF and parasitics, the B0 top and the patched sources, and write into
+folders of their own, so the base results are kept.
 
 .. list-table::
    :header-rows: 1
 
    * - test
      - make target
+     - on B0
      - checks
    * - mesh pair
      - ``mesh-pair``
+     - not run
      - two hubs, then a row of four, joined by their links: reset releases up
        to 16 cycles apart in both orders (every sender ends with 8 credits per
        VC, traffic at full rate), a shared reset of 17 cycles in mid-traffic
@@ -241,31 +248,41 @@ These tests stand beside the sign-off benches.
        lost after the core resumes)
    * - scan shift
      - ``scan-core_slice``, ``scan-spike_hub``
+     - ``scan-core_slice-b0``, ``scan-spike_hub-b0``
      - a pattern through every chain of the final netlist, with length and
-       polarity taken from the netlist
+       polarity taken from the netlist; the top runs with the partition's
+       netlist at every instance
    * - four-state reset
      - ``xprop``
+     - ``xprop-b0``
      - no control output is unknown after reset, on the RTL of both levels
    * - equivalence
      - ``equiv-core_slice``, ``equiv-spike_hub``
+     - ``equiv-core_slice-b0``
      - the globally placed partition (scan stitched, ``scan_en`` held at 0)
-       and the synthesized top against the RTL
+       and the synthesized top against the RTL; on B0, the routed partition
+       after the ECO against the patched RTL
    * - floorplan and scan targets
      - ``check-core_slice``, ``check-spike_hub``
+     - ``check-core_slice-b0``
      - utilization, outline, macro places and orientations, pin sides,
        routing layers, chains, keep-out and channels
    * - SLVT share
-     - ``threshold-core_slice-placed``
+     - ``threshold-core_slice-placed``, ``threshold-final``
+     - ``threshold-final-b0``
      - at most 35% of logic cells
    * - flat timing
-     - ``flat-timing``
-     - the top with every partition's netlist and parasitics at its instance
+     - ``flat-timing``, ``clock-skew``
+     - ``flat-timing-b0``, ``clock-skew-b0``
+     - the top with every partition's netlist and parasitics at its instance,
+       in both modes at SS and FF, and the clock arrival at every register,
+       clock gate and SRAM
 
 Each own check has a target that damages its input and passes only when the
 check fails (``equiv-core_slice-fault``, ``scan-core_slice-fault``,
-``xprop-core_slice-fault``, ``threshold-core_slice-fault``), except the
-floorplan checks, whose failure on a damaged layout is recorded in the run
-records.
+``xprop-core_slice-fault``, ``threshold-core_slice-fault``,
+``flat-timing-fault``, ``clock-skew-fault``), except the floorplan checks,
+whose failure on a damaged layout is recorded in the run records.
 
 Model counterexamples
 ---------------------
@@ -354,3 +371,228 @@ Not checked
   only, as the model states it.
 - The equivalence of the top holds ``control_rule`` off, because of its two
   clocks, so glitches and crossings are left to the crossings check.
+
+Stepping B0
+-----------
+
+Stepping B0 adds wildcard subscriptions to the filter (Interface, section
+Stepping B0). Both levels are verified in B0 by the same testbenches, patched
+together with the RTL. The reference models take the revision as a
+parameter, ``+revision=base`` (the default) or ``+revision=b0``. At B0 an
+entry with bit 30 set hits from every source cluster and delivers its axon
+base plus the source cluster, modulo 4,096. At base the models are unchanged.
+
+The B0 design files (``core_slice-b0``, ``spike_hub-b0``) run every base test
+with the model at B0, followed by the B0 tests below. Because the random
+entries of the base tests draw bit 30 at random, about half of their
+subscriptions are wildcard entries in B0. ``make bench-b0`` runs the benches,
+coverage and mutants of both levels on the patched copy, then the base
+benches, and compares the workload figures.
+
+Each B0 test also computes its expected hits and indices from the
+specification without the model and stops at the first difference from the
+model's prediction, so that an error in the model cannot pass unseen. The test
+then counts the axon events that the design delivers.
+
+B0 tests
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - what it checks
+   * - ``core_slice``
+     - ``test=wildcard``
+     - 12 tags in their own sets, each from all 16 source clusters in random
+       order at full rate: wildcard entries, a wildcard entry that is not
+       valid, and exact entries. Then axon bases 4,080, 4,081, 4,088, 4,094,
+       4,095, 0, 15 and 2,048 from all 16 clusters, where the sum wraps past
+       4,095, and exact entries at 4,080 and 4,095, which take no offset
+   * - ``core_slice``
+     - ``test=ways``
+     - all 256 arrangements of four kinds of way in one set (exact for the
+       packet's cluster, wildcard, exact for another cluster, wildcard but not
+       valid), each looked up from three clusters, so that the lowest hitting
+       way wins in every order of exact and wildcard entries
+   * - ``core_slice``
+     - ``test=wildcard_tables``
+     - bit 30 set and clear at every address bit over the configuration port,
+       the bit alone and all bits but it in both halves of an SRAM word, and
+       lookups from random clusters while bit 30 and the cluster field are
+       rewritten in the ways they read
+   * - ``spike_hub``
+     - ``test=local +then=wildcard``
+     - after the base test ``local``, wildcard entries written and read back
+       over AHB-Lite in all eight slices, a different way in each, with bases
+       up to 4,095 and an exact entry of one cluster above the wildcard entry
+       in slices 0 to 2 and below it in slices 5 to 7. One tag from all 16
+       source clusters through the four mesh inputs to every slice, twice, and
+       a tag whose wildcard entry is not valid
+
+The hub's wildcard test follows another test in the same run, because a
+bench has at most 12 runs. The hub's random entries stand 16 axon bases apart
+in B0. The hub's model tells the events of its four mesh inputs apart by
+their index, and with a step of one, a wildcard hit from one input could give
+the index of another entry's hit from another input.
+
+Runs outside sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+These targets run the B0 tests in the simulator on the base RTL and on
+damaged copies. Each passes only when every run ends as stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - design
+     - model
+     - must
+   * - ``bench-b0-base``
+     - base RTL
+     - base
+     - pass: bit 30 is stored and read back and takes no part in the compare
+   * - ``bench-b0-fault``
+     - base RTL
+     - B0
+     - fail, in each of the four partition tests and the hub test
+   * - ``bench-b0-fault``
+     - B0 RTL
+     - base
+     - fail, in ``wildcard``, ``ways`` and ``wrap`` of the partition and in
+       the hub test
+   * - ``bench-b0-fault``
+     - B0 RTL, the table port dropping bit 30 of every write
+     - B0
+     - fail in ``wildcard_tables`` on a read-back
+   * - ``bench-b0-fault``
+     - a B0 report with ``bench_filter_rate`` changed to 0.999
+     -
+     - fail the figure comparison
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``core_slice-b0``
+     - ``spike_hub-b0``
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - line and branch coverage
+     - 100% and 100%
+     - 100% and 100%
+   * - mutants caught (all / control)
+     - 29 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+   * - workload figures, base and B0
+     - ``egress_rate`` 1.000 and 1.000, ``filter_rate`` 1.000 and 1.000
+     - ``mesh_rate`` 1.000 and 1.000, ``mesh_latency`` 4 and 4
+
+The figures come from one ``make bench-b0`` run on the committed benches
+(``bench-b0-1``), which also ran the base benches and compared the workload
+figures (2 equal at each level).
+
+The surviving mutants are those listed for the base revision:
+``u_table_port.write`` inverted in the partition, and in the hub the reset
+constant of ``table_port.v``, ``u_bridge.accept`` stuck at 1 and the axon
+output register's reset. No mutant of the standard
+draw falls on the wildcard compare or the index adder. Two further draws of
+the partition (``--seed 2`` and ``--seed 3``) caught 49 and 50 of 50, among
+them the wildcard offset forced on (``|(first & any_cluster)`` stuck at 1)
+and a way's cluster match stuck at 0. The one survivor of ``--seed 2`` lies in
+the egress path (``u_egress_lookup.tail_valid`` stuck at 1 in
+``tail_valid & reading``), which B0 does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - axon events, model at B0
+     - axon events, model at base
+   * - partition ``wildcard``, 192 lookups of the tags
+     - 99
+     - 9
+   * - partition ``wildcard``, 160 lookups at the top of the range
+     - 130
+     - 10
+   * - partition ``ways``, 768 lookups
+     - 655
+     - 381
+   * - hub ``wildcard``, per core
+     - 32 in every core
+     - 4, or 2 in cores 3 and 4
+
+Own checks on B0
+~~~~~~~~~~~~~~~~
+
+``make signoff-own-checks-b0`` runs the own checks on the outputs of
+``final-spike_hub-b0``. Scan shift and the four-state test run as at base,
+on the B0 netlists and the patched sources. Flat timing and clock skew read
+the B0 top (the base top finished with the B0 partition's views and GDS)
+with the B0 partition's netlist and parasitics at every instance. Each
+partition file is paired by its SHA-256 digest with the record that
+``final-spike_hub-b0`` writes when it finishes the B0 top
+(``6_final_core_slice.sha256`` beside its results). The B0 top's first
+database is a copy of the base's, so its final netlist and parasitics are
+used only while that copy equals the base route, and are extracted again
+otherwise.
+
+The B0 partition exists only as routed. The floorplan check counts fill
+cells into the utilization and cannot read routed signal nets, so
+``check-core_slice-b0`` gives it a copy of the final DEF without fill cells
+and signal wiring, and checks on the DEF itself that no signal wiring lies
+above M5. ``check-spike_hub`` is not run on B0, because the B0 top keeps the
+base top's floorplan, which the frozen check of its sign-off run compares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``core_slice-b0``
+     - ``spike_hub-b0``
+   * - scan shift
+     - 4 chains of 589 and 590 flops pass
+     - 37 chains of 110 to 1,815 flops pass
+   * - four-state reset
+     - 0 outputs and 0 samples with X over 376 cycles
+     - 0 outputs and 0 samples with X over 750 cycles
+   * - floorplan and scan targets
+     - all pass, utilization 51.8%, core 63.666 x 128.520 um
+     - not run
+   * - SLVT share
+     - 50 of 7,169 logic cells (0.7%)
+     - 4,066 of 32,862 logic cells (12.4%)
+   * - flat setup at SS
+     -
+     - +63.5 ps (func), +791.1 ps (shift)
+   * - flat hold
+     -
+     - +32.2 ps at SS, +12.6 ps at FF, in both modes
+   * - clock skew of ``spike_clk``
+     -
+     - 26,130 flops, spread 35.0 ps at SS and 29.3 ps at FF
+
+The worst flat path overall ends at ``south_out_flit[3]`` in the top. The
+worst path inside a partition is the tag compare that B0 changes, from the
+tag SRAM's read data to ``hit_index[11]`` (+71.5 ps at SS in every slice).
+
+Each B0 target was seen to fail on a missing input (netlist, patched source,
+DEF or digest record). Flat timing was seen to refuse the base partition's
+files in the B0 top, and the wiring check a copy of the B0 DEF with one
+signal segment moved to M6.
+
+Not checked
+~~~~~~~~~~~
+
+- The hub test runs at one position (cluster 9). A flit from a core to its
+  own cluster through the local port is not modelled, so wildcard hits of the
+  hub's own cluster are tested from the mesh inputs only.
+- Gate-level simulation of the B0 netlists is left to the whole sign-off run
+  of each level.
+- The mesh pair test runs on the base RTL only.

@@ -150,6 +150,7 @@ final-spike_hub-b0: abstract-core_slice-b0
 		ADDITIONAL_GDS=$(abspath $(B0_FINAL)/core_slice.gds) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
 		DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_report do-gds
 	for kind in def v spef sdc gds; do cp $(SPIKE_HUB_B0_RESULTS)/6_final.$$kind $(SPIKE_HUB_B0_FINAL)/spike_hub.$$kind || exit 1; done
+	sha256sum $(addprefix $(B0_ABSTRACT)/core_slice,.lef _slow.lib _fast.lib) $(addprefix $(B0_FINAL)/core_slice.,v spef gds) > $(SPIKE_HUB_B0_RESULTS)/6_final_core_slice.sha256
 	ODB_FILE=$(SPIKE_HUB_BASE) DEF_FILE=$(SPIKE_HUB_B0)/base_routed.def $(PNR) flow/write_def.tcl > $(SPIKE_HUB_B0)/base_routed.txt 2>&1
 
 endif

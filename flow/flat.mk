@@ -14,9 +14,10 @@ flat_libs = $(if $(filter slow,$(1)),$(CORE_SLICE_SLOW_LIBS),$(CORE_SLICE_FAST_L
 # the partition as read here, paired by content with the one that the top's
 # floorplan recorded: netlist, parasitics, GDS and the routed views
 FLAT_PARTITION_DIR ?= $(CORE_SLICE_FINAL)
+FLAT_PARTITION_VIEWS ?= $(CORE_SLICE_ABSTRACT)
 FLAT_PARTITION_RECORD ?= $(SPIKE_HUB_RESULTS)/2_floorplan_core_slice.sha256
 FLAT_PARTITION_FILES = $(addprefix $(FLAT_PARTITION_DIR)/core_slice.,v spef gds) \
-	$(addprefix $(CORE_SLICE_ABSTRACT)/,core_slice.lef core_slice_slow.lib core_slice_fast.lib)
+	$(addprefix $(FLAT_PARTITION_VIEWS)/,core_slice.lef core_slice_slow.lib core_slice_fast.lib)
 FLAT_PARTITION_ENV = PARTITION_NETLIST=$(FLAT_PARTITION_DIR)/core_slice.v PARTITION_SPEF=$(FLAT_PARTITION_DIR)/core_slice.spef \
 	PARTITION_RECORD=$(FLAT_PARTITION_RECORD) PARTITION_FILES="$(FLAT_PARTITION_FILES)" \
 	PARTITION_INSTANCES="$(FLAT_PARTITIONS)"
@@ -25,10 +26,15 @@ FLAT_PARTITION_ENV = PARTITION_NETLIST=$(FLAT_PARTITION_DIR)/core_slice.v PARTIT
 # FLAT_EXTRACT_ARGS=-allow_connection_faults extracts a top that the router
 # has not closed
 FLAT_EXTRACT_ARGS ?=
-FLAT_EXTRACTED = $(SPIKE_HUB_BUILD)/extracted
+FLAT_EXTRACTED ?= $(SPIKE_HUB_BUILD)/extracted
 FLAT_TOP_VIEWS = $(FLAT_BUILD)/top_views.txt
 
-.PHONY: flat-top-views flat-timing flat-timing-fault clock-skew clock-skew-fault
+# the top's flow results, its final views and the route its final stage began from
+FLAT_TOP_RESULTS ?= $(SPIKE_HUB_RESULTS)
+FLAT_TOP_FINAL ?= $(SPIKE_HUB_FINAL)
+FLAT_TOP_ROUTED ?= $(FLAT_TOP_RESULTS)/5_route.odb
+
+.PHONY: flat-top-views flat-timing flat-timing-fault clock-skew clock-skew-fault flat-timing-b0 clock-skew-b0
 
 # the top's netlist and parasitics are the final views when they equal the
 # final stage's own and that stage began from the present route (its first
@@ -37,9 +43,9 @@ FLAT_TOP_VIEWS = $(FLAT_BUILD)/top_views.txt
 # options have the same digest.
 flat-top-views:
 	mkdir -p $(FLAT_BUILD) $(FLAT_EXTRACTED)
-	results=$(SPIKE_HUB_RESULTS); final=$(SPIKE_HUB_FINAL); extracted=$(FLAT_EXTRACTED); \
+	results=$(FLAT_TOP_RESULTS); final=$(FLAT_TOP_FINAL); extracted=$(FLAT_EXTRACTED); \
 	if cmp -s $$final/spike_hub.v $$results/6_final.v && cmp -s $$final/spike_hub.spef $$results/6_final.spef \
-		&& cmp -s $$results/6_1_fill.odb $$results/5_route.odb; then \
+		&& cmp -s $$results/6_1_fill.odb $(FLAT_TOP_ROUTED); then \
 		echo "$$results/6_final.odb $$final/spike_hub.v $$final/spike_hub.spef" > $(FLAT_TOP_VIEWS); \
 	else \
 		odb=$$results/5_route.odb; [ -s $$odb ] || odb=$$results/6_final.odb; \
@@ -118,3 +124,20 @@ clock-skew-fault:
 		CLOCK_SKEW_CORNERS=slow; then \
 		echo "clock skew passed registers without a clock"; exit 1; fi
 	grep "^FAIL: .*no clock arrival" $(CLOCK_SKEW_FAULT_BUILD)/clock_skew_slow.txt
+
+# stepping B0: the base top finished with the B0 partition, each partition
+# read from the B0 netlist and parasitics and paired with the record that
+# final-spike_hub-b0 writes. The B0 top's first database is a copy of the
+# base's, so it is compared with the base route.
+FLAT_B0_BUILD = build/flat-b0
+FLAT_B0 = FLAT_BUILD=$(FLAT_B0_BUILD) FLAT_EXTRACTED=$(FLAT_B0_BUILD)/extracted \
+	FLAT_TOP_RESULTS=$(SPIKE_HUB_B0_RESULTS) FLAT_TOP_FINAL=$(SPIKE_HUB_B0_FINAL) \
+	FLAT_TOP_ROUTED=$(dir $(SPIKE_HUB_BASE))5_route.odb \
+	FLAT_PARTITION_DIR=$(B0_FINAL) FLAT_PARTITION_VIEWS=$(B0_ABSTRACT) \
+	FLAT_PARTITION_RECORD=$(SPIKE_HUB_B0_RESULTS)/6_final_core_slice.sha256
+
+flat-timing-b0:
+	$(MAKE) --no-print-directory flat-timing $(FLAT_B0)
+
+clock-skew-b0:
+	$(MAKE) --no-print-directory clock-skew $(FLAT_B0)
