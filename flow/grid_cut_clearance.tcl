@@ -1,6 +1,7 @@
 # the grid's m1 to m2 via arrays come within 30 nm, corner to corner, of v1
 # cuts drawn inside some cells (flops, clock gates, latches), which the rule
-# deck flags and the router cannot see. Such a cell moves to the nearest
+# deck flags and the router cannot see. Such a cell, and any cell whose pin
+# the arrays' v1 keep-out shuts in, moves to the nearest
 # free room in its row, at most 40 sites away. Where there is none, the array
 # is removed if its rail keeps another array, else it loses the cuts that
 # meet the cell's.
@@ -19,6 +20,7 @@ set ::bucket [expr {[$block getDbUnitsPerMicron]}]
 # grid cuts by micron square
 set ::grid_cuts [dict create]
 set ::rail_arrays [dict create]
+set ::array_boxes [dict create]
 set arrays 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue
@@ -30,6 +32,9 @@ foreach net [$block getNets] {
       incr arrays
       lassign [$box getViaXY] x y
       dict lappend ::rail_arrays "[$net getName] $y" [list $x $box]
+      foreach bx [list [expr {[$box xMin] / $::bucket}] [expr {[$box xMax] / $::bucket}]] {
+        dict lappend ::array_boxes "$bx [expr {$y / $::bucket}]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
       foreach cut [$via getBoxes] {
         if {[[$cut getTechLayer] getName] ne "V1"} continue
         set rect [list [expr {$x + [$cut xMin]}] [expr {$y + [$cut yMin]}] [expr {$x + [$cut xMax]}] [expr {$y + [$cut yMax]}]]
@@ -97,10 +102,76 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
-set ::core [$block getCoreArea]
+set ::row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend ::row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# m1 shapes of a cell's signal pins, one list a pin
+proc pin_shapes {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {[llength $shapes]} {
+      lappend pins $shapes
+    }
+  }
+  return $pins
+}
+
+# a pin is shut in when every one of its shapes meets an array's keep-out
+proc pins_reachable {pins orient x y width height} {
+  foreach shapes $pins {
+    set open 0
+    foreach rect [placed_cuts $shapes $orient $x $y $width $height] {
+      lassign $rect x0 y0 x1 y1
+      set hit 0
+      set bx [expr {$x0 / $::bucket}]
+      set by [expr {$y0 / $::bucket}]
+      foreach i {-1 0 1} {
+        foreach j {-1 0 1} {
+          set key "[expr {$bx + $i}] [expr {$by + $j}]"
+          if {![dict exists $::array_boxes $key]} continue
+          foreach box [dict get $::array_boxes $key] {
+            lassign $box ax0 ay0 ax1 ay1
+            if {$x0 < $ax1 + $::clearance && $x1 > $ax0 - $::clearance && \
+                $y0 < $ay1 + $::clearance && $y1 > $ay0 - $::clearance} {
+              set hit 1
+            }
+          }
+        }
+      }
+      if {!$hit} {
+        set open 1
+        break
+      }
+    }
+    if {!$open} {
+      return 0
+    }
+  }
+  return 1
+}
 
 proc free_span {row low high self} {
-  if {$low < [$::core xMin] || $high > [$::core xMax]} {
+  set inside 0
+  if {[dict exists $::row_spans $row]} {
+    foreach span [dict get $::row_spans $row] {
+      if {$low >= [lindex $span 0] && $high <= [lindex $span 1]} {
+        set inside 1
+      }
+    }
+  }
+  if {!$inside} {
     return 0
   }
   foreach span [dict get $::rows $row] {
@@ -115,17 +186,27 @@ proc free_span {row low high self} {
 set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth]}]
 set moved 0
 set doomed [dict create]
+set shut 0
+set stuck 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![dict exists $cell_cuts [$master getName]]} continue
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-  set cuts [dict get $cell_cuts [$master getName]]
+  set cuts {}
+  if {[dict exists $cell_cuts [$master getName]]} {
+    set cuts [dict get $cell_cuts [$master getName]]
+  }
   lassign [$inst getLocation] x y
   set width [$master getWidth]
   set height [$master getHeight]
   set orient [$inst getOrient]
   set hits [conflicts [placed_cuts $cuts $orient $x $y $width $height]]
-  if {![llength $hits]} continue
+  set pins [pin_shapes $master]
+  set reachable [pins_reachable $pins $orient $x $y $width $height]
+  if {![llength $hits] && $reachable} continue
+  if {!$reachable} {
+    incr shut
+  }
 
   set row [[$inst getBBox] yMin]
   set done 0
@@ -137,6 +218,7 @@ foreach inst [$block getInsts] {
     set new_x [expr {$x + $step * $site}]
     if {![free_span $row $new_x [expr {$new_x + $width}] $inst]} continue
     if {[llength [conflicts [placed_cuts $cuts $orient $new_x $y $width $height]]]} continue
+    if {![pins_reachable $pins $orient $new_x $y $width $height]} continue
     $inst setLocation $new_x $y
     set spans {}
     foreach span [dict get $::rows $row] {
@@ -154,6 +236,10 @@ foreach inst [$block getInsts] {
   if {!$done} {
     foreach box $hits {
       dict set doomed $box [$inst getName]
+    }
+    if {!$reachable} {
+      puts "grid cut clearance: [$inst getName] keeps a pin shut in, with no free room nearby"
+      incr stuck
     }
   }
 }
@@ -286,4 +372,4 @@ foreach box $thinned {
   odb::dbSBox_create $swire $narrow $centre $y STRIPE
   incr narrowed
 }
-puts "grid cut clearance: $moved cells moved along their rows, $removed of $arrays m1 to m2 via arrays removed, $narrowed narrowed, $kept left whole"
+puts "grid cut clearance: $shut cells with a pin shut in by the arrays' keep-out ($stuck left so), $moved cells moved along their rows, $removed of $arrays m1 to m2 via arrays removed, $narrowed narrowed, $kept left whole"
