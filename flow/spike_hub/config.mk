@@ -41,6 +41,7 @@ export PRE_TAPCELL_TCL = $(HUB_DIR)/keepout.tcl
 # power grid and layers
 export PDN_TCL = $(HUB_DIR)/pdn.tcl
 export HUB_FEED_PAIRS = 5
+export HUB_CHANNEL_PAIRS = 2
 export HUB_PARTITION_STRAP = 0.48
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -71,6 +72,10 @@ export POST_CTS_TCL = $(HUB_DIR)/clock_repair.tcl
 export HUB_SDC = $(PROJECT_DIR)/constraints/spike_hub_flow.sdc
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
+
+# setup repair keeps the port buffers, as in the partition: it once took the
+# buffer of spike_rst_n away and left the port on a gate
+export SKIP_BUFFER_REMOVAL = 1
 
 # global route: congestion is read from its report before detailed routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose

@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 
-# pairs of m9 straps: one centred on every vertical channel, one over every
+# pairs of m9 straps: two in every vertical channel, one over every
 # partition, and one in each side margin, so every channel rail meets a via
 # stack. A stack closes the vertical layers under its strap and takes
 # horizontal tracks at every rail, so the straps are narrow, few pairs cross
@@ -32,9 +32,15 @@ proc pair_offset {centre width spacing core_edge} {
   expr {$centre - $spacing / 2 - $width / 2 - $core_edge}
 }
 
-set first_channel [expr {$west_margin + $partition_width + [hub_um [dict get $plan channel_x]] / 2}]
-add_pdn_stripe -grid core_grid -layer M9 -width $width -spacing $spacing -pitch $column \
-  -offset [pair_offset $first_channel $width $spacing $core_edge] -number_of_straps 3
+# a vertical channel's rails are fed only by its own pairs, so it takes two,
+# a quarter of its width from each edge, which halves the longest rail run
+set channel_width [hub_um [dict get $plan channel_x]]
+set first_channel [expr {$west_margin + $partition_width + $channel_width / 2}]
+for {set pair 0} {$pair < $::env(HUB_CHANNEL_PAIRS)} {incr pair} {
+  set centre [expr {$first_channel - $channel_width / 2 + ($pair + 0.5) * $channel_width / $::env(HUB_CHANNEL_PAIRS)}]
+  add_pdn_stripe -grid core_grid -layer M9 -width $width -spacing $spacing -pitch $column \
+    -offset [pair_offset $centre $width $spacing $core_edge] -number_of_straps 3
+}
 
 set pins_end 0
 foreach mterm [[dict get $plan master] getMTerms] {
