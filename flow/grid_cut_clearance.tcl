@@ -184,10 +184,10 @@ proc free_span {row low high self} {
 }
 
 set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth]}]
-set moved 0
-set doomed [dict create]
-set shut 0
-set stuck 0
+set cells_moved 0
+set arrays_doomed [dict create]
+set pins_shut 0
+set pins_stuck 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
@@ -205,7 +205,7 @@ foreach inst [$block getInsts] {
   set reachable [pins_reachable $pins $orient $x $y $width $height]
   if {![llength $hits] && $reachable} continue
   if {!$reachable} {
-    incr shut
+    incr pins_shut
   }
 
   set row [[$inst getBBox] yMin]
@@ -229,17 +229,17 @@ foreach inst [$block getInsts] {
       }
     }
     dict set ::rows $row $spans
-    incr moved
+    incr cells_moved
     set done 1
     break
   }
   if {!$done} {
     foreach box $hits {
-      dict set doomed $box [$inst getName]
+      dict set arrays_doomed $box [$inst getName]
     }
     if {!$reachable} {
       puts "grid cut clearance: [$inst getName] keeps a pin shut in, with no free room nearby"
-      incr stuck
+      incr pins_stuck
     }
   }
 }
@@ -255,9 +255,9 @@ foreach net [$block getNets] {
     }
   }
 }
-set removed 0
-set thinned {}
-foreach box [dict keys $doomed] {
+set arrays_removed 0
+set arrays_thinned {}
+foreach box [dict keys $arrays_doomed] {
   set net [[$box getSWire] getNet]
   lassign [$box getViaXY] x y
   set key "[$net getName] $y"
@@ -287,9 +287,9 @@ foreach box [dict keys $doomed] {
     }
     dict set ::rail_arrays $key $remaining
     odb::dbSBox_destroy $box
-    incr removed
+    incr arrays_removed
   } else {
-    lappend thinned $box
+    lappend arrays_thinned $box
   }
 }
 
@@ -311,9 +311,9 @@ proc cell_cut_rects {box} {
   return $placed
 }
 
-set narrowed 0
-set kept 0
-foreach box $thinned {
+set arrays_narrowed 0
+set arrays_kept 0
+foreach box $arrays_thinned {
   set via [$box getBlockVia]
   set params [$via getViaParams]
   lassign [$box getViaXY] x y
@@ -354,7 +354,7 @@ foreach box $thinned {
   }
   if {!$best_count || $best_count == $columns} {
     puts "grid cut clearance: the array at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) is its rail's last and keeps its cuts"
-    incr kept
+    incr arrays_kept
     continue
   }
 
@@ -370,6 +370,6 @@ foreach box $thinned {
   set swire [$box getSWire]
   odb::dbSBox_destroy $box
   odb::dbSBox_create $swire $narrow $centre $y STRIPE
-  incr narrowed
+  incr arrays_narrowed
 }
-puts "grid cut clearance: $shut cells with a pin shut in by the arrays' keep-out ($stuck left so), $moved cells moved along their rows, $removed of $arrays m1 to m2 via arrays removed, $narrowed narrowed, $kept left whole"
+puts "grid cut clearance: $pins_shut cells with a pin shut in by the arrays' keep-out ($pins_stuck left so), $cells_moved cells moved along their rows, $arrays_removed of $arrays m1 to m2 via arrays removed, $arrays_narrowed narrowed, $arrays_kept left whole"

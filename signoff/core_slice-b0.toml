@@ -9,7 +9,7 @@ gds = "build/b0/final/core_slice.gds"
 
 # the base as routed, written out as a DEF by the ECO target from the database
 # it starts from; the gates listed are the old tag compare's, which the ECO
-# removes once nothing reads them
+# removes once nothing reads them (its report cells.txt names them)
 [frozen]
 start = "build/b0/eco/base_routed.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
@@ -30,7 +30,8 @@ except = [
   "u_ingress_filter/_0510_", "u_ingress_filter/_0511_", "u_ingress_filter/_0512_",
   "u_ingress_filter/_0513_", "u_ingress_filter/_0514_", "u_ingress_filter/_0515_",
   "u_ingress_filter/_0516_", "u_ingress_filter/_0517_", "u_ingress_filter/_0573_",
-  "u_ingress_filter/_0574_", "u_ingress_filter/_0576_", "u_ingress_filter/_0577_"
+  "u_ingress_filter/_0574_", "u_ingress_filter/_0576_", "u_ingress_filter/_0577_",
+  "u_ingress_filter/rebuffer607"
 ]
 reason = "the tag compare of stepping B0 replaces these gates of the base; every other cell keeps its place, and no register, clock cell, pin or macro is added, removed or moved"
 
