@@ -432,26 +432,65 @@ Power
 ~~~~~
 
 The partition's grid is M1 rails with M4 and M5 straps, tied to the SRAMs'
-M4 rails, with its supply pins on M5. The top's grid is M1 rails in the
-channels and M8 and M9 straps, with via stacks down to the partitions' M5
-pins. The M9 straps are the top's supply pins. They come in pairs of
-0.288 um straps 1 um apart: one pair centred on every vertical channel, four
-over every partition, and one in each side margin. Every rail is joined to
-them by a stack from M1 to M9. A stack closes the vertical layers under its
-strap and takes horizontal tracks at every rail it meets, so the straps are
-narrow. The last pair over a partition stands 59.67 um from its west edge,
-halfway between its last tree and configuration pin and its east edge. The
-other three stand evenly between the channel pair to the west and that pair,
-so that 21 pairs cross the central channel and no rail or M8 strap lies more
-than about 16 um from a feed. With one pair over each partition, the
-partitions were fed through M8 straps up to 60 um long and the central
-channel's rails ran up to 65 um between stacks, and the drop was 17.4%. With
-the added pairs it is 9.05% at the partitions' supply and 1.83% at the top's
-own cells, against 2% (run ``top-route-1``). The M8 straps (1 um, pairs every 16.2 um) lie only over
-the partitions, where they take the M5 pins through stacks; over a channel
-they would block the stacks to the rails. The vias above M6 are drawn at a
-cut pitch of 0.078 um (M5 to M8) and 0.114 um (M8 to M9 and the rail stacks),
-as the rule deck requires.
+M4 rails. Its supply pins are windows on its M5 straps, 2 um long, in rows
+8.1 um apart: ground rows from 3.51 um above the partition's lower edge,
+power rows halfway between them. Both sets are symmetric about the
+partition's middle, so that the mirrored north row meets the same top straps
+as the south row. There are 160 ground and 135 power windows.
+
+The top's grid is M1 rails in the channels, margins and south strip, M9
+straps over the whole die, and M8 straps over the partitions only. The M9
+straps are the top's supply pins and come in pairs of 0.288 um straps 1 um
+apart: two in every vertical channel, a quarter of its width from each edge,
+six over every partition column and one in each side margin, so that 32
+pairs cross the central channel. Every rail is joined to them by a stack from M1 to M9. Over a
+partition, an M8 strap of 0.48 um lies on each row of windows and takes the
+windows below it through stacks from M5 to M8. The vias above M6 are drawn at
+a cut pitch of 0.078 um (M5 to M8) and 0.114 um (M8 to M9 and the rail
+stacks), as the rule deck requires.
+
+The grid is sized from the current that it carries. Each partition draws
+23.95 mW at the sign-off workload, 34.2 mA on each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - current
+     - resistance
+     - drop
+   * - M5 to M8 stack at one window (about five cuts a level)
+     - 0.25 mA (VDD), 0.21 mA (VSS)
+     - about 5.6 ohm
+     - 1.4 mV
+   * - M8 strap between M9 feeds about 11 um apart
+     - at most one window's current, over 5.4 um
+     - 0.84 ohm/um
+     - about 1 mV
+   * - M9 strap
+     - fed along its length
+     - taken as ideal by the analysis
+     - 0
+
+That is about 0.35% of the 0.7 V supply at the partitions, within the top's
+2% share. The partition keeps its own 1% below its windows. The top's own
+cells are fed through the rail stacks, where the rail between two stacks
+carries the drop. A vertical channel's rails meet only its own pairs, so the
+two pairs there keep every cell within about 3.6 um of rail from a stack.
+
+Before the windows, the partition's pins were whole M5 straps. Sign-off's
+analysis loads a hardened block at the middle of each pin shape, so each
+strap took its 3.8 mA at mid-height, up to 9.2 um of 0.12 um M5 (35 ohm) from
+the nearest M8 strap. That drop was 9.05% (run ``top-route-1``), and the
+1 um M8 straps drew M6 pads of 1 um, over the 0.64 um that rule M6.W.2
+allows.
+
+Measured by the whole sign-off runs of the final layouts: 0.27% VDD and
+0.23% VSS at the partitions' supply, 1.12% VDD (a clock buffer in the central
+channel) and 1.68% VSS (a buffer at a row end in the vertical channel between
+slices 1 and 2) at the top's own cells (run ``top-signoff-4``). The
+partition reads 0.58% VDD and 0.76% VSS below its windows (run
+``signoff-7``).
 
 Size
 ----
@@ -490,6 +529,27 @@ specification's cell limits are upper bounds for the synthesized netlists and
 are met: 11,000 for the partition, twice its corrected size, and 34,000 for
 the top. Its area goals hold the outlines below with 1% for the grid: at most
 8,300 um2 for the partition and 93,500 um2 for the top.
+
+Stepping B0
+-----------
+
+Stepping B0 adds wildcard subscriptions (Interface, section Stepping B0). It
+changes the tag compare of the ingress filter only: an entry's cluster match
+is forced by its bit 30, and a wildcard hit adds the packet's source cluster
+to the axon base in a 12-bit adder behind the way select. No register is
+added. The change is kept as a patch to the frozen RTL (``eco/rtl.patch``),
+and ``make`` applies it to a copy, so that the base databases are still
+rebuilt from the frozen sources.
+
+The B0 partition is made from the routed base partition by a scripted ECO
+(``make eco-core_slice-b0``): the patched RTL is synthesized with the base
+settings, the fan-in cones of the changed registers (``hit_index``,
+``hit_valid`` and ``miss``) are copied into the routed database, the dead
+gates are removed, and the new cells are placed and routed incrementally with
+every base cell held. Macros, grid, clock tree, pins and outline stay as they
+are, and the specification allows at most 300 cells added or moved. The
+tag compare must close in the SRAM read cycle with the adder in it. The B0
+top is the base top's layout with the B0 partition's views and GDS.
 
 RTL freeze
 ----------
