@@ -106,7 +106,8 @@ run ``+test=resets``).
        credits. The reset assertions and releases of neighbours may each
        differ by at most 16 cycles, and the shared reset lasts at least 17
        cycles.
-     - own test ``mesh_pair`` (both orders), Murphi credit model
+     - own test ``mesh_pair`` (both orders, and a 17-cycle shared reset into
+       hubs 16 cycles apart), Murphi credit model
    * - S2
      - A VC0 flit one hop before a stalled cluster waits for a VC1 credit at
        the head of its VC and blocks VC0 traffic behind it. If cores also
@@ -116,7 +117,9 @@ run ``+test=resets``).
      - The interface no longer promises that a stalled core never blocks
        through traffic. It states the real behaviour and requires that a core
        keeps taking axon events while its spike port is held off.
-     - own test ``mesh_pair`` (row with a stalled core), Murphi credit model
+     - own test ``mesh_pair`` (row with a stalled core), hub ``test=stalls``
+       (a packet for a stalled core holds up its row's egress), Murphi credit
+       model
    * - S3
      - After a fabric reset in mid-access, the old access's acknowledge
        completes a new access, which is then never performed.

@@ -428,6 +428,18 @@ cycles, set by the top's own ``spike_clk`` chains, and one capture cycle.
 N patterns take (N + 1) x 1,815 + N cycles, 18.16 us a pattern at the 10 ns
 shift period. A partition chain keeps only what the last 590 of them shift in.
 
+The chains are not balanced in this revision. Balancing keeps the 37 ports:
+the top's ``spike_clk`` flops would be cut into 32 segments of 136 or 137
+flops, each stitched between ``scan_in[4s+c]`` and the partition's
+``scan_in[c]`` from the flops nearest the slice's scan pins, and chains 32 to
+35 would keep the other 2,898. Every chain would then hold 724 to 726 flops,
+and a pattern would take 726 shift cycles, 60% fewer. The shift paths from
+the top into each partition would need hold repair against up to 85 ps of
+skew at SS, and the partition's scan input would be driven from a nearby
+flop, within its port budget, where today it comes through the channel. The
+change touches the top's stitching only, and is left for the next revision
+of the top.
+
 Power
 ~~~~~
 

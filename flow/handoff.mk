@@ -7,24 +7,24 @@ HANDOFF_WORK = $(HANDOFF)/work
 
 # base layouts as the flow copies them out, their runs and their sign-off runs
 HANDOFF_BASE_CORE_SLICE_FINAL ?= $(CORE_SLICE_FINAL)
-HANDOFF_BASE_CORE_SLICE_RUN ?= route-3
+HANDOFF_BASE_CORE_SLICE_RUN ?= route-4
 HANDOFF_BASE_CORE_SLICE_SIGNOFF ?= build/signoff/core_slice
-HANDOFF_BASE_CORE_SLICE_SIGNOFF_RUN ?= signoff-4
+HANDOFF_BASE_CORE_SLICE_SIGNOFF_RUN ?= signoff-7
 HANDOFF_BASE_SPIKE_HUB_FINAL ?= $(SPIKE_HUB_FINAL)
-HANDOFF_BASE_SPIKE_HUB_RUN ?= top-route-1
+HANDOFF_BASE_SPIKE_HUB_RUN ?= top-route-3
 HANDOFF_BASE_SPIKE_HUB_SIGNOFF ?= build/signoff/spike_hub
-HANDOFF_BASE_SPIKE_HUB_SIGNOFF_RUN ?= top-signoff-2
+HANDOFF_BASE_SPIKE_HUB_SIGNOFF_RUN ?= top-signoff-4
 
 # stepping B0: the partition after the ECO, and the base top with the B0
 # partition merged into its GDS
-HANDOFF_B0_CORE_SLICE_FINAL ?= build/b0/core_slice/final
-HANDOFF_B0_CORE_SLICE_RUN ?=
-HANDOFF_B0_CORE_SLICE_SIGNOFF ?= build/signoff/core_slice_b0
-HANDOFF_B0_CORE_SLICE_SIGNOFF_RUN ?=
-HANDOFF_B0_SPIKE_HUB_FINAL ?= build/b0/spike_hub/final
-HANDOFF_B0_SPIKE_HUB_RUN ?=
-HANDOFF_B0_SPIKE_HUB_SIGNOFF ?= build/signoff/spike_hub_b0
-HANDOFF_B0_SPIKE_HUB_SIGNOFF_RUN ?=
+HANDOFF_B0_CORE_SLICE_FINAL ?= $(B0_FINAL)
+HANDOFF_B0_CORE_SLICE_RUN ?= eco-b0-2
+HANDOFF_B0_CORE_SLICE_SIGNOFF ?= build/signoff/core_slice-b0
+HANDOFF_B0_CORE_SLICE_SIGNOFF_RUN ?= b0-signoff-1
+HANDOFF_B0_SPIKE_HUB_FINAL ?= $(SPIKE_HUB_B0_FINAL)
+HANDOFF_B0_SPIKE_HUB_RUN ?= eco-b0-2
+HANDOFF_B0_SPIKE_HUB_SIGNOFF ?= build/signoff/spike_hub-b0
+HANDOFF_B0_SPIKE_HUB_SIGNOFF_RUN ?= b0-top-signoff-1
 
 # the files of each layout
 HANDOFF_BASE_CORE_SLICE_GDS ?= $(HANDOFF_BASE_CORE_SLICE_FINAL)/core_slice.gds

@@ -131,3 +131,79 @@ partitions aside). Each run that decided something has a record of its own.
      - 92,475, 5,612
      - ``top-route-1``
 
+   * - ``route-4``
+     - partition with supply windows and grid cut clearance, routed views
+     - +227.2 ps
+     - 0
+     - +12.6 ps
+     - 3
+     - router 0
+     - 8,182, 1,381
+     - ``route-4``
+   * - ``signoff-5``
+     - whole sign-off of the first ``route-4`` layout: FAIL (routing,
+       electrical)
+     - +239.5 ps
+     - 0
+     - +10.8 ps
+     - 3
+     - 0 (36 of 91 windows)
+     - 8,182, 1,381
+     - ``route-4``
+   * - ``signoff-7``
+     - whole sign-off of ``route-4`` with pin access, kept port buffers and
+       rows kept by the clearance, with ``--record``: PASS
+     - +238.6 ps
+     - 0
+     - +10.8 ps
+     - 3
+     - 0 (36 of 91 windows; three more draws clean)
+     - 8,182, 1,389
+     - ``route-4``
+   * - ``top-grid-1``
+     - power and IR only, on the grid of windows and five feed pairs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 92,475
+     - ``top-route-2``
+   * - ``top-route-2``
+     - top on the windows, chains by clock leaf, grid cut clearance
+     - +69.1 ps (flow)
+     - 0
+     - +12.6 ps (flow)
+     - 96
+     - router 0
+     - 92,475
+     - ``top-route-2``
+   * - ``top-signoff-3``
+     - whole sign-off of ``top-route-2`` with ``--record``: FAIL (ir,
+       electrical)
+     - +92.0 ps
+     - 0
+     - +9.5 ps
+     - 96
+     - 0 (193 of 961 windows)
+     - 92,475, 5,248
+     - ``top-route-2``
+   * - ``top-route-3``
+     - two pairs in every vertical channel, kept port buffers
+     - +40.3 ps (flow)
+     - 0
+     - +10.5 ps (flow)
+     - 277
+     - router 0
+     - 92,475
+     - ``top-route-3``
+   * - ``top-signoff-4``
+     - whole sign-off of ``top-route-3`` with ``--record``: every check
+       passes; FAIL only on the stale IR rows of the pending list
+     - +80.4 ps
+     - 0
+     - +12.9 ps
+     - 277
+     - 0 (193 of 961 windows)
+     - 92,475, 5,222
+     - ``top-route-3``
