@@ -10,10 +10,11 @@ chip integration. The ports and their protocols are specified in Interface
 the specification (sections Floorplan and Clocks and resets), and the port
 budgets in Partition port budgets.
 
-Figures are those of the base revision: the partition of run ``route-3``,
-signed off as ``signoff-4``, and the top of run ``top-route-1``, signed off
-as ``top-signoff-2`` (open for IR drop and DRC). Figures that rest on the
-SRAM's typical-only timing view are marked as estimates.
+Figures are those of the final base layouts: the partition of run
+``route-4``, signed off as ``signoff-7`` (SIGNOFF PASS), and the top of run
+``top-route-3``, whose whole sign-off run ``top-signoff-4`` passed every
+check. Figures that rest on the SRAM's typical-only timing view are marked as
+estimates.
 
 Placement
 ---------
@@ -87,14 +88,16 @@ on the ``VDD`` rows, and joins them to the M9 straps above. The vias from M5
 to M8 are drawn at a cut pitch of 0.078 um and those from M8 to M9 at
 0.114 um, as the rule deck requires.
 
-The layouts of runs ``route-3`` and ``top-route-1`` predate these windows.
-Their partition pins are the full length of the M5 straps, and the top
-reaches them with 1 um M8 straps at a pitch of 16.2 um. The hand-off views of
-the base revision are those layouts.
+The windows and the M8 straps on them are in the layouts of runs ``route-4``
+and ``top-route-3``, and the abstract of the hand-off carries 135 ``VDD`` and
+160 ``VSS`` windows of 0.12 um by 2 um, on 9 and 10 straps. Pins on the north
+and south edges are kept 0.1 um clear of the M5 straps, so that the router
+never reaches a pin by an M4 jog into the SRAMs' obstruction.
 
-The top's static drop at the partitions' supply node is 9.05% on ``VDD`` and
-7.03% on ``VSS`` (run ``top-signoff-2``), against 2%. Inside the partition the
-drop is 0.54% on ``VDD`` and 0.79% on ``VSS`` (run ``signoff-4``), against
+The top's static drop at the partitions' supply is 0.27% on ``VDD`` and
+0.23% on ``VSS``, and at its own cells 1.12% and 1.68% (run
+``top-signoff-4``), against 2%. Inside the partition the drop below the
+windows is 0.58% on ``VDD`` and 0.76% on ``VSS`` (run ``signoff-7``), against
 1.0%. Both drops count the SRAMs at the 3.0 mW a macro that the
 specification's limits assume, so they are estimates.
 
@@ -125,7 +128,7 @@ other pin on the north edge.
 The pins of a bus are spread along the edge and interleaved with other
 ports. The order and position of every pin, west to east along each edge, is
 in the pin order file of the hand-off (``core_slice_pins.txt``), written from
-the routed layout. The clock, reset and scan pins are:
+the routed layout of run ``route-4``. The clock, reset and scan pins are:
 
 .. list-table::
    :header-rows: 1
@@ -152,14 +155,16 @@ Clocks
 10 ns in shift). It enters at the north edge and drives one buffered tree to
 every register, clock gate and SRAM of the partition, with its skew between
 registers bounded at 30 ps. The SRAM clock pins are clocked early against the
-registers' mean, by 43.4 ps at SS, 30.9 ps at TT and 24.0 ps at FF. These
+registers' mean, by 41.7 to 43.4 ps at SS, 29.7 to 30.8 ps at TT and 23.0
+to 23.9 ps at FF behind the sign-off's clock driver (run ``route-4``). These
 leads are estimates, since the load of the SRAM clock pins comes from the
 typical view.
 
 The port budgets count from the mean clock arrival at the partition's
 registers (midway between early and late), so the top must bring
 ``spike_clk`` to the partition's pin early by the partition's insertion
-delay. With an ideal edge at the pin, as in the timing views, that delay is:
+delay. With an ideal edge at the pin, as in the timing views, that delay is
+(run ``route-4``, the flow's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -168,14 +173,14 @@ delay. With an ideal edge at the pin, as in the timing views, that delay is:
      - insertion delay
      - late arrival at the registers
    * - SS
-     - 175.2 ps
-     - 188.1 to 194.6 ps
+     - 175.3 ps
+     - 188.4 to 194.5 ps
    * - TT
      - 128.9 ps
-     - 136.1 to 143.8 ps
+     - 135.9 to 144.4 ps
    * - FF
      - 102.9 ps
-     - 106.8 to 115.8 ps
+     - 106.6 to 115.8 ps
 
 Behind the ``BUFx4_ASAP7_75t_R`` that drives the clock in the partition's
 sign-off constraints, the mean is 203.6 ps at SS, 144.9 ps at TT and 112.5 ps
@@ -184,7 +189,9 @@ at FF after the driver's input.
 The budgets assume that the partition's registers and the top's registers
 have the same mean arrival. A difference comes out of one side's share, and
 the top's timing through the views accounts for it. Timed flat, with each
-copy's registers linked in, the means in run ``top-route-1`` are:
+copy's registers linked in, the means in run ``top-route-3`` are (each
+register midway between early and late arrival, the SRAMs included, as the
+budgets count):
 
 .. list-table::
    :header-rows: 1
@@ -193,26 +200,27 @@ copy's registers linked in, the means in run ``top-route-1`` are:
      - SS
      - FF
    * - top
-     - 442.6 ps
-     - 241.8 ps
+     - 450.8 ps
+     - 246.9 ps
    * - ``u_slice0``, ``u_slice4``
-     - 429.2 ps
-     - 235.6 ps
+     - 437.8 to 437.9 ps
+     - 243.6 to 243.7 ps
    * - ``u_slice1``, ``u_slice5``
-     - 444.7 ps
-     - 249.6 ps
+     - 441.4 to 441.6 ps
+     - 246.9 to 247.1 ps
    * - ``u_slice2``, ``u_slice6``
-     - 434.5 ps
-     - 245.8 ps
+     - 447.4 to 447.5 ps
+     - 243.0 to 243.1 ps
    * - ``u_slice3``, ``u_slice7``
-     - 449.3 to 449.8 ps
-     - 258.4 to 258.9 ps
+     - 456.1 to 456.2 ps
+     - 251.7 to 251.8 ps
 
-The copies lie between 13.4 ps before and 7.2 ps after the top's
-registers at SS, and between 6.2 ps before and 17.1 ps after them at FF.
-Inside each copy the late arrivals lie within 6.5 ps at SS and 9.0 ps at FF.
-The late arrival at every register of the flat design is given in Run
-clock-skew.
+The copies lie between 13.0 ps before and 5.4 ps after the top's registers
+at SS, and between 3.9 ps before and 4.9 ps after them at FF. Inside each
+copy the late arrivals at the flops lie within 6.1 ps at SS and 9.1 ps at FF
+(run ``top-route-3``, clock skew of the own checks). The late arrival at
+every register of the flat design is given in Run clock-skew, which was
+written for an earlier top.
 
 Resets
 ------
@@ -222,9 +230,14 @@ synchronizer (``u_spike_reset_sync``), active low and synchronous to
 ``spike_clk``. The partition registers it at once and also takes it into its
 output registers through one gate. It must arrive within 0 to 600 ps of the
 partition's registers' mean clock arrival, the same bound at every copy, so
-the copies leave reset in the same cycle. In run ``top-route-1``, timed
-flat, it arrives 342.8 ps (``u_slice0``) to 585.8 ps (``u_slice3``) after
-that mean at SS, and 171.3 to 306.3 ps after it at FF.
+the copies leave reset in the same cycle. In run ``top-route-3``, timed
+flat, its late arrival at SS is 437.0 ps (``u_slice1``) to 722.0 ps
+(``u_slice3``) after that mean, and its early arrival at FF 169.0 to
+319.6 ps. The late arrival is beyond 600 ps at ``u_slice0``, ``u_slice3``,
+``u_slice4`` and ``u_slice7`` (674.5 to 722.0 ps). Every copy still takes
+the reset in the same cycle, because the partition's own path from
+``spike_rst_n`` keeps 252.6 ps of setup slack at the 600 ps budget, and the
+top's sign-off times these paths through the views and meets.
 
 The top's own ``spike_rst_n`` pin is asynchronous and shared by the mesh.
 Its pulse width and its skew between neighbouring hubs are chip-level
@@ -277,50 +290,50 @@ A top that goes beyond a budget, a driver or a load relies on the partition's
 own slack at that port, which the port budget reports of the hand-off list
 (``core_slice_ports_<mode>_<corner>.txt``), and must be timed through the
 partition's views or flat. The base top goes beyond them in several places.
-The arrivals below were timed flat, at SS and FF, against the mean of each
-copy's own registers. Unread ``down_flit`` bits are left out.
+The arrivals below were timed flat on run ``top-route-3``, at SS and FF,
+against the mean of each copy's own registers, as the latest arrival at SS
+and the earliest at either corner. Unread ``down_flit`` bits are left out.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - budget (ps)
-     - top-route-1 (ps)
+     - top-route-3 (ps)
    * - ``core_*`` inputs
      - 0 to 570
-     - -11.9 (``u_slice5/core_axon_ready``, SS) to 609.3
-       (``u_slice7/core_spike_neuron[2]``)
+     - -15.8 (``u_slice7/core_spike_neuron[4]``, SS) to 585.3
+       (``u_slice5/core_spike_timestep[1]``)
    * - ``down_*``, ``up_credit``
      - 0 to 400
-     - 44.5 to 773.1 (``u_slice4/down_flit[5]``)
+     - 53.1 to 814.5 (``u_slice4/down_flit[12]``)
    * - ``cfg_*`` inputs
      - 0 to 400
-     - 22.7 to 816.5 (``u_slice3/cfg_wdata[31]``)
+     - 31.0 to 833.5 (``u_slice3/cfg_wdata[3]``)
    * - ``cluster_id``
      - 0 to 400
-     - 93.7 to 597.3
+     - 36.6 to 665.1
    * - ``spike_rst_n``
      - 0 to 600
-     - 171.3 to 585.8
+     - 169.0 to 722.0
    * - ``scan_in``
      - 0 to 353
-     - 33.6 to 712.2
+     - 41.0 to 791.4
    * - input drivers
      - ``BUFx2_ASAP7_75t_R`` or stronger
-     - 7 inputs on weaker ``INVx1`` or ``INVxp33`` cells (``cfg_valid`` of
-       six copies and ``u_slice0/cfg_wdata[8]``)
+     - 7 inputs on ``INVx1`` cells (``cfg_valid`` of ``u_slice1``,
+       ``u_slice5``, ``u_slice6`` and ``u_slice7``, and three ``cfg_addr``
+       and ``cfg_wdata`` bits of ``u_slice0``)
    * - output loads
      - 10 fF
-     - 164 of 696 outputs above 10 fF, at most 13.46 fF
-       (``u_slice2/up_flit[18]``)
+     - not measured on this layout
 
-The longest of these, the configuration bus into ``u_slice3``, runs through
-15 buffers from ``u_bridge`` and still meets setup by 151.5 ps through the
-view, because the partition's own side of ``cfg_wdata`` is short. Every path
-across the boundary meets in the top's sign-off and in the flat timing. The
-tree and table budgets were set at two and a half times an estimate of
-160 ps (Partition port budgets, section Tree and table ports), and the base
-top's paths are longer than the budgets at every port class but the reset.
+Every path across the boundary meets in the top's sign-off and in the flat
+timing. The tree and table budgets were set at two and a half times an
+estimate of 160 ps (Partition port budgets, section Tree and table ports),
+and the base top's paths are longer than the budgets at every port class.
+The output loads, and the depth and view slack of the longest configuration
+path, were not measured again on the final layouts.
 
 Hand-off views
 --------------
@@ -414,8 +427,9 @@ before the ECO (missing files).
 The base revision
 ~~~~~~~~~~~~~~~~~
 
-The timing of the hand-off views of the base revision, in the functional
-mode (the shift mode has more slack at every corner):
+The timing of the hand-off views of the base revision (runs ``route-4`` and
+``top-route-3``), in the functional mode (the shift mode has more slack at
+every corner):
 
 .. list-table::
    :header-rows: 1
@@ -428,25 +442,24 @@ mode (the shift mode has more slack at every corner):
      - FF setup
      - FF hold
    * - ``core_slice``
-     - +256.8 ps
-     - +36.9 ps
-     - +352.9 ps
-     - +21.1 ps
-     - +396.3 ps
-     - +12.3 ps
+     - +228.0 ps
+     - +39.0 ps
+     - +342.5 ps
+     - +24.3 ps
+     - +389.8 ps
+     - +12.0 ps
    * - ``spike_hub``
-     - +98.4 ps
-     - +23.4 ps
-     - +236.8 ps
-     - +16.9 ps
-     - +307.7 ps
-     - +9.9 ps
+     - +35.8 ps
+     - +22.9 ps
+     - +160.3 ps
+     - +17.6 ps
+     - +240.3 ps
+     - +10.5 ps
 
 The partition's figures include the paths into and out of its SRAMs, which
-are estimates: +349.7 ps of setup from an SRAM and +399.8 ps into one at SS,
-and +26.5 ps of hold into one at FF. The worst paths quoted above do not pass
-an SRAM, and no path from a port reaches one, so the partition's timing views
-carry no SRAM arc.
+are estimates. Their own slacks were not measured again on the final layout.
+No path from a port reaches an SRAM, so the partition's timing views carry no
+SRAM arc.
 
 Stepping B0
 ~~~~~~~~~~~
@@ -455,37 +468,37 @@ The B0 partition comes from an ECO on the routed base partition, and the B0
 top is the base top's layout with the B0 partition merged into its GDS. Both
 revisions therefore share the top's netlist, parasitics and placement, and
 the B0 partition must keep the base abstract and pin order exactly, which
-``make handoff`` checks. Its inputs are taken from
-``build/b0/core_slice/final`` and ``build/b0/spike_hub/final``, and its IR
-reports from the sign-off runs in ``build/signoff/core_slice_b0`` and
-``build/signoff/spike_hub_b0``. Until these exist ``make handoff-b0`` fails
-and names every missing file.
+``make handoff`` checks. Its layouts are those of run ``eco-b0-2``, and its IR
+reports come from the sign-off runs in ``build/signoff/core_slice-b0``
+(``b0-signoff-1``, SIGNOFF PASS, setup +83.7 ps at SS) and
+``build/signoff/spike_hub-b0`` (``b0-top-signoff-1``). Until every input
+exists ``make handoff-b0`` fails and names each missing file.
 
 What the views were checked against
 -----------------------------------
 
-The base partition's hand-off views are byte for byte the views that the top
-was laid out and signed off with. They were checked in two ways.
+The base partition's hand-off views were checked in two ways.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - the top's whole sign-off (``top-signoff-2``), timed through the
+   * - the top's whole sign-off (``top-signoff-4``), timed through the
        partition's slow, typical and fast views
-     - setup +98.2 ps at SS (``u_output_north`` credit to the credit count
-       of ``u_output_south``), hold +25.6 ps at SS and +9.9 ps at FF, met in
-       both modes (its ir and drc checks are open)
+     - setup +80.4 ps at SS (``u_output_south/out_vc`` to ``south_out_vc``),
+       +83.4 ps between registers, hold +25.8 ps at SS and +12.9 ps at FF,
+       met in both modes, every check passed
    * - flat timing of the same layout with every partition read from its own
        netlist and parasitics (``flat-timing``)
-     - setup +98.4 ps at SS on the same path, hold +23.4 ps at SS and
-       +9.9 ps at FF
+     - setup +24.2 ps at SS (``u_output_east/out_flit[5]`` to
+       ``east_out_flit[5]``), hold +22.9 ps at SS and +10.5 ps at FF
 
-Flat and through the views the figures agree to 2.2 ps, and paths inside a
-partition have the same slack flat as alone. On an earlier top, routed on the
-same partition, the views were 1 to 5 ps pessimistic at the boundary (Run
-flat-timing, sections Against the sign-off and Earlier layouts).
+The hand-off's own timing through the views ends on the same port as the
+flat timing, at +35.8 ps, and has the same hold figures. The 11.6 ps between
+the two on that output port, and the difference to the sign-off's own
+extraction, were not analysed. Paths inside a partition have the same slack
+flat as alone.
 
 Not checked:
 
@@ -493,10 +506,10 @@ Not checked:
 - crosstalk, since coupling capacitance is taken to ground,
 - separate parasitics for each corner,
 - the merged GDS of the B0 top against the B0 partition's GDS,
-- the B0 views in any way, since they do not exist yet,
-- the supply windows, which no layout has yet.
+- the B0 views in any way, since they have not been written,
+- the top's output loads on the partition on the final layouts.
 
-The hand-off's own timing reports differ from the sign-off's by a few
-picoseconds (setup +256.8 ps against +259.6 ps, hold +12.3 ps against
-+12.0 ps for the partition). The sign-off extracts its own parasitics,
+The hand-off's own timing reports differ from the sign-off's by some
+picoseconds (setup +228.0 ps against +238.6 ps, hold +12.0 ps against
++10.8 ps for the partition). The sign-off extracts its own parasitics,
 while the hand-off uses the flow's.
