@@ -192,9 +192,12 @@ M6 tracks along each pin and six M5 tracks between neighbours. The abstract
 blocks M5 up to 23 nm past the edge, so the top reaches every pin by a via
 from an M6 track. Pins of the minimum length (84 nm) at two tracks left one M6
 track to each pin, and the vias of neighbouring pins collided. With six tracks
-the router can stagger them. In run ``route-3`` the 168 north pins spread over
-0.73 to 62.94 um of the edge, at most 49 within any 15 um, and the 28 core
-pins lie between 32.70 and 41.05 um on the south edge.
+the router can stagger them. No pin on the north or south edge stands within
+0.1 um of an M5 supply strap: such a pin is reached only by a jog on M4,
+which over the SRAMs at those edges lies inside their obstruction (run
+``route-4``). In run ``route-3`` the 168 north pins spread over 0.73 to
+62.94 um of the edge, at most 49 within any 15 um, and the 28 core pins lie
+between 32.70 and 41.05 um on the south edge.
 
 Clock tree
 ^^^^^^^^^^

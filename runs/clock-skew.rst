@@ -1,6 +1,10 @@
 Run clock-skew: clock arrival over the flat design
 ==================================================
 
+The figures of the final layouts of both revisions (``top-route-3`` and the
+B0 top) are in the record of the own checks; this record keeps the first
+run of the check.
+
 The sign-off of the top sees each partition as a Liberty view, so it knows
 the clock only as far as the partitions' clock pins. ``make clock-skew``
 (``flow/flat.mk``, ``flow/clock_skew.tcl``) reads the routed top of run
