@@ -207,3 +207,31 @@ partitions aside). Each run that decided something has a record of its own.
      - 0 (193 of 961 windows)
      - 92,475, 5,222
      - ``top-route-3``
+   * - ``eco-b0-2``
+     - B0 by ECO on the partition of ``signoff-7``: 96 cells added, 53
+       removed, none moved; the B0 top from ``top-route-3``
+     - +71.9 ps (flow)
+     - 0
+     - +12.7 ps (flow)
+     -
+     - router 0
+     - 8,182
+     - ``eco-b0-2``
+   * - ``b0-signoff-1``
+     - whole sign-off of the B0 partition with ``--record``: PASS
+     - +83.7 ps
+     - 0
+     - +10.7 ps
+     -
+     - 0 (36 of 91 windows)
+     - 8,182, 1,394
+     - ``eco-b0-2``
+   * - ``b0-top-signoff-1``
+     - whole sign-off of the B0 top with ``--record``: PASS
+     - +80.4 ps
+     - 0
+     - +12.9 ps
+     - 277
+     - 0 (193 of 961 windows)
+     - 92,475, 5,222
+     - ``eco-b0-2``

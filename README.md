@@ -12,35 +12,84 @@ tables into axon events. The design has two levels: the partition
 
 ![routed spike_hub top with its eight partitions](doc/images/spike_hub.png)
 
+The pictures are drawn from the final DEF files by `flow/save_image.tcl`.
+
 ## Status
 
-Not signed off. The partition `core_slice` is signed off (SIGNOFF PASS, run
-`signoff-4`). The top `spike_hub` is routed with no router violations and
-streamed with the partitions' GDS merged in (run `top-route-1`), and its
-whole sign-off run (`top-signoff-2`) ends OPEN: static IR drop at the
-partitions' supply nodes and two DRC rules at the top's strap stacks and
-channels are listed in `signoff/pending`. The RTL is frozen (see the
-specification, section RTL freeze). The B0 change has not been started.
+Base revision: signed off at both levels. The partition `core_slice` passes
+its whole sign-off (SIGNOFF PASS, run `signoff-7`), and the top `spike_hub`
+passes every check of its whole run `top-signoff-4` on the layout of run
+`top-route-3`; that run was marked FAIL only because two rows of
+`signoff/pending` named an IR drop that it no longer had, and the rows are
+removed. The project's own checks (scan shift, four-state reset, flat timing,
+clock skew and insertion, floorplan and scan targets, SLVT share) pass on the
+same layouts.
 
-Figures are from commit `80f345d` and the runs named beside them; the run
+Stepping B0 (wildcard subscriptions): signed off at both levels. It is made
+by a scripted ECO on the routed base partition (96 cells added, none moved,
+run `eco-b0-2`), proved equal to the patched RTL, and passes the whole
+sign-off of the partition (SIGNOFF PASS, `b0-signoff-1`) and of the top with
+the B0 partition (SIGNOFF PASS, `b0-top-signoff-1`); its benches and the own
+checks pass as for the base revision.
+
+`signoff/pending` is empty. The RTL is frozen (specification, section RTL
+freeze); B0 is a patch in `eco/`.
+
+Open points and known weaknesses, none of which a sign-off check fails:
+
+- The top exceeds some of the partition's port budgets while every path
+  still meets timing flat and through the views: `cfg_*` inputs arrive up to
+  833.5 ps and `down_*` up to 814.5 ps after the clock against 400 ps, and
+  the partition reset `spike_rst_n` reaches four copies at up to 722 ps
+  against 600 ps (integration guide, Resets and Port budgets).
+- Flat timing's worst setup (+24.2 ps, at the top's mesh outputs) is
+  tighter than the top's sign-off through the views (+80.4 ps); the
+  difference on those ports was not analysed.
+- The scan chains are not balanced: the top's own chains set the shift at
+  1,815 cycles a pattern against 726 if balanced (specification, Scan).
+- The rule deck draws 36 of 91 windows of the partition (four draws covered
+  about half of the die, all clean) and 193 of 961 of the top (one draw).
+- Four mutants survive the benches; the verification document argues for
+  each that no sequence the specification allows changes a port.
+
+Figures are from commit `48fb607` and the runs named beside them; the run
 records in `runs/` hold the report excerpts.
 
-| target | specification | measured | run |
+| target | specification | measured, base | run |
 |---|---|---|---|
-| spike clock, setup | 850 MHz at SS, 5% OCV, 35 ps | +259.6 ps (`core_slice`), +98.2 ps (`spike_hub`, views), +52.7 ps (flat) | `signoff-4`, `top-signoff-2`, `flat-timing` |
-| hold | met at SS and FF, 8 ps | +12.0 ps (`core_slice`), +9.9 ps (`spike_hub`), +12.3 ps (flat, FF) | same |
-| fabric clock, scan shift | 400 MHz, 100 MHz | met in the top's run, both modes | `top-signoff-2` |
-| port budgets | mesh 640 ps, core 470 ps, AHB 1,250 ps | sdc and slack checks pass | `top-signoff-2` |
-| mesh and egress rates | at least 1.0 per cycle | `mesh_rate` 1.000, `egress_rate` 1.000, `filter_rate` 1.000 | benches |
-| mesh port to port | at most 5 cycles | 4 (`mesh_latency`) | hub bench |
-| SLVT share | at most 35% of cells | 0.8% (`core_slice`), 10.2% (`spike_hub`) | final layouts |
-| partition outline | near 1:2, 52% | 63.882 x 128.52 um, 51.7% | `signoff-4` |
-| top outline | near square | 302.778 x 305.640 um | `top-signoff-2` |
-| channels | at most 12 um | 11.718 and 11.896 um | `top-route-1` |
-| keep-out | a tenth of the height, southeast | 30.764 um square (at least 30.564) | `top-route-1` |
-| static IR drop | 1.0% partition, 2.0% top | 0.79% (`core_slice`); **9.05% VDD, 7.03% VSS** (`spike_hub`, open) | `signoff-4`, `top-signoff-2` |
-| DRC, LVS | clean | `core_slice` clean; `spike_hub` LVS clean, **DRC M6.W.2 and V1.S.3 open** | same |
-| cells | about 185,000 planned | 58,862 synthesized over all levels; planned size corrected | `top-signoff-2` |
+| spike clock, setup | 850 MHz at SS, 5% OCV, 35 ps | +238.6 ps (`core_slice`), +80.4 ps (`spike_hub`, views) | `signoff-7`, `top-signoff-4` |
+| hold | met at SS and FF, 8 ps | +10.8 ps (`core_slice`), +12.9 ps (`spike_hub`), both at FF | same |
+| fabric clock, scan shift | 400 MHz, 100 MHz | met in both modes at SS, TT and FF; shift setup +714 ps | `top-signoff-4` |
+| port budgets | mesh 640 ps, core 470 ps, AHB 1,250 ps | sdc and slack checks pass | `top-signoff-4` |
+| mesh and egress rates | at least 1.0 per cycle | `mesh_rate` 1.000, `egress_rate` 1.000, `filter_rate` 1.000 | both runs |
+| mesh port to port | at most 5 cycles | 4 (`mesh_latency`) | `top-signoff-4` |
+| SLVT share | at most 35% of cells | own check on the final layouts | `own-checks` |
+| partition outline | near 1:2, 52%, at most 8,300 um2 | 63.882 x 128.52 um, 8,210 um2 | `signoff-7` |
+| top outline | near square, at most 93,500 um2 | 302.778 x 305.640 um, 92,541 um2 | `top-signoff-4` |
+| static IR drop | 1.0% partition, 2.0% top | 0.58% VDD, 0.76% VSS (`core_slice`); 1.12% VDD, 1.68% VSS at the top's cells, 0.27% at the partitions' supply (`spike_hub`) | `signoff-7`, `top-signoff-4` |
+| DRC, LVS | clean | clean at both levels; the deck draws 36 of 91 windows in the partition (four draws, about half of the die) and 193 of 961 at the top | same, `route-4` |
+| hold buffers at the top | | 865 (4,515 before the chains were stitched by clock leaf) | `top-route-3` |
+| cells | about 185,000 planned | 58,836 synthesized over all levels; planned size corrected | `top-signoff-4` |
+
+![routed core_slice partition of stepping B0](doc/images/core_slice_b0.png)
+
+Stepping B0, figures from the same commit:
+
+| target | specification | measured, B0 | run |
+|---|---|---|---|
+| cells added or moved by the ECO | at most 300 a partition | 96 added, 0 moved, 53 removed | `b0-signoff-1` |
+| macros, grid, clock tree, pins, outline | frozen | frozen check passes against the base database | `b0-signoff-1` |
+| spike clock, setup | 850 MHz at SS | +83.7 ps (`core_slice`, the tag compare with its adder), +80.4 ps (`spike_hub`, views) | `b0-signoff-1`, `b0-top-signoff-1` |
+| hold | met at FF | +10.7 ps (`core_slice`), +12.9 ps (`spike_hub`) | same |
+| static IR drop | 1.0% partition, 2.0% top | 1.68% at the top's cells | `b0-top-signoff-1` |
+| DRC, LVS | clean | clean at both levels | same |
+| equivalence | ECO netlist equal to the patched RTL | `EQUIVALENT` (and a damaged copy not) | `eco-b0-2` |
+| workload figures | unchanged | `egress_rate`, `filter_rate`, `mesh_rate` 1.000, `mesh_latency` 4, equal to base | `bench-b0-1` |
+| own checks | as base | scan shift, four-state, flat timing (+24.8 ps), clock skew, floorplan, SLVT pass | `own-checks` |
+
+## Release
+
+RELEASE_PLACEHOLDER
 
 ## Layout of the repository
 
@@ -74,10 +123,12 @@ The test command is
     make ci
 
 It checks the specification's limits, runs the benches of both levels with
-coverage and mutants, the mesh pair test and the four-state reset test, takes
-the partition through global placement with its flow, floorplan, scan and
-SLVT checks, runs the early constraint checks of both levels, and proves the
-placed partition and the synthesized top equal to the RTL. `make signoff`
-rebuilds every level to GDS, runs both whole sign-off runs and then the
-project's own checks on the final layouts (about 90 minutes). `make model`
-runs the protocol models.
+coverage and mutants in the base revision and in B0, the mesh pair test and
+the four-state reset test, takes the partition through global placement with
+its flow, floorplan, scan and SLVT checks, runs the early constraint checks
+of both levels, and proves the placed partition and the synthesized top
+equal to the RTL (about 30 minutes). `make signoff` rebuilds every level to
+GDS, runs both whole sign-off runs and the project's own checks on the final
+layouts, then makes B0 by ECO and does the same for it (about two and a half
+hours). `make handoff` writes the hand-off views of both revisions into
+`build/handoff`. `make model` runs the protocol models.
