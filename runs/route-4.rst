@@ -71,3 +71,17 @@ Results
 The whole sign-off of this layout is run ``signoff-6`` (Runs). The earlier
 run ``signoff-5`` judged the windows and clearance without the pin access
 and port buffer fixes, and failed routing and electrical as described.
+
+DRC draws
+---------
+
+The rule deck draws 36 of the partition's 91 windows of 10 um, favouring
+those with the most wiring. Besides the draw of ``signoff-7``, three more
+draws of the same layout (``signoff run signoff/core_slice.toml --only drc
+--seed N`` for N = 2, 3, 4, each with its own ``--out``) passed. By
+``flow/drc_windows.py``, which places each drawn window by where its small
+shapes lie, the four draws covered 50 of the 91 windows, 55% of the die. The
+draws overlap because they favour the same dense windows. At the top, the
+one draw of each whole run covers 193 of 961 windows (20%); a second draw
+with another seed was started and stopped unfinished to leave the machine to
+the release runs.

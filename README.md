@@ -52,8 +52,9 @@ Open points and known weaknesses, none of which a sign-off check fails:
 - Four mutants survive the benches; the verification document argues for
   each that no sequence the specification allows changes a port.
 
-Figures are from commit `48fb607` and the runs named beside them; the run
-records in `runs/` hold the report excerpts.
+Figures are from the runs named beside them, on the layouts that the flow of
+commit `159611e` builds (later commits changed documents, records and the
+hand-off rules only); the run records in `runs/` hold the report excerpts.
 
 | target | specification | measured, base | run |
 |---|---|---|---|
