@@ -50,7 +50,35 @@ Figures of the recorded runs::
 Release runs
 ------------
 
-RELEASE_TABLE
+All four ``--release`` runs, each with its own ``--out`` under
+``build/signoff/release``, ended SIGNOFF PASS with their figures within 2%
+of the record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - last line
+   * - ``core_slice``
+     - ``release-1-core_slice``
+     - ``SIGNOFF PASS core_slice: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults``
+   * - ``spike_hub``
+     - ``release-1-spike_hub``
+     - ``SIGNOFF PASS spike_hub: 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults``
+   * - ``core_slice-b0``
+     - ``release-1-core_slice-b0``
+     - ``SIGNOFF PASS core_slice-b0: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults``
+   * - ``spike_hub-b0``
+     - ``release-1-spike_hub-b0``
+     - ``SIGNOFF PASS spike_hub-b0: 31 passed; not applicable: antenna,
+       rebuilt, faults``
+
+The two top runs ran side by side, and the B0 partition's beside them, to
+finish within the session; each had its own folder.
 
 Hand-off
 --------

@@ -235,3 +235,12 @@ partitions aside). Each run that decided something has a record of its own.
      - 0 (193 of 961 windows)
      - 92,475, 5,222
      - ``eco-b0-2``
+   * - ``release-1``
+     - ``--release`` runs of all four configurations: SIGNOFF PASS each
+     - as recorded
+     - 0
+     - as recorded
+     -
+     - 0
+     -
+     - ``release-1``

@@ -21,9 +21,10 @@ its whole sign-off (SIGNOFF PASS, run `signoff-7`), and the top `spike_hub`
 passes every check of its whole run `top-signoff-4` on the layout of run
 `top-route-3`; that run was marked FAIL only because two rows of
 `signoff/pending` named an IR drop that it no longer had, and the rows are
-removed. The project's own checks (scan shift, four-state reset, flat timing,
-clock skew and insertion, floorplan and scan targets, SLVT share) pass on the
-same layouts.
+removed; its release run on the same layout ends SIGNOFF PASS. The
+project's own checks (scan shift, four-state reset, flat timing, clock skew
+and insertion, floorplan and scan targets, SLVT share) pass on the same
+layouts.
 
 Stepping B0 (wildcard subscriptions): signed off at both levels. It is made
 by a scripted ECO on the routed base partition (96 cells added, none moved,
@@ -64,7 +65,7 @@ hand-off rules only); the run records in `runs/` hold the report excerpts.
 | port budgets | mesh 640 ps, core 470 ps, AHB 1,250 ps | sdc and slack checks pass | `top-signoff-4` |
 | mesh and egress rates | at least 1.0 per cycle | `mesh_rate` 1.000, `egress_rate` 1.000, `filter_rate` 1.000 | both runs |
 | mesh port to port | at most 5 cycles | 4 (`mesh_latency`) | `top-signoff-4` |
-| SLVT share | at most 35% of cells | own check on the final layouts | `own-checks` |
+| SLVT share | at most 35% of cells | 0.6% (`core_slice`), 9.5% (`spike_hub`) | `own-checks` |
 | partition outline | near 1:2, 52%, at most 8,300 um2 | 63.882 x 128.52 um, 8,210 um2 | `signoff-7` |
 | top outline | near square, at most 93,500 um2 | 302.778 x 305.640 um, 92,541 um2 | `top-signoff-4` |
 | static IR drop | 1.0% partition, 2.0% top | 0.58% VDD, 0.76% VSS (`core_slice`); 1.12% VDD, 1.68% VSS at the top's cells, 0.27% at the partitions' supply (`spike_hub`) | `signoff-7`, `top-signoff-4` |
@@ -90,7 +91,24 @@ Stepping B0, figures from the same commit:
 
 ## Release
 
-RELEASE_PLACEHOLDER
+Release 1.0 ships the base revision and stepping B0 at both levels, from
+the layouts that the flow of commit `159611e` builds. Each of the four
+configurations passed a whole run with `--record` and then a whole run with
+`signoff run --release`, which compares its figures with `runs/signoff.csv`
+and allows nothing open:
+
+| configuration | recorded run | release run |
+|---|---|---|
+| `signoff/core_slice.toml` | `signoff-7`: SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| `signoff/spike_hub.toml` | `top-signoff-4`: every check passed (FAIL only on two stale pending rows, then removed) | SIGNOFF PASS, 30 checks |
+| `signoff/core_slice-b0.toml` | `b0-signoff-1`: SIGNOFF PASS | SIGNOFF PASS, 30 checks |
+| `signoff/spike_hub-b0.toml` | `b0-top-signoff-1`: SIGNOFF PASS | SIGNOFF PASS, 31 checks |
+
+`make handoff` writes the hand-off views of both revisions (run record
+`release-1`). The steps of `make signoff` were run one by one in this
+release, with the same commands; one `make signoff` from a clean checkout
+was not run end to end. `make ci` passed in a fresh clone with an empty
+`HOME` (14 steps, 27 minutes).
 
 ## Layout of the repository
 
