@@ -118,9 +118,29 @@ b0_supplies = sed -n '/^SPECIALNETS/,/^END SPECIALNETS/p' $(1)
 
 eco-core_slice-b0: $(B0_ECO)/timing.stamp
 	cmp <($(call b0_supplies,$(ECO_BASE:.odb=.def))) <($(call b0_supplies,$(B0_FINAL)/core_slice.def))
+	python3 eco/frozen_except.py $(B0_CONFIG) $(B0_REPORTS)/cells.txt --check
 	ODB_FILE=$(ECO_BASE) DEF_FILE=$(B0_ECO)/base_routed.def $(PNR) flow/write_def.tcl > $(B0_ECO)/base_routed.txt 2>&1
 	DEF_FILE=$(B0_FINAL)/core_slice.def LEF_FILES="$(CORE_SLICE_LEFS)" IMAGE_FILE=$(B0_FINAL)/core_slice.png \
 		IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/save_image.tcl
+
+# the cells that the ECO removes are the [frozen] except list of the B0
+# configuration, written from its report; the ECO target checks the two agree,
+# and the check is seen failing on a copy with one name left out
+B0_CONFIG = signoff/core_slice-b0.toml
+B0_FROZEN_FAULT = build/checks/frozen_except_fault
+
+.PHONY: b0-frozen-except b0-frozen-except-fault
+
+b0-frozen-except: $(B0_ECO)/timing.stamp
+	python3 eco/frozen_except.py $(B0_CONFIG) $(B0_REPORTS)/cells.txt --write
+
+b0-frozen-except-fault:
+	mkdir -p $(B0_FROZEN_FAULT)
+	sed '0,/^  "[^"]*", /s//  /' $(B0_CONFIG) > $(B0_FROZEN_FAULT)/core_slice-b0.toml
+	! cmp -s $(B0_CONFIG) $(B0_FROZEN_FAULT)/core_slice-b0.toml
+	if python3 eco/frozen_except.py $(B0_FROZEN_FAULT)/core_slice-b0.toml $(B0_REPORTS)/cells.txt --check \
+		> $(B0_FROZEN_FAULT)/check.txt; then echo "the except check passed a list with a name left out"; exit 1; fi
+	grep '^FAIL: .*1 removed cells not listed' $(B0_FROZEN_FAULT)/check.txt
 
 # routed abstract, pin order and a timing view per corner, each in its own session
 abstract-core_slice-b0: eco-core_slice-b0
