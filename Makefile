@@ -71,15 +71,17 @@ scan-core_slice-placed: global-place-core_slice
 # from the base layouts. From the top on, every step runs even where one
 # before it failed, and a step that fails is listed in build/signoff/failed.
 # No line holds both a sign-off run and $(MAKE), so make -n runs nothing.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FAILED = build/signoff/failed
-signoff_step = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) 2>&1 | tee build/signoff/$(1).log \
+SIGNOFF_ARGS ?=
+signoff_step = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_ARGS) --out build/signoff/$(1) 2>&1 | tee build/signoff/$(1).log \
 	|| echo "sign-off $(1)" >> $(SIGNOFF_FAILED)
 
 signoff:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory abstract-core_slice
-	set -o pipefail; $(SIGNOFF) run signoff/core_slice.toml --out build/signoff/core_slice 2>&1 | tee build/signoff/core_slice.log
+	set -o pipefail; $(SIGNOFF) run signoff/core_slice.toml $(SIGNOFF_ARGS) --out build/signoff/core_slice 2>&1 | tee build/signoff/core_slice.log
 	$(MAKE) --no-print-directory final-spike_hub
 	set -o pipefail; $(call signoff_step,spike_hub)
 	$(MAKE) --no-print-directory -k signoff-own-checks || echo "own checks" >> $(SIGNOFF_FAILED)
