@@ -92,7 +92,7 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
 
-signoff-own-checks: scan-core_slice scan-spike_hub xprop flat-timing clock-skew check-core_slice check-spike_hub threshold-final
+signoff-own-checks: scan-core_slice scan-spike_hub xprop flat-timing clock-skew boundary check-core_slice check-spike_hub threshold-final
 
 threshold-final:
 	$(call threshold_check,$(CORE_SLICE_BUILD)/final/core_slice.def)
@@ -117,7 +117,7 @@ B0_HUB_SOURCE_FILES = $(shell python3 -c 'import json; print(*json.load(open("de
 
 .PHONY: signoff-own-checks-b0 scan-core_slice-b0 scan-spike_hub-b0 xprop-b0 check-core_slice-b0 threshold-final-b0
 
-signoff-own-checks-b0: scan-core_slice-b0 scan-spike_hub-b0 xprop-b0 flat-timing-b0 clock-skew-b0 check-core_slice-b0 \
+signoff-own-checks-b0: scan-core_slice-b0 scan-spike_hub-b0 xprop-b0 flat-timing-b0 clock-skew-b0 boundary-b0 check-core_slice-b0 \
 	threshold-final-b0
 
 scan-core_slice-b0:

@@ -34,7 +34,8 @@ FLAT_TOP_RESULTS ?= $(SPIKE_HUB_RESULTS)
 FLAT_TOP_FINAL ?= $(SPIKE_HUB_FINAL)
 FLAT_TOP_ROUTED ?= $(FLAT_TOP_RESULTS)/5_route.odb
 
-.PHONY: flat-top-views flat-timing flat-timing-fault clock-skew clock-skew-fault flat-timing-b0 clock-skew-b0
+.PHONY: flat-top-views flat-timing flat-timing-fault clock-skew clock-skew-fault flat-timing-b0 clock-skew-b0 \
+	boundary boundary-fault boundary-b0
 
 # the top's netlist and parasitics are the final views when they equal the
 # final stage's own and that stage began from the present route (its first
@@ -125,6 +126,50 @@ clock-skew-fault:
 		echo "clock skew passed registers without a clock"; exit 1; fi
 	grep "^FAIL: .*no clock arrival" $(CLOCK_SKEW_FAULT_BUILD)/clock_skew_slow.txt
 
+# each copy's boundary against the partition's port budgets, contract driver
+# and load, which a session of the partition alone reads from its own
+# constraints of each mode
+BOUNDARY_PARTITION_SDC_DIR ?= constraints
+BOUNDARY_SECTIONS = "^register mean" "^inputs: " "^outputs: " "^constant inputs" "^inputs without a load" "^class summary"
+
+boundary: flat-top-views
+	rm -f $(FLAT_BUILD)/boundary_summary.txt
+	read layout netlist spef < $(FLAT_TOP_VIEWS); \
+	status=0; for mode in $(FLAT_MODES); do \
+		budgets=$(FLAT_BUILD)/boundary_budgets_$$mode.sdc; rm -f $$budgets; \
+		PARTITION_DESIGN=core_slice PARTITION_NETLIST=$(FLAT_PARTITION_DIR)/core_slice.v LIB_FILES="$(call flat_libs,slow)" \
+		SDC_FILE=$(BOUNDARY_PARTITION_SDC_DIR)/core_slice_$$mode.sdc BUDGET_FILE=$$budgets \
+		$(PNR) flow/port_budgets.tcl > $(FLAT_BUILD)/boundary_budgets_$$mode.txt 2>&1 || status=1; \
+		for corner in $(FLAT_CORNERS); do \
+		report=$(FLAT_BUILD)/boundary_$${mode}_$$corner.txt; \
+		MODE=$$mode CORNER=$$corner SDC_FILE=$(FLAT_SDC_DIR)/spike_hub_$$mode.sdc BUDGET_FILE=$$budgets \
+		LIB_FILES="$$(if [ $$corner = slow ]; then echo $(call flat_libs,slow); else echo $(call flat_libs,fast); fi)" \
+		TOP_DESIGN=spike_hub TOP_LAYOUT=$$layout TOP_NETLIST=$$netlist TOP_SPEF=$$spef $(FLAT_PARTITION_ENV) \
+		$(PNR) flow/boundary.tcl > $$report 2>&1 || status=1; \
+		line="$$(grep "^boundary $$mode $$corner: " $$report)" \
+			|| line="boundary $$mode $$corner: FAIL, no result (see $$report)"; \
+		case "$$line" in *": PASS"*) for section in $(BOUNDARY_SECTIONS); do grep -q "$$section" $$report \
+			|| { line="boundary $$mode $$corner: FAIL, section $$section missing from $$report"; status=1; }; done;; esac; \
+		echo "$$line" >> $(FLAT_BUILD)/boundary_summary.txt; \
+	done; done; \
+	cat $(FLAT_BUILD)/boundary_summary.txt; exit $$status
+
+# the check seen failing: in a copy of the top's constraints the wire into
+# one partition input is given a delay of 1 ns
+BOUNDARY_FAULT_BUILD = build/checks/boundary_fault
+BOUNDARY_FAULT_PIN = u_slice1/up_credit
+
+boundary-fault:
+	mkdir -p $(BOUNDARY_FAULT_BUILD)
+	cp constraints/spike_hub_func.sdc $(BOUNDARY_FAULT_BUILD)
+	echo 'set_assigned_delay -net -from [get_pins -of_objects [get_nets -of_objects [get_pins {$(BOUNDARY_FAULT_PIN)}]] -filter "direction == output"] -to [get_pins -of_objects [get_nets {$(BOUNDARY_FAULT_PIN)}] -filter "direction == input"] 1000' \
+		>> $(BOUNDARY_FAULT_BUILD)/spike_hub_func.sdc
+	if $(MAKE) --no-print-directory boundary FLAT_BUILD=$(BOUNDARY_FAULT_BUILD) FLAT_SDC_DIR=$(BOUNDARY_FAULT_BUILD) \
+		FLAT_MODES=func FLAT_CORNERS=slow; then \
+		echo "the boundary check passed an input 1 ns late"; exit 1; fi
+	grep "^FAIL: $(BOUNDARY_FAULT_PIN) late [0-9.]* ps, over its budget of 400.0 ps" \
+		$(BOUNDARY_FAULT_BUILD)/boundary_func_slow.txt
+
 # stepping B0: the base top finished with the B0 partition, each partition
 # read from the B0 netlist and parasitics and paired with the record that
 # final-spike_hub-b0 writes. The B0 top's first database is a copy of the
@@ -141,3 +186,6 @@ flat-timing-b0:
 
 clock-skew-b0:
 	$(MAKE) --no-print-directory clock-skew $(FLAT_B0)
+
+boundary-b0:
+	$(MAKE) --no-print-directory boundary $(FLAT_B0)
