@@ -142,7 +142,17 @@ dict for {name count} $copies {
   puts [expr {$count > 1 ? "  $name, $count copies" : "  $name"}]
 }
 
-# constraints, against the propagated tree
+# constraints, against the propagated tree. The partitions' registers are kept
+# out of the register list while the constraints choose the port budgets'
+# reference, because the budgets are the top's own and the sign-off sees only
+# the top's registers through the partitions' views.
+rename all_registers all_registers_flat
+proc all_registers {args} {
+  lmap pin [all_registers_flat {*}$args] {
+    if {[slice_of [get_full_name $pin]] in $::partitions} continue
+    set pin
+  }
+}
 set ::clock_tree_built 1
 with_output_to_variable messages {read_sdc $::env(SDC_FILE)}
 foreach line [lsearch -all -inline -regexp [split $messages \n] {WARNING|ERROR}] {
@@ -153,10 +163,16 @@ foreach clock [all_clocks] {
   set words [at_mean_arrival [get_name $clock]]
   set at [lsearch $words -reference_pin]
   if {$at >= 0} {
-    puts [format "port budgets of %s count from %s, at the mean of %.1f ps" [get_name $clock] \
-      [get_full_name [lindex $words $at+1]] [mean_clock_arrival [get_name $clock]]]
+    set reference [lindex $words $at+1]
+    puts [format "port budgets of %s count from %s, at the mean of %.1f ps over the top's registers" [get_name $clock] \
+      [get_full_name $reference] [mean_clock_arrival [get_name $clock]]]
+    if {[slice_of [get_full_name $reference]] in $partitions} {
+      lappend failures "port budgets of [get_name $clock] count from a partition's register"
+    }
   }
 }
+rename all_registers {}
+rename all_registers_flat all_registers
 
 if {[llength $failures]} {
   session_failed "[llength $failures] faults in the inputs"

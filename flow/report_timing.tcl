@@ -3,7 +3,29 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(ODB_FILE)
 
-# behind the tree the port budgets count from the registers' mean clock arrival
+# parasitics
+proc read_parasitics {} {
+  if {[info exists ::env(SPEF_FILE)]} {
+    read_spef $::env(SPEF_FILE)
+  } else {
+    estimate_parasitics -$::estimate
+  }
+}
+set estimate placement
+if {[info exists ::env(ESTIMATE)]} {
+  set estimate $::env(ESTIMATE)
+}
+if {[info exists ::env(SPEF_FILE)]} {
+  set parasitics "extracted parasitics"
+} else {
+  source $::env(RC_FILE)
+  set parasitics "[string map {_ " "} $estimate] parasitics"
+}
+read_parasitics
+
+# behind the tree the port budgets count from the registers' mean clock
+# arrival, so the wires are read before the constraints pick the register,
+# and again after them because their loads change the port nets
 set built [expr {[info exists ::env(SPEF_FILE)] || [info exists ::env(TREE_BUILT)]}]
 if {$built} {
   set ::clock_tree_built 1
@@ -11,16 +33,16 @@ if {$built} {
 read_sdc $::env(SDC_FILE)
 if {$built} {
   set_propagated_clock [all_clocks]
+  foreach clock [all_clocks] {
+    set words [at_mean_arrival [get_name $clock]]
+    set at [lsearch $words -reference_pin]
+    if {$at >= 0} {
+      puts [format "port budgets of %s count from %s, at the mean of %.1f ps" [get_name $clock] \
+        [get_full_name [lindex $words $at+1]] [mean_clock_arrival [get_name $clock]]]
+    }
+  }
 }
-
-if {[info exists ::env(SPEF_FILE)]} {
-  read_spef $::env(SPEF_FILE)
-  set parasitics "extracted parasitics"
-} else {
-  source $::env(RC_FILE)
-  estimate_parasitics -placement
-  set parasitics "placement parasitics"
-}
+read_parasitics
 
 set corner slow
 if {[info exists ::env(CORNER)]} {

@@ -111,11 +111,12 @@ cts-spike_hub: place-spike_hub $(SPIKE_HUB_STAMPS)/4_1_cts
 	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) cts
 	$(call spike_hub_timing,$(SPIKE_HUB_RESULTS)/4_cts.odb,cts)
 
-# global route with repair; its congestion report is read before going on
+# global route with repair; its congestion report is read before going on,
+# and its timing is read on the global routes, as its repair saw them
 grt-spike_hub: cts-spike_hub $(SPIKE_HUB_STAMPS)/5_1_grt
 	$(SPIKE_HUB_FLOW) $(SPIKE_HUB_KEEP) grt
 	grep -h "overflow\|Total\|GRT-9010" $(SPIKE_HUB_BUILD)/logs/asap7/spike_hub/base/5_1_grt.log | tail -12
-	$(call spike_hub_timing,$(SPIKE_HUB_RESULTS)/5_1_grt.odb,grt)
+	$(call spike_hub_timing,$(SPIKE_HUB_RESULTS)/5_1_grt.odb,grt,ESTIMATE=global_routing)
 
 # detailed route
 route-spike_hub: grt-spike_hub $(SPIKE_HUB_STAMPS)/5_2_route
