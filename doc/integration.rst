@@ -269,13 +269,44 @@ shift mode, where both clocks run at 10 ns.
      - 590
      - true
 
-Chain ``c`` of ``u_slice<s>`` is top chain ``4s + c``, from ``scan_in[4s+c]``
-to ``scan_out[4s+c]`` through buffers only, so top chains 0 to 31 repeat the
-table. The top's own chains 32 to 35 hold 1,814, 1,815, 1,814 and 1,815
-``spike_clk`` flops (33 and 35 inverted), and chain 36 holds the 110
-``fabric_clk`` flops. No chain mixes clocks or ends on the first stage of a
-synchronizer. The lengths were traced on the final netlists by the scan shift
-tests (``scan-core_slice``, ``scan-spike_hub``), which shift without delays.
+Chain ``c`` of ``u_slice<s>`` is top chain ``4s + c``. It enters at
+``scan_in[4s+c]`` and reaches the partition's ``scan_in[c]`` through buffers
+only. Behind the partition's ``scan_out[c]`` the top stitches a segment of its
+own ``spike_clk`` flops, 137 behind chain 0 and 136 behind the others, which
+ends at ``scan_out[4s+c]``. Every partition chain is therefore 726 flops long
+at the top. The top's own chains 32 to 35 hold the remaining 724, 725, 724 and
+725 ``spike_clk`` flops, and chain 36 holds the 110 ``fabric_clk`` flops.
+Chains 33 and 35 come out inverted and every other top chain true. No chain
+mixes clocks or ends on the first stage of a synchronizer. The lengths were
+traced on the final netlists by the scan shift tests (``scan-core_slice``,
+``scan-spike_hub``), which shift without delays.
+
+Nothing but buffers may drive a partition's scan input, because the
+equivalence check compares every partition input pin with the synthesized
+netlist. The partition's scan output, on the other hand, drives the first flop
+of its segment, and this shift path into the top is timed in the ``shift``
+mode like any other path between registers.
+
+The segments are chosen after the first global placement. Every pair of a top
+``spike_clk`` flop and a partition scan output is ranked by the Manhattan
+distance between them, and the pairs are taken in that order until every
+segment is full, each flop going to one segment. The four segments of a
+partition then share out the flops so won in bands from west to east, in the
+order of their scan outputs, so that they do not interleave. Since every
+partition has its scan pins on the edge that faces the central channel, the
+segments are drawn from the flops in and beside that channel. The flops that
+are left are cut into chains 32 to 35 from west to east. After the clock tree,
+a leaf whose flops lie on several top chains is given whole to the chain that
+holds most of it, where the lengths allow, and every chain is then reordered
+leaf by leaf, so that most shift paths stay inside one leaf of the tree. A
+chain keeps its length and its last flop.
+
+The scan ports of the partition chains (``scan_in[k]`` and ``scan_out[k]``, k
+below 32) lie on the west edge of the central channel for ``u_slice0``,
+``u_slice1``, ``u_slice4`` and ``u_slice5``, and on its east edge for the
+others. The wire from a port to the partition's scan pins then runs along the
+channel, where it can be buffered, and not over a partition on M6 and M7. The
+ports of chains 32 to 36 are unchanged.
 
 Constraints for integration
 ---------------------------

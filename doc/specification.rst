@@ -395,53 +395,60 @@ edges).
 Scan
 ~~~~
 
-Every flop of the top is swapped for its scan twin after the floorplan. The
-top's own flops are stitched after a first global placement: the
-``spike_clk`` flops into four chains of equal length (``scan_in[32]`` to
-``scan_in[35]``), cut from west to east, and the ``fabric_clk`` flops into
-chain 36. No chain ends on the first stage of a synchronizer. Each slice's
-four chains run from ``scan_in[4s+c]`` to the slice and from it to
-``scan_out[4s+c]`` through buffers only. ``scan_en`` is buffered as a tree.
+Every flop of the top is swapped for its scan twin after the floorplan, and
+every ``spike_clk`` chain holds at most 726 flops. Each slice's four chains
+run from ``scan_in[4s+c]`` to the slice through buffers only, and from the
+slice through a segment of the top's own ``spike_clk`` flops to
+``scan_out[4s+c]``. The segments and the top's own chains are stitched after
+a first global placement. The segments are taken from the flops nearest each
+slice's scan outputs, and the rest of the ``spike_clk`` flops are cut from
+west to east into chains 32 to 35. The ``fabric_clk`` flops form chain 36.
+No chain ends on the first stage of a synchronizer. ``scan_en`` is buffered
+as a tree.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
+     - slice flops
+     - top flops
      - flops
    * - ``4s`` (chain 0 of slice s)
      - ``spike_clk``
      - 589
+     - 137
+     - 726
    * - ``4s+1`` to ``4s+3``
      - ``spike_clk``
      - 590
+     - 136
+     - 726
    * - 32 and 34
      - ``spike_clk``
-     - 1,814
+     -
+     - 724
+     - 724
    * - 33 and 35
      - ``spike_clk``
-     - 1,815
+     -
+     - 725
+     - 725
    * - 36
      - ``fabric_clk``
+     -
+     - 110
      - 110
 
-All chains shift together, and each pattern is shifted in while the response
-to the one before is shifted out. A pattern therefore takes 1,815 shift
-cycles, set by the top's own ``spike_clk`` chains, and one capture cycle.
-N patterns take (N + 1) x 1,815 + N cycles, 18.16 us a pattern at the 10 ns
-shift period. A partition chain keeps only what the last 590 of them shift in.
+The longest chain is the ceiling of the 26,130 ``spike_clk`` flops (8 x 2,359
+in the slices and 7,258 in the top) over the 36 ``spike_clk`` chains. The
+segments take 4,360 of the top's flops, and chains 32 to 35 share the other
+2,898.
 
-The chains are not balanced in this revision. Balancing keeps the 37 ports:
-the top's ``spike_clk`` flops would be cut into 32 segments of 136 or 137
-flops, each stitched between ``scan_in[4s+c]`` and the partition's
-``scan_in[c]`` from the flops nearest the slice's scan pins, and chains 32 to
-35 would keep the other 2,898. Every chain would then hold 724 to 726 flops,
-and a pattern would take 726 shift cycles, 60% fewer. The shift paths from
-the top into each partition would need hold repair against up to 85 ps of
-skew at SS, and the partition's scan input would be driven from a nearby
-flop, within its port budget, where today it comes through the channel. The
-change touches the top's stitching only, and is left for the next revision
-of the top.
+All chains shift together, and each pattern is shifted in while the response
+to the one before is shifted out. A pattern therefore takes 726 shift cycles
+and one capture cycle. N patterns take (N + 1) x 726 + N cycles, 7.27 us a
+pattern at the 10 ns shift period.
 
 Power
 ~~~~~

@@ -7,7 +7,8 @@ set supply_layers {M8 M9}
 set rail_layer M1
 set row_orientations {south R0 north MX}
 set chains {spike_clk {32 33 34 35} fabric_clk {36}}
-set partition_chains 4
+set partition_chains {spike_clk 589 590 590 590}
+set longest_chain 726
 set pin_reach 12.0
 
 set failures 0
@@ -69,6 +70,8 @@ dict for {clock numbers} $chains {
   }
   verdict [expr {$found eq $numbers}] "scan chains of $clock set to {$found} (target {$numbers})"
 }
+verdict [expr {[setting SCAN_PARTITION_CHAINS] eq $partition_chains}] \
+  "partition chains set to {[setting SCAN_PARTITION_CHAINS]} (target {$partition_chains})"
 
 # the placed top
 foreach lef $::env(LEF_FILES) {
@@ -300,6 +303,27 @@ foreach inst $partitions {
     "on the $side edge within $pin_reach um of [$inst getName]'s core pins"
 }
 
+# scan ports of the partition chains at the nearer end of the central channel
+foreach inst $partitions {
+  if {![regexp {(\d+)$} [$inst getName] -> index]} continue
+  set box [$inst getBBox]
+  set edge [expr {[$box xMin] + [$box xMax] < [$die xMin] + [$die xMax] ? "left" : "right"}]
+  set count [expr {[llength $partition_chains] - 1}]
+  set wrong {}
+  for {set chain [expr {$count * $index}]} {$chain < $count * ($index + 1)} {incr chain} {
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set bterm [$block findBTerm $name]
+      set side [expr {$bterm eq "NULL" ? {none 0} : [port_side $bterm]}]
+      lassign $side side position
+      if {$side ne $edge || $position < $south_top || $position > $north_bottom} {
+        lappend wrong "$name ($side [um $position])"
+      }
+    }
+  }
+  verdict [expr {![llength $wrong]}] \
+    "scan ports of [$inst getName] on the $edge edge along the central channel [lrange $wrong 0 3]"
+}
+
 set high_pins {}
 set supply_pins {}
 foreach bterm [$block getBTerms] {
@@ -436,70 +460,90 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $plain]}] "every flop is a scan flop [lrange $plain 0 5]"
 
+# a chain from a net through scan flops to a port; marks its flops as taken
+proc walk_chain {net port} {
+  upvar #0 scan_flops scan_flops
+  set ok 0
+  set length 0
+  set clocks {}
+  set last ""
+  while {$net ne "NULL"} {
+    set next {}
+    foreach iterm [loads_through_repeaters $net] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend next $iterm
+      }
+    }
+    if {[llength $next] != 1} break
+    set inst [[lindex $next 0] getInst]
+    if {![dict exists $scan_flops [$inst getName]] || [dict get $scan_flops [$inst getName]]} break
+    dict set scan_flops [$inst getName] 1
+    dict set clocks [clock_root $inst] 1
+    set last [$inst getName]
+    incr length
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} break
+    if {[reaches_port $net $port]} {
+      set ok 1
+      break
+    }
+  }
+  list $ok $length [dict keys $clocks] $last
+}
+
+set partition_clock [lindex $partition_chains 0]
+set partition_lengths [lrange $partition_chains 1 end]
 set lengths {}
 dict for {clock numbers} $chains {
   foreach chain $numbers {
     set port [$block findBTerm "scan_in\[$chain\]"]
-    set ok 0
-    set length 0
-    set clocks {}
-    set last ""
-    if {$port ne "NULL" && [$port getNet] ne "NULL"} {
-      set net [$port getNet]
-      while {1} {
-        set next {}
-        foreach iterm [loads_through_repeaters $net] {
-          if {[[$iterm getMTerm] getName] eq "SI"} {
-            lappend next $iterm
-          }
-        }
-        if {[llength $next] != 1} break
-        set inst [[lindex $next 0] getInst]
-        if {![dict exists $scan_flops [$inst getName]] || [dict get $scan_flops [$inst getName]]} break
-        dict set scan_flops [$inst getName] 1
-        dict set clocks [clock_root $inst] 1
-        set last [$inst getName]
-        incr length
-        set net [[$inst findITerm QN] getNet]
-        if {$net eq "NULL"} break
-        if {[reaches_port $net "scan_out\[$chain\]"]} {
-          set ok 1
-          break
-        }
-      }
-    }
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    lassign [walk_chain $net "scan_out\[$chain\]"] ok length clocks last
     verdict $ok "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through $length flops"
-    verdict [expr {[dict keys $clocks] eq $clock}] "chain $chain holds flops of $clock only ([dict keys $clocks])"
+    verdict [expr {$clocks eq $clock}] "chain $chain holds flops of $clock only ($clocks)"
     verdict [expr {![regexp {/stage\$} $last]}] "chain $chain does not end on a synchronizer's first stage ($last)"
-    if {$clock eq "spike_clk"} {
+    if {$clock eq $partition_clock} {
+      verdict [expr {$length <= $longest_chain}] "chain $chain holds $length flops (at most $longest_chain)"
       lappend lengths $length
     }
   }
 }
-set missing [llength [lsearch -all [dict values $scan_flops] 0]]
-verdict [expr {$missing == 0}] "every scan flop lies on a chain ($missing outside)"
-if {[llength $lengths]} {
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  verdict [expr {$longest - $shortest <= 0.02 * $longest + 1}] "spike_clk chains balanced ($shortest to $longest flops)"
-}
 
-# each partition's chains straight between its ports, through buffers only
+# each partition chain: in from its port through buffers only, out through a
+# segment of top flops to its port
+set count [llength $partition_lengths]
 foreach inst $partitions {
   if {![regexp {(\d+)$} [$inst getName] -> index]} continue
-  for {set chain 0} {$chain < $partition_chains} {incr chain} {
-    set top_chain [expr {$partition_chains * $index + $chain}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set top_chain [expr {$count * $index + $chain}]
     set input [$block findBTerm "scan_in\[$top_chain\]"]
     set pin [$inst findITerm "scan_in\[$chain\]"]
     set in_ok 0
     if {$input ne "NULL" && [$input getNet] ne "NULL"} {
       set in_ok [expr {[lsearch -exact [loads_through_repeaters [$input getNet]] $pin] >= 0}]
     }
-    set out_pin [$inst findITerm "scan_out\[$chain\]"]
-    set out_ok [expr {[$out_pin getNet] ne "NULL" && [reaches_port [$out_pin getNet] "scan_out\[$top_chain\]"]}]
-    verdict [expr {$in_ok && $out_ok}] \
-      "scan_in\[$top_chain\] and scan_out\[$top_chain\] reach [$inst getName] chain $chain through buffers only"
+    verdict $in_ok "scan_in\[$top_chain\] reaches [$inst getName]/scan_in\[$chain\] through buffers only"
+
+    lassign [walk_chain [[$inst findITerm "scan_out\[$chain\]"] getNet] "scan_out\[$top_chain\]"] \
+      ok length clocks last
+    set total [expr {[lindex $partition_lengths $chain] + $length}]
+    verdict [expr {$ok && $length > 0}] \
+      "[$inst getName]/scan_out\[$chain\] reaches scan_out\[$top_chain\] through a segment of $length flops"
+    verdict [expr {$clocks eq $partition_clock}] "segment of chain $top_chain holds flops of $partition_clock only ($clocks)"
+    verdict [expr {![regexp {/stage\$} $last]}] "chain $top_chain does not end on a synchronizer's first stage ($last)"
+    verdict [expr {$total <= $longest_chain}] \
+      "chain $top_chain holds [lindex $partition_lengths $chain] and $length flops, $total in all (at most $longest_chain)"
+    lappend lengths $total
   }
+}
+
+set missing [llength [lsearch -all [dict values $scan_flops] 0]]
+verdict [expr {$missing == 0}] "every scan flop lies on a chain ($missing outside)"
+if {[llength $lengths]} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  verdict [expr {$longest - $shortest <= 0.02 * $longest + 1}] \
+    "[llength $lengths] $partition_clock chains balanced ($shortest to $longest flops)"
 }
 
 # scan enable buffered as a tree to every scan enable pin and partition

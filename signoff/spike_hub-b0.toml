@@ -47,8 +47,9 @@ name = ["cluster_id*"]
 modes = ["func"]
 input_pct = [0, 30]
 
-# the top's own chains 32 to 36 are stitched after placement, and every flop
-# is swapped for its scan twin after the floorplan
+# every flop is swapped for its scan twin after the floorplan; the top's own
+# chains 32 to 36, and the segments of top flops behind each partition chain,
+# are stitched after a first placement
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

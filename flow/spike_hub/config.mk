@@ -56,8 +56,10 @@ export HUB_ROUTER_DENSITY = 0.2
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HUB_DIR)/router.tcl
 export PLACE_DENSITY = 0.45
 
-# scan
+# scan: the top's own chains, then each partition's chains by length, behind
+# which the stitch puts top flops until every spike_clk chain is as long
 export SCAN_CHAINS = spike_clk 32 33 34 35 fabric_clk 36
+export SCAN_PARTITION_CHAINS = spike_clk 589 590 590 590
 export SCAN_COLUMNS = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/core_slice/scan_stitch.tcl
 

@@ -33,9 +33,8 @@ foreach mterm [[dict get $plan master] getMTerms] {
   }
 }
 
-# each core's ports and the partition's four chains on the edge that its
-# partition faces, beside the partition's own core pins; the southeast one
-# stays west of the keep-out
+# each core's ports on the edge that its partition faces, beside the
+# partition's own core pins; the southeast one stays west of the keep-out
 set reach [expr {6 * $dbu}]
 set index 0
 dict for {name slot} [dict get $plan slots] {
@@ -47,16 +46,11 @@ dict for {name slot} [dict get $plan slots] {
     set from [expr {$to - ($high - $low) - 2 * $reach}]
   }
   set edge [expr {$side eq "south" ? "bottom" : "top"}]
-  set names [port_names core${index}_*]
-  for {set chain 0} {$chain < 4} {incr chain} {
-    lappend names "scan_in\[[expr {4 * $index + $chain}]\]" "scan_out\[[expr {4 * $index + $chain}]\]"
-  }
-  set_io_pin_constraint -pin_names $names -region [edge_region $edge $from $to]
+  set_io_pin_constraint -pin_names [port_names core${index}_*] -region [edge_region $edge $from $to]
   incr index
 }
 
-# east and west links along the central channel, north and south links on
-# the middle vertical channel
+# east and west links along the central channel
 set centre_x [dict get $plan centre_x]
 set centre_y [dict get $plan centre_y]
 set half_x [expr {[dict get $plan channel_x] / 2}]
@@ -65,6 +59,32 @@ set_io_pin_constraint -pin_names [port_names west_*] \
   -region [edge_region left [expr {$centre_y - $half_y}] [expr {$centre_y + $half_y}]]
 set_io_pin_constraint -pin_names [port_names east_*] \
   -region [edge_region right [expr {$centre_y - $half_y}] [expr {$centre_y + $half_y}]]
+
+# the partitions' chains leave on the west or east edge of the central
+# channel, whichever is nearer, because their scan pins face that channel;
+# the wire then runs in the channel, where it can be buffered, and not over a
+# partition on m6 and m7
+set west {}
+set east {}
+set index 0
+dict for {name slot} [dict get $plan slots] {
+  set x [lindex $slot 0]
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set ports [list "scan_in\[[expr {4 * $index + $chain}]\]" "scan_out\[[expr {4 * $index + $chain}]\]"]
+    if {$x + [dict get $plan width] / 2 < $centre_x} {
+      lappend west {*}$ports
+    } else {
+      lappend east {*}$ports
+    }
+  }
+  incr index
+}
+set_io_pin_constraint -pin_names $west \
+  -region [edge_region left [expr {$centre_y - $half_y}] [expr {$centre_y + $half_y}]]
+set_io_pin_constraint -pin_names $east \
+  -region [edge_region right [expr {$centre_y - $half_y}] [expr {$centre_y + $half_y}]]
+
+# north and south links on the middle vertical channel
 set_io_pin_constraint -pin_names [port_names north_*] \
   -region [edge_region top [expr {$centre_x - $half_x}] [expr {$centre_x + $half_x}]]
 set_io_pin_constraint -pin_names [port_names south_*] \
