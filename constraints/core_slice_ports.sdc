@@ -24,9 +24,12 @@ set_input_delay {*}$outside -min 0 [get_ports {slice_id* cluster_id*}]
 set_input_delay {*}$outside -max 600 [get_ports spike_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports spike_rst_n]
 
-# scan
+# scan: the top's own 30% at its scan ports, and for the scan inputs the
+# top's port buffer and its wire along the central channel on top of it
 set scan_budget [expr {0.3 * $spike_period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
+set scan_wire 200
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$outside -max [expr {$scan_budget + $scan_wire}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -94,9 +94,22 @@ registers through one gate.
 Scan ports
 ----------
 
-``scan_en``, ``scan_in`` and ``scan_out`` take 30% of the period each way, as
-at the top: 353 ps in the functional mode and 3,000 ps in the shift mode. In
-the shift mode every other port also takes 30% of the 10 ns period.
+``scan_en`` and ``scan_out`` take 30% of the period each way, as at the top's
+scan ports: 353 ps in the functional mode and 3,000 ps in the shift mode. A
+scan input comes from the top's scan port, which already takes 30% outside the
+die, through the top's port buffer and wire, so its budget is that 30% and the
+top's share on top of it. The ports of the partition chains lie at the west
+and east ends of the central channel (Integration, section Scan), and the
+longest run from a port to a partition's scan pin is 146 um along the channel:
+the margin, one partition and one channel to the far end of the next
+partition's edge. A port buffer (20 ps), 146 um of repeated wire (102 ps) and
+the pin's driver (20 ps) give 142 ps, about 150 ps with the derate, which is
+rounded up to 200 ps for the detours round the router's cells. The scan input
+budget is therefore 553 ps in the functional mode and 3,200 ps in the shift
+mode. The first budget, 353 ps as for the other scan ports, left no time at
+all for the top's wire: all 32 scan inputs arrived after it, the latest by 439 ps
+(run ``top-route-3``). In the shift mode every other port also takes 30% of
+the 10 ns period.
 
 Budgets
 -------
@@ -124,10 +137,14 @@ Budgets
      - 600
      -
      - 3,000
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_out``
      - 353
      - 353
      - 3,000
+   * - ``scan_in``
+     - 553
+     -
+     - 3,200
 
 Every minimum delay is 0, as at the top's core ports. Every input is driven by
 ``BUFx2_ASAP7_75t_R`` and the clock by ``BUFx4_ASAP7_75t_R``, and every output
