@@ -16,9 +16,9 @@ synthesize = mkdir -p $(2) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(TOOL_
 PNR_EXE = /usr/local/bin/laypnr
 PNR = $(PNR_EXE) -no_splash -exit -threads $(TOOL_THREADS)
 
-# simulation
+# simulation; the model's build takes every core unless bounded
 SIM_EXE = poppy
-SIM = $(SIM_EXE) sim
+SIM = $(SIM_EXE) sim --build-threads $(TOOL_THREADS)
 
 # equivalence
 EQUIV_EXE = eqcheck
