@@ -18,6 +18,7 @@ model-checker:
 	command -v $(RUMUR) >/dev/null || (apt-get update && apt-get install -y --no-install-recommends rumur)
 
 SIGNOFF ?= signoff
+SIGNOFF_THREADS ?= $(shell nproc)
 LEVELS = core_slice spike_hub
 CI_OUT = build/ci
 
@@ -37,7 +38,7 @@ lock:
 bench:
 	mkdir -p $(CI_OUT)
 	set -o pipefail; for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$$level 2>&1 | tee $(CI_OUT)/$$level.log || exit 1; \
+		$(SIGNOFF) run -j $(SIGNOFF_THREADS) signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$$level 2>&1 | tee $(CI_OUT)/$$level.log || exit 1; \
 	done
 
 # the partition's flow checks run with its global placement; the floorplan
@@ -54,12 +55,12 @@ early: early-core_slice early-spike_hub
 
 early-core_slice: global-place-core_slice
 	mkdir -p $(CI_OUT)
-	set -o pipefail; $(SIGNOFF) run signoff/core_slice.toml --early $(CORE_SLICE_BUILD)/global_placed.def 2>&1 | tee $(CI_OUT)/core_slice.early.log
+	set -o pipefail; $(SIGNOFF) run -j $(SIGNOFF_THREADS) signoff/core_slice.toml --early $(CORE_SLICE_BUILD)/global_placed.def 2>&1 | tee $(CI_OUT)/core_slice.early.log
 
 early-spike_hub: abstract-placed-core_slice
 	$(MAKE) --no-print-directory $(SPIKE_HUB_BUILD)/synth/spike_hub.v CORE_SLICE_VIEWS=$(CI_VIEWS)
 	mkdir -p $(CI_OUT)
-	set -o pipefail; $(SIGNOFF) run signoff/spike_hub.toml --early $(SPIKE_HUB_BUILD)/synth/spike_hub.v -D core_slice_views=$(CI_VIEWS) 2>&1 | tee $(CI_OUT)/spike_hub.early.log
+	set -o pipefail; $(SIGNOFF) run -j $(SIGNOFF_THREADS) signoff/spike_hub.toml --early $(SPIKE_HUB_BUILD)/synth/spike_hub.v -D core_slice_views=$(CI_VIEWS) 2>&1 | tee $(CI_OUT)/spike_hub.early.log
 
 # scan shift through the chains as stitched at global placement
 scan-core_slice-placed: global-place-core_slice
@@ -162,9 +163,68 @@ threshold-final-b0:
 		LEF_FILES="$(filter-out %/core_slice.lef,$(SPIKE_HUB_LEFS)) $(B0_ABSTRACT)/core_slice.lef" \
 		$(OPENROAD) -no_splash -exit flow/check_threshold.tcl 2>&1 | tee $(B0_CHECKS)/threshold_spike_hub.txt
 
-CI_STEPS = lock bench bench-b0 mesh-pair xprop xprop-core_slice-fault check-core_slice-placed scan-core_slice-placed threshold-core_slice-placed threshold-core_slice-fault \
-	early equiv-core_slice equiv-core_slice-fault equiv-spike_hub
+# make starts the goals in this order as jobs come free: the two bench steps,
+# which take longest, then the short ones, then those that wait for the
+# shared work below, early first as the longest of them
+CI_STEPS = bench-b0 bench equiv-spike_hub mesh-pair xprop xprop-core_slice-fault lock \
+	early equiv-core_slice equiv-core_slice-fault scan-core_slice-placed check-core_slice-placed \
+	threshold-core_slice-placed threshold-core_slice-fault
+
+# CI runs the steps side by side, each in a make of its own with its own log
+# in build/ci/steps. Every tool is given CI_THREADS threads, so the CI_JOBS
+# jobs take 2 x 7 = 14 of the machine's 15 cores. Two wide jobs finish sooner
+# than more narrow ones, because the sign-off runs of the bench steps speed up
+# with every thread they are given.
+CI_JOBS ?= 2
+CI_THREADS ?= 7
+CI_SETTINGS = TOOL_THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) \
+	SIGNOFF_THREADS=$(CI_THREADS)
+CI_LOGS = $(CI_OUT)/steps
+
+# the partition's global placement and the reference of its equivalence
+# checks are read by several steps. They are made once, ahead of those steps,
+# which then take them as made (make -o), so that no two steps rebuild them at
+# the same time.
+CI_SHARED = global-place-core_slice $(CORE_SLICE_EQUIV)/in/reference.v
+CI_PLACED_STEPS = early equiv-core_slice equiv-core_slice-fault scan-core_slice-placed check-core_slice-placed \
+	threshold-core_slice-placed threshold-core_slice-fault
+
+.PHONY: ci-shared $(addprefix ci-,$(CI_STEPS))
+
+$(addprefix ci-,$(CI_PLACED_STEPS)): ci-shared
+
+# $(call ci_step,NAME,TARGETS,OPTIONS) makes TARGETS with their output in
+# NAME.log and leaves the exit and the times in NAME.status. Within a step
+# the targets are made one at a time, as the flow's stages do not declare
+# every file they write and race under -j.
+ci_step = start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -j 1 -S $(3) $(2) > $(CI_LOGS)/$(1).log 2>&1 || status=$$?; \
+	echo "$$status $$start $$(date +%s)" > $(CI_LOGS)/$(1).status
+
+# a failed step shows the end of its log
+ci_report = read status start end < $(CI_LOGS)/$(1).status; \
+	times="$$((end - start)) s, done at $$((end - $$(cat $(CI_LOGS)/start))) s"; \
+	if [ $$status = 0 ]; then echo "ci: $(1) passed in $$times"; touch $(CI_LOGS)/$(1).passed; \
+	else echo "ci: $(1) FAILED in $$times, end of $(CI_LOGS)/$(1).log:"; tail -30 $(CI_LOGS)/$(1).log; exit 1; fi
+
+ci-shared:
+	+@$(call ci_step,shared,$(CI_SHARED))
+	@$(call ci_report,shared)
+
+$(addprefix ci-,$(CI_STEPS)): ci-%:
+	+@$(call ci_step,$*,$*,$(addprefix -o ,$(CI_SHARED)))
+	@$(call ci_report,$*)
 
 # every step must pass; the last line counts them for the CI log
-ci: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/start
+	+@$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(CI_SETTINGS) $(addprefix ci-,$(CI_STEPS)) || true
+	@failed=0; list=""; for step in $(CI_STEPS); do \
+		if [ -f $(CI_LOGS)/$$step.passed ]; then continue; fi; \
+		failed=$$((failed + 1)); list="$$list $$step"; \
+		if [ ! -f $(CI_LOGS)/$$step.status ]; then list="$$list (not run)"; fi; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s in all, logs in $(CI_LOGS)"; \
+	if [ $$failed -gt 0 ]; then echo "ci: failed:$$list"; fi; \
+	echo "ci: $$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0

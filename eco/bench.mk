@@ -9,6 +9,7 @@ include $(dir $(BENCH_B0_MK))../tools/sim.mk
 endif
 
 SIGNOFF ?= signoff
+SIGNOFF_THREADS ?= $(shell nproc)
 B0_LEVELS = core_slice spike_hub
 B0_BENCH_OUT = $(B0_BUILD)/signoff_bench
 B0_OWN = build/b0_bench
@@ -23,7 +24,7 @@ $(B0_SOURCES)/stamp: $(wildcard tb/b0/*.svh)
 bench-b0: $(B0_SOURCES)/stamp
 	mkdir -p $(B0_BENCH_OUT)
 	set -o pipefail; for level in $(B0_LEVELS); do \
-		$(SIGNOFF) run signoff/$$level-b0.toml --only lock,design,bench,coverage,mutants --out $(B0_BENCH_OUT)/$$level \
+		$(SIGNOFF) run -j $(SIGNOFF_THREADS) signoff/$$level-b0.toml --only lock,design,bench,coverage,mutants --out $(B0_BENCH_OUT)/$$level \
 			2>&1 | tee $(B0_BENCH_OUT)/$$level.log || exit 1; \
 	done
 	$(b0_figures)
@@ -33,7 +34,7 @@ B0_FIGURES_spike_hub = bench_mesh_rate bench_mesh_latency
 
 define b0_figures
 set -o pipefail; for level in $(B0_LEVELS); do \
-	$(SIGNOFF) run signoff/$$level.toml --only design,bench --out $(B0_BENCH_OUT)/$$level-base \
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) signoff/$$level.toml --only design,bench --out $(B0_BENCH_OUT)/$$level-base \
 		2>&1 | tee $(B0_BENCH_OUT)/$$level-base.log || exit 1; \
 done
 python3 tb/b0/same_figures.py $(B0_BENCH_OUT)/core_slice-base/report.json $(B0_BENCH_OUT)/core_slice/report.json \

@@ -148,7 +148,7 @@ coverage and mutants in the base revision and in B0, the mesh pair test and
 the four-state reset test, takes the partition through global placement with
 its flow, floorplan, scan and SLVT checks, runs the early constraint checks
 of both levels, and proves the placed partition and the synthesized top
-equal to the RTL (about 30 minutes). `make signoff` rebuilds every level to
+equal to the RTL (about 20 minutes, two steps at a time). `make signoff` rebuilds every level to
 GDS, runs both whole sign-off runs and the project's own checks on the final
 layouts, then makes B0 by ECO and does the same for it (45.6 minutes from
 a clean checkout of commit `4b870ba` with an empty `build/`). `make handoff` writes the hand-off views of both revisions into
