@@ -148,6 +148,87 @@ the routed layout of run ``route-4``. The clock, reset and scan pins are:
 
 All are on the north edge, at a pin centre 0.192 um inside it.
 
+Pin buffers and trees
+---------------------
+
+The top drives every signal input of every copy from a buffer of its own at
+the pin, and every signal output drives one such buffer and nothing else.
+The buffers are ``BUFx4_ASAP7_75t_L``, twice the drive of the
+``BUFx2_ASAP7_75t_R`` with which the partition was signed off, so the slew
+at an input pin stays below the contract's. A buffer is 0.378 um wide, and
+the 164 buffers of a north edge fit into the first three rows beyond it along
+the 63 um over which its pins are spread. Every buffer stands within 5.2 um
+of its pin, nine in ten within 1.5 um, and an output's load is at most
+1.4 fF, wire and buffer, against the 10 fF of the contract. The clock pin is
+left to the clock tree, and ``slice_id`` to the tie cells beside each copy.
+
+The buffers are placed before global placement, on free sites kept two sites
+clear of the grid's M1 to M2 via arrays, and are held there. Their placement
+status is FIRM, and the buffers and the nets between them and the pins are
+dont_touch, so that no repair step resizes or removes a buffer or puts a cell
+between it and its pin. A pin that is wired to a port of the top and to
+nothing else (``core_*``, ``scan_in``, ``scan_out``) also gets the port's
+buffer (``BUFx6f_ASAP7_75t_L``), which is dont_touch as well, because the
+flow buffers no port whose only load or driver is held.
+
+The inputs that the top broadcasts from its registers beside the router
+(``cfg_*``, ``down_*``, ``up_credit`` and ``cluster_id``) reach the pin
+buffers through trees that are planned along the central channel, one for
+each net. A pin has the same x in both rows, so each net's pins stand in four
+columns 75.6 um apart. The root of a tree stands midway between the pins of
+the two middle columns, and a chain of taps runs from it west and east, one
+tap at each column's pin. A tap drives the pin buffers of both rows, 5.5 um
+to either side, and the next tap out. The taps and the root stand in the
+rows of the channel that lie at least 2 um from either row of partitions and
+2 um or more off its middle line, whose rows carry the router's links. The
+register that launches a tree, with the inverter behind it, joins the
+router's placement group, whose region is a cross on the central channels,
+so that it is placed near the root. Any buffer that synthesis left on these
+nets is removed before the tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - drives
+   * - root
+     - ``BUFx12f_ASAP7_75t_L``
+     - 37.8 um to each inner tap
+   * - inner tap
+     - ``BUFx12f_ASAP7_75t_L``
+     - 75.6 um to the outer tap, and two pin buffers
+   * - outer tap
+     - ``BUFx6f_ASAP7_75t_L``
+     - two pin buffers
+   * - pin buffer
+     - ``BUFx4_ASAP7_75t_L``
+     - the pin
+
+The steps are the column pitch and half of it, both shorter than the 80 um
+to 160 um repeater spacing at which wire on M5 and M6 costs 0.7 ps/um
+(Partition port budgets, section Figures), so one buffer drives each step and
+none is needed between the columns. A step of 75.6 um is about 13 fF and
+1.4 kohm of wire, which ``BUFx12f``, the strongest of the repeaters that the
+budgets assume, drives in 33 ps to 36 ps at SS, while an outer tap drives
+only two pin buffers and 11 um of wire. The low threshold flavour saves about a
+fifth of each stage's delay at SS against the regular one, for the same
+area. A signal that goes to one copy only (``cfg_valid``, ``down_valid``,
+``up_credit``) takes the same path to its copy as a broadcast.
+
+``spike_rst_n`` reaches the copies through a balanced tree from the top's
+synchronizer (``u_spike_reset_sync``). Each node stands midway between the two
+halves of the columns that it serves, and a leaf at each column's pin drives
+the pin buffers of both rows, so every copy's path is 75.6 um, 37.8 um and
+5.5 um of wire behind four buffers of the same cells as above. The top's own
+reset loads hang on a branch of their own (``reset_top_branch``), which the
+repair buffers as it needs. The synchronizer's last stage joins the
+router's group as well.
+
+The trees' buffers are held like the pin buffers. The net from the launching
+register to the root is left to the repair, which can size the register and
+its inverter and add hold delay there.
+
 Clocks
 ------
 
@@ -358,6 +439,14 @@ and the earliest at either corner. Unread ``down_flit`` bits are left out.
    * - output loads
      - 10 fF
      - not measured on this layout
+
+The top's flow times the partition through budget views, in which every
+port arc states the port's budget (Partition port budgets, section Budget
+views), so that the repair works to the contract rather than to the
+partition's own slack. ``make budget-views-core_slice`` writes them into
+``build/core_slice/budget_views``, and the flow's corners read them in place
+of the routed views. The flow's own timing reports, the flat timing, the
+hand-off and the sign-off keep the routed views.
 
 Every path across the boundary meets in the top's sign-off and in the flat
 timing. The tree and table budgets were set at two and a half times an

@@ -29,7 +29,8 @@ CORE_SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CORE_SLICE_KEEP = -o $(abspath $(CORE_SLICE_RESULTS))/1_2_yosys.v -o $(abspath $(CORE_SLICE_RESULTS))/1_2_yosys.sdc
 
 .PHONY: synth-core_slice floorplan-core_slice global-place-core_slice place-core_slice check-core_slice \
-	abstract-placed-core_slice cts-core_slice grt-core_slice route-core_slice final-core_slice abstract-core_slice
+	abstract-placed-core_slice cts-core_slice grt-core_slice route-core_slice final-core_slice abstract-core_slice \
+	budget-views-core_slice
 
 # synthesis
 $(CORE_SLICE_BUILD)/synth/core_slice.v: $(CORE_SLICE_SOURCES) $(CORE_SLICE_SDC) tools/synth.tcl
@@ -106,6 +107,16 @@ CORE_SLICE_CHECK = DEF_FILE=$(CORE_SLICE_BUILD)/placed.def LEF_FILES="$(CORE_SLI
 check-core_slice:
 	$(CORE_SLICE_CHECK)
 
+# budget views for the top's flow: the routed views with each port's arcs set
+# to its budget, counted from the registers' mean clock arrival that a
+# session of each corner measures on the final database
+CORE_SLICE_BUDGET_VIEWS = $(CORE_SLICE_BUILD)/budget_views
+# scan_en is held by case analysis in the functional mode, whose budgets the
+# views carry, so it keeps the routed view's arcs; its shift budget is the
+# boundary check's and the sign-off's
+CORE_SLICE_BUDGET_ROUTED = scan_en
+CORE_SLICE_BUDGET_VIEW_FILES = $(CORE_SLICE_BUDGET_VIEWS)/core_slice_slow.lib $(CORE_SLICE_BUDGET_VIEWS)/core_slice_fast.lib
+
 include flow/spike_hub.mk
 
 # early abstract of the placed partition, for the top's floorplan: ideal clock,
@@ -167,3 +178,17 @@ abstract-core_slice: final-core_slice
 			fast) echo $(CORE_SLICE_FAST_LIBS);; esac)" \
 		LIBRARY_NAME=core_slice_$$corner LIB_FILE=$(CORE_SLICE_ABSTRACT)/core_slice_$$corner.lib \
 		$(PNR) flow/write_timing_view.tcl || exit 1; done
+
+core_slice_corner_libs = $(if $(filter slow,$(1)),$(CORE_SLICE_SLOW_LIBS),$(if $(filter fast,$(1)),$(CORE_SLICE_FAST_LIBS),$(CORE_SLICE_TYPICAL_LIBS)))
+
+$(CORE_SLICE_BUDGET_VIEWS)/core_slice_%.lib: $(CORE_SLICE_ABSTRACT)/core_slice_%.lib $(CORE_SLICE_RESULTS)/6_final.odb \
+	$(CORE_SLICE_FINAL)/core_slice.spef $(CORE_SLICE_VIEWS_SDC) constraints/core_slice_common.sdc constraints/core_slice_ports.sdc \
+	flow/write_budget_view.tcl flow/budget_liberty.py
+	mkdir -p $(@D)
+	ODB_FILE=$(CORE_SLICE_RESULTS)/6_final.odb SPEF_FILE=$(CORE_SLICE_FINAL)/core_slice.spef SDC_FILE=$(CORE_SLICE_VIEWS_SDC) \
+		LIB_FILES="$(call core_slice_corner_libs,$*)" BUDGET_FILE=$(@D)/core_slice_$*_budgets.txt \
+		$(PNR) flow/write_budget_view.tcl > $(@D)/core_slice_$*.log 2>&1 || (tail -5 $(@D)/core_slice_$*.log; exit 1)
+	python3 flow/budget_liberty.py $< $(@D)/core_slice_$*_budgets.txt $@ --library core_slice_budget_$* \
+		--report $(@D)/core_slice_$*_arcs.txt --routed $(CORE_SLICE_BUDGET_ROUTED)
+
+budget-views-core_slice: $(CORE_SLICE_BUDGET_VIEW_FILES)

@@ -15,7 +15,7 @@ SPIKE_HUB_SDC = constraints/spike_hub_flow.sdc constraints/spike_hub_common.sdc 
 SPIKE_HUB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(SPIKE_HUB_CONFIG)) \
 	WORK_HOME=$(abspath $(SPIKE_HUB_BUILD)) \
-	CORE_SLICE_VIEWS=$(abspath $(CORE_SLICE_VIEWS)) \
+	CORE_SLICE_VIEWS=$(abspath $(CORE_SLICE_VIEWS)) CORE_SLICE_BUDGET_VIEWS=$(abspath $(CORE_SLICE_BUDGET_VIEWS)) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	CTS_ARGS="$(call clock_tree_args,$(SPIKE_HUB_CLOCK_SKEW))"
@@ -30,7 +30,7 @@ SPIKE_HUB_KEEP = -o $(abspath $(SPIKE_HUB_RESULTS))/1_2_yosys.v -o $(abspath $(S
 $(SPIKE_HUB_BUILD)/synth/spike_hub.v: $(SPIKE_HUB_SOURCES) $(SPIKE_HUB_SDC) tools/synth.tcl $(CORE_SLICE_VIEW_FILES)
 	$(call synthesize,spike_hub,$(SPIKE_HUB_BUILD)/synth,constraints/spike_hub_flow.sdc,$(SPIKE_HUB_SOURCES),$(SPIKE_HUB_VT),$(FLOW_DONT_USE),core_slice,$(filter-out %_fast.lib,$(CORE_SLICE_VIEW_FILES)))
 
-$(SPIKE_HUB_RESULTS)/1_synth.odb: $(SPIKE_HUB_BUILD)/synth/spike_hub.v $(SPIKE_HUB_CONFIG)
+$(SPIKE_HUB_RESULTS)/1_synth.odb: $(SPIKE_HUB_BUILD)/synth/spike_hub.v $(SPIKE_HUB_CONFIG) $(CORE_SLICE_BUDGET_VIEW_FILES)
 	$(SPIKE_HUB_FLOW) synth
 	ODB_FILE=$@ REPORT_FILE=$(SPIKE_HUB_BUILD)/synth/units.txt $(PNR) flow/unit_cells.tcl
 
@@ -38,15 +38,17 @@ synth-spike_hub: $(SPIKE_HUB_RESULTS)/1_synth.odb
 
 # a changed hook or view takes its stage and every later one back
 $(SPIKE_HUB_STAMPS)/2_1_floorplan: $(SPIKE_HUB_CONFIG) flow/spike_hub/plan.tcl flow/spike_hub/outline.tcl \
-	flow/spike_hub/pins.tcl flow/core_slice/scan_swap.tcl $(CORE_SLICE_VIEW_FILES)
+	flow/spike_hub/pins.tcl flow/core_slice/scan_swap.tcl $(CORE_SLICE_VIEW_FILES) $(CORE_SLICE_BUDGET_VIEW_FILES)
 $(SPIKE_HUB_STAMPS)/2_2_floorplan_macro: flow/spike_hub/partitions.tcl
 $(SPIKE_HUB_STAMPS)/2_3_floorplan_tapcell: flow/spike_hub/keepout.tcl
 $(SPIKE_HUB_STAMPS)/2_4_floorplan_pdn: flow/spike_hub/pdn.tcl
-$(SPIKE_HUB_STAMPS)/3_1_place_gp_skip_io: flow/spike_hub/router.tcl flow/core_slice/scan_stitch.tcl
+$(SPIKE_HUB_STAMPS)/3_1_place_gp_skip_io: flow/spike_hub/router.tcl flow/spike_hub/boundary.tcl flow/spike_hub/channel_sites.tcl \
+	flow/spike_hub/pin_buffers.tcl flow/spike_hub/broadcast_plan.tcl flow/spike_hub/reset_tree.tcl flow/core_slice/scan_stitch.tcl
 $(SPIKE_HUB_STAMPS)/4_1_cts: flow/spike_hub/clock_prepare.tcl flow/spike_hub/clock_repair.tcl flow/scan_restitch.tcl \
 	$(SPIKE_HUB_SDC)
 $(SPIKE_HUB_STAMPS)/5_1_grt: flow/spike_hub/route_layers.tcl
 $(SPIKE_HUB_STAMPS)/5_2_route: flow/pre_detail_route.tcl flow/grid_cut_clearance.tcl flow/cell_cuts.py \
+	flow/reroute_violations.tcl flow/spike_hub/post_route.tcl \
 	flow/core_slice/via_keepout.tcl flow/core_slice/via_keepout_remove.tcl
 $(SPIKE_HUB_STAMPS)/6_1_fill: flow/spike_hub/final_rc.tcl
 $(SPIKE_HUB_STAMPS)/%:

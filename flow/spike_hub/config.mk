@@ -11,12 +11,15 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export ADDER_MAP_FILE =
 
-# the partition by its abstract and its slow and fast views
+# the partition by its abstract and its budget views, whose port arcs are
+# the port budgets, so that repair works to the budgets and not to the
+# partition's own slack; the flow's reports keep the routed views
 CORE_SLICE_VIEWS ?= $(PROJECT_DIR)/build/core_slice/abstract
+CORE_SLICE_BUDGET_VIEWS ?= $(PROJECT_DIR)/build/core_slice/budget_views
 export ADDITIONAL_LEFS = $(CORE_SLICE_VIEWS)/core_slice.lef
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CORE_SLICE_VIEWS)/core_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CORE_SLICE_VIEWS)/core_slice_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CORE_SLICE_BUDGET_VIEWS)/core_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CORE_SLICE_BUDGET_VIEWS)/core_slice_fast.lib
 
 export NUM_CORES = 4
 
@@ -53,8 +56,20 @@ export IO_PLACER_V = M5
 # beside them; over the partitions only m6 and m7 are free, so a target
 # density under the platform's 60% spreads the router along the channels
 export HUB_ROUTER_DENSITY = 0.2
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HUB_DIR)/router.tcl
 export PLACE_DENSITY = 0.45
+
+# partition pins: a held buffer at every signal pin but the clock and the
+# tied ones, and planned trees along the central channel for the broadcast
+# inputs and the reset, all placed before global placement and kept from
+# the repair
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HUB_DIR)/boundary.tcl
+export HUB_PIN_BUFFER = BUFx4_ASAP7_75t_L
+export HUB_PORT_BUFFER = BUFx6f_ASAP7_75t_L
+export HUB_PIN_BUFFER_ROWS = 3
+export HUB_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export HUB_TAP_BUFFER = BUFx6f_ASAP7_75t_L
+export HUB_BROADCAST_PINS = cfg_* down_* up_credit cluster_id*
+export HUB_RESET_PIN = spike_rst_n
 
 # scan: the top's own chains, then each partition's chains by length, behind
 # which the stitch puts top flops until every spike_clk chain is as long
@@ -87,7 +102,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(HUB_DIR)/route_layers.tcl
 # detailed route: grid v1 arrays cleared of cell cuts, and signal v1 cuts
 # kept off them, as in the partition
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_detail_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/core_slice/via_keepout_remove.tcl
+export POST_DETAIL_ROUTE_TCL = $(HUB_DIR)/post_route.tcl
+export HUB_REROUTE_ROUNDS = 2
 
 # final: the partitions' GDS is merged into the top's; the srams inside them
 # have no layout of their own
