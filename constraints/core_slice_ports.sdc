@@ -1,5 +1,7 @@
-# core ports: the top's 470 ps plus its buffers and wire
-set core_budget 570
+# core ports: the top's 470 ps plus its buffers and wire, as measured on the
+# top with a margin (Partition port budgets)
+set core_wire 140
+set core_budget [expr {470 + $core_wire}]
 set_input_delay {*}$outside -max $core_budget [get_ports {core_spike_valid core_spike_neuron* core_spike_timestep* core_axon_ready}]
 set_input_delay {*}$outside -min 0 [get_ports {core_spike_valid core_spike_neuron* core_spike_timestep* core_axon_ready}]
 set_output_delay {*}$outside -max $core_budget [get_ports {core_spike_ready core_axon_valid core_axon_index*}]
@@ -19,15 +21,16 @@ set_output_delay {*}$outside -max $tree_budget [get_ports {cfg_done cfg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_done cfg_rdata*}]
 
 # static inputs and the synchronized reset
-set_input_delay {*}$outside -max $tree_budget [get_ports {slice_id* cluster_id*}]
+set static_budget 440
+set_input_delay {*}$outside -max $static_budget [get_ports {slice_id* cluster_id*}]
 set_input_delay {*}$outside -min 0 [get_ports {slice_id* cluster_id*}]
-set_input_delay {*}$outside -max 600 [get_ports spike_rst_n]
+set_input_delay {*}$outside -max 440 [get_ports spike_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports spike_rst_n]
 
 # scan: the top's own 30% at its scan ports, and for the scan inputs the
 # top's port buffer and its wire along the central channel on top of it
 set scan_budget [expr {0.3 * $spike_period}]
-set scan_wire 200
+set scan_wire 300
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$outside -max [expr {$scan_budget + $scan_wire}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]

@@ -52,9 +52,14 @@ budget of 470 ps lies outside the die, and the top adds its port buffer and
 the wire between the die edge and the partition's south edge. The south row
 stands on the 33 um strip beside the keep-out, and a core's pins lie under its
 own partition, at most half a partition (35 um) to the side, so the wire is at
-most 70 um. That gives 20 ps and 49 ps, about 70 ps with the derate, which is
-rounded up to 100 ps. The partition's core budget is therefore 570 ps each
-way, and the partition keeps 571 ps for its own side of every core path.
+most 70 um. That gave a first estimate of 20 ps and 49 ps, about 70 ps with
+the derate, rounded up to 100 ps, and a budget of 570 ps. Measured on the
+top, the share is larger (section Budgets from the top): the port's buffer,
+the buffer that the top places at the partition's pin (Integration, section
+Pin buffers and trees), and the top's port delay, which counts from its
+reference register's late arrival, up to 30 ps after the copy's mean. The
+core budget is now 610 ps each way, and the partition keeps 531 ps for its
+own side of every core path.
 
 Tree and table ports
 --------------------
@@ -79,17 +84,18 @@ repeated wire.
      - port buffer, wire, setup
      - 20 + 115 + 20 = 155 ps
 
-The budget is 400 ps each way, about two and a half times the estimate,
-because the top's wires are laid out after the partition is frozen, and the
-tree wires of the southeast partition detour round the keep-out. The
-partition keeps 741 ps for a path of one port buffer and a register.
+The first budget was 400 ps each way, about two and a half times the
+estimate, because the top's wires are laid out after the partition is frozen.
+It is now derived from the top's measured arrivals (section Budgets from the
+top), and stays at 400 ps. The partition keeps 741 ps for a path of one port
+buffer and a register.
 
 ``slice_id`` is tied beside each placement and ``cluster_id`` comes from the
-top's register at the router, so both take the tree budget. ``spike_rst_n``
-comes from the top's reset synchronizer and fans out to all eight partitions
-and to the top's own registers across the die; it gets half the period,
-600 ps. The partition registers it at once and also takes it into its output
-registers through one gate.
+top's register at the router. ``spike_rst_n`` comes from the top's reset
+synchronizer and fans out to all eight partitions and to the top's own
+registers across the die; it first got half the period, 600 ps. Both now
+take 440 ps, derived from the top. The partition registers ``spike_rst_n`` at
+once and also takes it into its output registers through one gate.
 
 Scan ports
 ----------
@@ -104,12 +110,76 @@ longest run from a port to a partition's scan pin is 146 um along the channel:
 the margin, one partition and one channel to the far end of the next
 partition's edge. A port buffer (20 ps), 146 um of repeated wire (102 ps) and
 the pin's driver (20 ps) give 142 ps, about 150 ps with the derate, which is
-rounded up to 200 ps for the detours round the router's cells. The scan input
-budget is therefore 553 ps in the functional mode and 3,200 ps in the shift
+rounded up to 200 ps for the detours round the router's cells, which gave
+553 ps in the functional mode and 3,200 ps in the shift
 mode. The first budget, 353 ps as for the other scan ports, left no time at
 all for the top's wire: all 32 scan inputs arrived after it, the latest by 439 ps
-(run ``top-route-3``). In the shift mode every other port also takes 30% of
-the 10 ns period.
+(run ``top-route-3``). That estimate of 200 ps was short as well, and the
+budget is now derived from the top (section Budgets from the top): 653 ps in
+the functional mode and 3,300 ps in the shift mode. In the shift mode every
+other port takes 30% of the 10 ns period, as at the top's ports, and the core
+ports, which the top also wires straight to its own ports, take that and the
+core ports' 140 ps share: 3,140 ps.
+
+Budgets from the top
+--------------------
+
+The first budgets of the tree, table, static and reset ports were estimates,
+and those of the core and scan inputs left the top too little. They are
+derived again from the arrivals that the boundary check (Integration, section
+Constraints for integration) measured on the top of run ``top-route-4``,
+which was laid out with the pin buffers, the planned trees and the budget
+views: the latest arrival at SS in the functional mode over the eight
+copies, against each copy's own register mean. Each budget is that arrival,
+or for the core and scan inputs the top's share beyond its own port delay,
+with 20% added and rounded up to 10 ps. A budget below the first one is
+kept at the first where the first still holds that margin (the trees and the
+table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - first budget (ps)
+     - measured, ``top-route-4`` (ps)
+     - with 20%, rounded (ps)
+     - budget (ps)
+   * - ``down_*``, ``up_credit``
+     - 400
+     - 333.3
+     - 400
+     - 400
+   * - ``cfg_*`` inputs
+     - 400
+     - 326.6
+     - 400
+     - 400
+   * - ``cluster_id``, ``slice_id``
+     - 400
+     - 364.2
+     - 440
+     - 440
+   * - ``spike_rst_n``
+     - 600
+     - 363.1
+     - 440
+     - 440
+   * - ``core_*`` inputs and outputs
+     - 570
+     - 586.2, a share of 116.2 beyond 470
+     - 470 + 140
+     - 610
+   * - ``scan_in``
+     - 353, then 553
+     - 597.6, a share of 244.8 beyond 352.8
+     - 352.8 + 300
+     - 653
+
+The outputs keep their budgets; the boundary check holds the top to their
+load, and the top's sign-off through the views times them. The sum of both
+sides stays within the period at SS with the derates and the uncertainty:
+the partition is signed off against these budgets, and the boundary check
+holds every copy of the top within them.
 
 Budgets
 -------
@@ -122,19 +192,19 @@ Budgets
      - func, out (ps)
      - shift (ps)
    * - ``core_spike_*``, ``core_axon_*``
-     - 570
-     - 570
-     - 3,000
+     - 610
+     - 610
+     - 3,140
    * - ``up_*``, ``down_*``, ``cfg_*``
      - 400
      - 400
      - 3,000
    * - ``slice_id``, ``cluster_id``
-     - 400
+     - 440
      -
      - 3,000
    * - ``spike_rst_n``
-     - 600
+     - 440
      -
      - 3,000
    * - ``scan_en``, ``scan_out``
@@ -142,9 +212,9 @@ Budgets
      - 353
      - 3,000
    * - ``scan_in``
-     - 553
+     - 653
      -
-     - 3,200
+     - 3,300
 
 Every minimum delay is 0, as at the top's core ports. Every input is driven by
 ``BUFx2_ASAP7_75t_R`` and the clock by ``BUFx4_ASAP7_75t_R``, and every output
@@ -161,3 +231,63 @@ crossing must start at a register. ``ahb_hresetn`` therefore reaches the
 spike side only through a register of the fabric domain. ``spike_rst_n`` has an
 input delay of 0 so that it counts as constrained, and the bound alone limits
 it.
+
+Budget views
+------------
+
+The top's flow reads the partition through budget views, one for each
+corner, in which every port arc states the port's budget. They are made from
+the routed timing views and from the partition's own view constraints, whose
+port delays, loads, derates and uncertainties are recorded as the
+constraints are read, so that a budget changed there reaches the views
+without a second table. A port without a budget stops the views.
+
+The arcs count from the mean clock arrival M at the partition's registers,
+measured behind the clock pin with the edge ideal at the pin, as in the
+timing views, in a session of its own for each corner on the final
+database. With an ideal edge M is the insertion delay given in Integration
+(section Clocks). It grows by about a third of the clock's slew at the pin,
+to 188.4 ps at SS and 110.2 ps at FF at the 40 ps that the copies' clock
+pins see, so it is measured at slews of 0 ps to 300 ps, and each arc is a
+table over the clock's slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - value
+   * - input, setup
+     - T - U\ :sub:`setup` - M - B\ :sub:`max`
+   * - input, hold
+     - M + B\ :sub:`min` - U\ :sub:`hold`
+   * - output, clock to output, late
+     - (M + T - U\ :sub:`setup` - B\ :sub:`max`) / 1.05
+   * - output, clock to output, early
+     - (M + B\ :sub:`min` + U\ :sub:`hold`) / 0.95
+   * - output, maximum capacitance
+     - the port's load, 10 fF
+
+T is the period, U the clock uncertainty of 35 ps for setup and 8 ps for
+hold, and B the port's maximum and minimum delay. Through these arcs the top
+checks exactly the contract: an input must arrive between M + B\ :sub:`min`
+and M + B\ :sub:`max` after the clock at the pin, and an output is taken to
+change from M + B\ :sub:`min` + U\ :sub:`hold`, since the partition's own hold
+check at the port holds a change back by that much, and to be valid by M + T - U\ :sub:`setup` -
+B\ :sub:`max`. The uncertainty is taken out of the input checks because the
+budget already holds it, and the output arcs are divided by the derates
+because the top derates the view's arcs again. The clock pin's arcs (clock
+tree paths, pulse width, period) are those of the routed view.
+
+On the base top (run ``top-route-3``) the views give a setup slack of
+-429.6 ps at ``u_slice3/cfg_wdata[3]`` and -410.0 ps at
+``u_slice4/down_flit[12]``, where flat timing gives -433.5 ps and -414.5 ps
+against the budget. The views allow about 4 ps more than flat timing for
+setup and 4 ps less for hold, because a ramp at the clock pin gives a
+slightly later mean than the clock's own waveform. The flow's setup and hold
+margins (20 ps and 15 ps) cover the difference. On paths from the top's
+ports, which share no clock path with the partition, the views add the
+derate on both clock branches, about 30 ps at SS.
+
+``make budget-views-core_slice`` writes ``core_slice_slow.lib`` and
+``core_slice_fast.lib`` into ``build/core_slice/budget_views``, with the
+recorded budgets and each port's arc values beside them.

@@ -23,19 +23,24 @@ sdc = ["constraints/core_slice_shift.sdc"]
 [[timing.port]]
 name = ["core_*"]
 modes = ["func"]
-input_ns = [0.0, 0.570]
-output_ns = [0.0, 0.570]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
 
 [[timing.port]]
-name = ["up_*", "down_*", "cfg_*", "slice_id*", "cluster_id*"]
+name = ["up_*", "down_*", "cfg_*"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
+name = ["slice_id*", "cluster_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.440]
+
+[[timing.port]]
 name = ["spike_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = ["scan_*"]
