@@ -15,6 +15,12 @@ synthesize = mkdir -p $(2) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(TOOL_
 # place and route, as the flow's OpenROAD
 PNR_EXE = /usr/local/bin/laypnr
 PNR = $(PNR_EXE) -no_splash -exit -threads $(TOOL_THREADS)
+# the top's repair settings that only this tool takes, sourced by the flow's
+# repair hooks
+PNR_REPAIR_SETTINGS = $(abspath $(dir $(TOOLS_MK))repair_settings.tcl)
+# the top's repair on the routed database, sourced by the flow's
+# detailed-route hook
+PNR_ROUTED_REPAIR = $(abspath $(dir $(TOOLS_MK))routed_repair.tcl)
 
 # simulation; the model's build takes every core unless bounded
 SIM_EXE = poppy
