@@ -7,6 +7,10 @@ source $::env(HUB_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# repair settings beyond OpenROAD's, where the flow's tool takes them
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

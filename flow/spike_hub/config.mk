@@ -104,6 +104,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(HUB_DIR)/route_layers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(HUB_DIR)/post_route.tcl
 export HUB_REROUTE_ROUNDS = 2
+# setup slack that the repair on the routed database aims at, ps
+export ROUTED_SETUP_MARGIN = 10
 
 # final: the partitions' GDS is merged into the top's; the srams inside them
 # have no layout of their own
