@@ -1,6 +1,6 @@
 # core ports: the top's 470 ps plus its buffers and wire, as measured on the
 # top with a margin (Partition port budgets)
-set core_wire 140
+set core_wire 180
 set core_budget [expr {470 + $core_wire}]
 set_input_delay {*}$outside -max $core_budget [get_ports {core_spike_valid core_spike_neuron* core_spike_timestep* core_axon_ready}]
 set_input_delay {*}$outside -min 0 [get_ports {core_spike_valid core_spike_neuron* core_spike_timestep* core_axon_ready}]

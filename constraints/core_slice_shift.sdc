@@ -12,7 +12,7 @@ set outside [at_mean_arrival spike_clk]
 # that the top wires straight to its own ports, the core ports and the scan
 # inputs, also carry the top's wire (Partition port budgets)
 set shift_budget [expr {0.3 * $spike_period}]
-set core_wire 140
+set core_wire 180
 set scan_wire 300
 set_input_delay {*}$outside -max $shift_budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -max [expr {$shift_budget + $scan_wire}] [get_ports scan_in*]

@@ -57,9 +57,10 @@ the derate, rounded up to 100 ps, and a budget of 570 ps. Measured on the
 top, the share is larger (section Budgets from the top): the port's buffer,
 the buffer that the top places at the partition's pin (Integration, section
 Pin buffers and trees), and the top's port delay, which counts from its
-reference register's late arrival, up to 30 ps after the copy's mean. The
-core budget is now 610 ps each way, and the partition keeps 531 ps for its
-own side of every core path.
+reference register's late arrival, up to 35 ps after the copy's mean, and
+on some copies the hold buffers that keep the earliest arrival at FF above
+the minimum of 0. The core budget is now 650 ps each way, and the partition
+keeps 491 ps for its own side of every core path.
 
 Tree and table ports
 --------------------
@@ -119,7 +120,7 @@ budget is now derived from the top (section Budgets from the top): 653 ps in
 the functional mode and 3,300 ps in the shift mode. In the shift mode every
 other port takes 30% of the 10 ns period, as at the top's ports, and the core
 ports, which the top also wires straight to its own ports, take that and the
-core ports' 140 ps share: 3,140 ps.
+core ports' 180 ps share: 3,180 ps.
 
 Budgets from the top
 --------------------
@@ -167,13 +168,27 @@ table).
    * - ``core_*`` inputs and outputs
      - 570
      - 586.2, a share of 116.2 beyond 470
-     - 470 + 140
-     - 610
+     - 470 + 140, then 470 + 180
+     - 610, then 650
    * - ``scan_in``
      - 353, then 553
      - 597.6, a share of 244.8 beyond 352.8
      - 352.8 + 300
      - 653
+
+The core budget of 610 ps did not hold once the top's repair ran to its
+end. On run ``top-route-8``, whose flow no longer timed ``scan_en`` at the
+functional period (Run top-route-5), the latest core input arrived at
+615.4 ps (``u_slice7/core_spike_timestep[1]``), a share of 145.4 ps beyond
+470: the port buffer (20.3 ps), two hold buffers that the repair after the
+tree put in to keep the earliest arrival at FF above the minimum with its
+15 ps hold margin (52.5 ps), the pin buffer (31.9 ps), 5.4 ps of port slew and wire, and 35.4 ps between the
+reference register's late arrival and the copy's register mean. Hold
+buffers on these paths come with the minimum of 0 at every copy, so the
+share is taken with them: 145.4 ps with 24% added is 180 ps, and the core
+budget is 650 ps each way. Its sum with the partition's own worst core path
+stays within the period at SS with the derates and the uncertainty, since the
+partition is signed off against it.
 
 The outputs keep their budgets; the boundary check holds the top to their
 load, and the top's sign-off through the views times them. The sum of both
@@ -192,9 +207,9 @@ Budgets
      - func, out (ps)
      - shift (ps)
    * - ``core_spike_*``, ``core_axon_*``
-     - 610
-     - 610
-     - 3,140
+     - 650
+     - 650
+     - 3,180
    * - ``up_*``, ``down_*``, ``cfg_*``
      - 400
      - 400

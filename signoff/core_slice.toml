@@ -23,8 +23,8 @@ sdc = ["constraints/core_slice_shift.sdc"]
 [[timing.port]]
 name = ["core_*"]
 modes = ["func"]
-input_ns = [0.0, 0.610]
-output_ns = [0.0, 0.610]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["up_*", "down_*", "cfg_*"]
