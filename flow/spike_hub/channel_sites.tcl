@@ -131,14 +131,19 @@ proc site_master {name} {
   return $master
 }
 
-# a buffer and the net on its output, both new
+# a buffer and the net on its output, both new; the net takes the buffer's
+# name with _out, since a net and an instance of one name clash in a Verilog
+# netlist (sign-off's reader stopped on the first such name)
 proc buffer_create {name master} {
   set block [ord::get_db_block]
-  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
-    error "held cells: $name exists already"
+  set net_name ${name}_out
+  foreach taken [list [$block findInst $name] [$block findNet $name] [$block findInst $net_name] [$block findNet $net_name]] {
+    if {$taken ne "NULL"} {
+      error "held cells: $name or $net_name exists already"
+    }
   }
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block $net_name]
   lassign [buffer_pins $inst] input output
   $output connect $net
   list $inst $input $output $net
