@@ -244,7 +244,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# an array goes only where its rail keeps another one
+# an array goes only where its rail keeps another one, and, where
+# GRID_ARRAY_REACH is set (um), only where every point of the rail stays
+# within that reach of a remaining array; else it is narrowed. At the top,
+# three arrays of one ground strap in the central channel went, and the
+# rails' ends there lay 9 um of m1 from the next array, which put a local
+# drop of 2.1% on the cells beside them.
+proc rail_reach {span xs} {
+  set xs [lsort -integer $xs]
+  set reach [expr {max([lindex $xs 0] - [lindex $span 0], [lindex $span 1] - [lindex $xs end])}]
+  foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+    set reach [expr {max($reach, ($b - $a) / 2)}]
+  }
+  return $reach
+}
+set reach_limit [expr {[info exists ::env(GRID_ARRAY_REACH)] && $::env(GRID_ARRAY_REACH) ne "" ?
+  round($::env(GRID_ARRAY_REACH) * [$block getDbUnitsPerMicron]) : ""}]
 set rails [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue
@@ -270,13 +285,20 @@ foreach box [dict keys $arrays_doomed] {
     }
   }
   set others 0
+  set other_xs {}
   if {[llength $span]} {
     foreach entry [dict get $::rail_arrays $key] {
       lassign $entry other_x other
       if {$other ne $box && [lindex $span 0] <= $other_x && $other_x <= [lindex $span 1]} {
         incr others
+        lappend other_xs $other_x
       }
     }
+  }
+  if {$others && $reach_limit ne "" && [rail_reach $span $other_xs] > $reach_limit} {
+    puts [format "grid cut clearance: the array at (%.3f, %.3f) stays, narrowed, since its rail would reach %.1f um from the next array" \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {[rail_reach $span $other_xs] / 1000.0}]]
+    set others 0
   }
   if {$others} {
     set remaining {}

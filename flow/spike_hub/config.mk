@@ -102,6 +102,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(HUB_DIR)/route_layers.tcl
 # detailed route: grid v1 arrays cleared of cell cuts, and signal v1 cuts
 # kept off them, as in the partition
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_detail_route.tcl
+# a grid array that clears a cell's cuts goes only where its rail stays
+# within this reach (um) of another array; else it is narrowed
+export GRID_ARRAY_REACH = 4
 export POST_DETAIL_ROUTE_TCL = $(HUB_DIR)/post_route.tcl
 export HUB_REROUTE_ROUNDS = 2
 # setup slack that the repair on the routed database aims at, ps
