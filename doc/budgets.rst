@@ -176,16 +176,16 @@ table).
      - 352.8 + 300
      - 653
 
-The core budget of 610 ps did not hold once the top's repair ran to its
-end. On run ``top-route-8``, whose flow no longer timed ``scan_en`` at the
-functional period (Run top-route-5), the latest core input arrived at
-615.4 ps (``u_slice7/core_spike_timestep[1]``), a share of 145.4 ps beyond
-470: the port buffer (20.3 ps), two hold buffers that the repair after the
-tree put in to keep the earliest arrival at FF above the minimum with its
-15 ps hold margin (52.5 ps), the pin buffer (31.9 ps), 5.4 ps of port slew and wire, and 35.4 ps between the
-reference register's late arrival and the copy's register mean. Hold
-buffers on these paths come with the minimum of 0 at every copy, so the
-share is taken with them: 145.4 ps with 24% added is 180 ps, and the core
+The core budget of 610 ps did not hold once the top's repair ran to its end.
+On run ``top-route-8``, whose flow no longer timed ``scan_en`` at the
+functional period (Run top-route-5), the latest core input arrived at 615.4 ps
+(``u_slice7/core_spike_timestep[1]``), a share of 145.4 ps beyond 470: the
+port buffer (20.3 ps), two hold buffers that the repair after the tree put in
+to keep the earliest arrival at FF above the minimum with its 15 ps hold
+margin (52.5 ps), the pin buffer (31.9 ps), 5.4 ps of port slew and wire, and
+35.4 ps between the reference register's late arrival and the copy's register
+mean. Hold buffers on these paths come with the minimum of 0 at every copy, so
+the share is taken with them: 145.4 ps with 24% added is 180 ps, and the core
 budget is 650 ps each way. Its sum with the partition's own worst core path
 stays within the period at SS with the derates and the uncertainty, since the
 partition is signed off against it.

@@ -125,10 +125,14 @@ other pin on the north edge.
      - 32.700 to 41.052
      - ``core_spike_*``, ``core_axon_*``
 
-The pins of a bus are spread along the edge and interleaved with other
-ports. The order and position of every pin, west to east along each edge, is
-in the pin order file of the hand-off (``core_slice_pins.txt``), written from
-the routed layout of run ``route-4``. The clock, reset and scan pins are:
+The core pins are held to 32.0 to 41.1 um along the south edge by the
+partition's pin constraints (``flow/core_slice/pins.tcl``): the top's columns
+are set so that the southeast copy's core pins clear the keep-out, and a span
+left free moved 5.8 um east when the port budgets changed. The pins of a bus
+are spread along the edge and interleaved with other ports. The order and
+position of every pin, west to east along each edge, is in the pin order file
+of the hand-off (``core_slice_pins.txt``), written from the routed layout of
+run ``route-4``. The clock, reset and scan pins are:
 
 .. list-table::
    :header-rows: 1
@@ -269,10 +273,10 @@ at FF after the driver's input.
 
 The budgets assume that the partition's registers and the top's registers
 have the same mean arrival. A difference comes out of one side's share, and
-the top's timing through the views accounts for it. Timed flat, with each
-copy's registers linked in, the means in run ``top-route-3`` are (each
-register midway between early and late arrival, the SRAMs included, as the
-budgets count):
+the boundary check counts each copy's inputs from that copy's own mean. Timed
+flat on run ``top-route-11``, with each copy's registers linked in (each
+register midway between early and late arrival, as the budgets count; the
+boundary check's register mean):
 
 .. list-table::
    :header-rows: 1
@@ -280,28 +284,24 @@ budgets count):
    * - registers of
      - SS
      - FF
-   * - top
-     - 450.8 ps
-     - 246.9 ps
-   * - ``u_slice0``, ``u_slice4``
-     - 437.8 to 437.9 ps
-     - 243.6 to 243.7 ps
+   * - top (7,258)
+     - 488.7 ps
+     - 257.8 ps
+   * - ``u_slice0``, ``u_slice2``, ``u_slice4``, ``u_slice6`` (2,363 each)
+     - 499.6 to 500.1 ps
+     - 264.2 to 264.9 ps
    * - ``u_slice1``, ``u_slice5``
-     - 441.4 to 441.6 ps
-     - 246.9 to 247.1 ps
-   * - ``u_slice2``, ``u_slice6``
-     - 447.4 to 447.5 ps
-     - 243.0 to 243.1 ps
+     - 506.6 to 506.7 ps
+     - 269.5 to 269.6 ps
    * - ``u_slice3``, ``u_slice7``
-     - 456.1 to 456.2 ps
-     - 251.7 to 251.8 ps
+     - 487.7 to 487.9 ps
+     - 259.2 to 259.4 ps
 
-The copies lie between 13.0 ps before and 5.4 ps after the top's registers
-at SS, and between 3.9 ps before and 4.9 ps after them at FF. Inside each
-copy the late arrivals at the flops lie within 6.1 ps at SS and 9.1 ps at FF
-(run ``top-route-3``, clock skew of the own checks). The late arrival at
-every register of the flat design is given in Run clock-skew, which was
-written for an earlier top.
+The copies lie between 1.0 ps before and 18.0 ps after the top's registers at
+SS, and between 1.4 ps and 11.8 ps after them at FF. Inside each copy the
+registers lie within 57.3 ps of each other at SS (the earliest are those
+behind the partition's clock gates), and the flat clock skew check of the
+same run gives the spread over the whole design (run ``release-2``).
 
 Resets
 ------
@@ -309,16 +309,14 @@ Resets
 ``spike_rst_n`` at the partition is the top's reset after its two-stage
 synchronizer (``u_spike_reset_sync``), active low and synchronous to
 ``spike_clk``. The partition registers it at once and also takes it into its
-output registers through one gate. It must arrive within 0 to 600 ps of the
+output registers through one gate. It must arrive within 0 to 440 ps of the
 partition's registers' mean clock arrival, the same bound at every copy, so
-the copies leave reset in the same cycle. In run ``top-route-3``, timed
-flat, its late arrival at SS is 437.0 ps (``u_slice1``) to 722.0 ps
-(``u_slice3``) after that mean, and its early arrival at FF 169.0 to
-319.6 ps. The late arrival is beyond 600 ps at ``u_slice0``, ``u_slice3``,
-``u_slice4`` and ``u_slice7`` (674.5 to 722.0 ps). Every copy still takes
-the reset in the same cycle, because the partition's own path from
-``spike_rst_n`` keeps 252.6 ps of setup slack at the 600 ps budget, and the
-top's sign-off times these paths through the views and meets.
+the copies leave reset in the same cycle. The top distributes it through a
+balanced tree (section Pin buffers and trees). In run ``top-route-11``, timed
+flat, its latest arrival at SS is 331.9 ps (``u_slice7``) after that mean
+and its earliest at FF 124.9 ps (``u_slice7``); the boundary check passes at
+every copy. In run ``top-route-3``, before the tree, it reached four copies
+at up to 722.0 ps against the 600 ps of that budget.
 
 The top's own ``spike_rst_n`` pin is asynchronous and shared by the mesh.
 Its pulse width and its skew between neighbouring hubs are chip-level
@@ -401,44 +399,86 @@ The clock insertion delay above is part of the same contract.
 A top that goes beyond a budget, a driver or a load relies on the partition's
 own slack at that port, which the port budget reports of the hand-off list
 (``core_slice_ports_<mode>_<corner>.txt``), and must be timed through the
-partition's views or flat. The base top goes beyond them in several places.
-The arrivals below were timed flat on run ``top-route-3``, at SS and FF,
-against the mean of each copy's own registers, as the latest arrival at SS
-and the earliest at either corner. Unread ``down_flit`` bits are left out.
+partition's views or flat. The project's own boundary check
+(``make boundary``, ``flow/boundary.tcl``, part of ``make signoff``) measures
+this on the final top at every copy, timed flat with each copy's netlist and
+parasitics: each input's latest arrival at SS and earliest at SS and FF
+against the mean clock arrival of that copy's own registers, each input's
+driver, and each output's load (the top's wire and the pins it reaches, from
+the top's parasitics). It fails on an arrival outside the budget, on a
+driver that is not a buffer or inverter of at least the contract's drive
+and threshold, and on a load over 10 fF. It was seen to fail on a copy of
+the top's constraints that gives the wire into ``u_slice1/up_credit`` a delay
+of 1 ns (``make boundary-fault``), on the detoured load of run
+``top-route-5`` (18.14 fF on ``u_slice1/cfg_rdata[18]``) and on the core
+inputs of run ``top-route-8`` (615.4 ps against the 610 ps of that budget).
+
+Its class summary on the final base top (run ``top-route-11``, functional
+mode, latest arrival at SS, earliest at FF; ps against each copy's register
+mean):
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - pins
      - budget (ps)
-     - top-route-3 (ps)
-   * - ``core_*`` inputs
-     - 0 to 570
-     - -15.8 (``u_slice7/core_spike_neuron[4]``, SS) to 585.3
-       (``u_slice5/core_spike_timestep[1]``)
-   * - ``down_*``, ``up_credit``
+     - latest at SS (ps)
+     - earliest at FF (ps)
+     - drivers
+     - largest load (fF)
+   * - ``core_*``
+     - 224
+     - 0 to 650
+     - 613.0 (``u_slice6/core_spike_neuron[3]``)
+     - 16.2
+     - ``BUFx4_ASAP7_75t_L``
+     - 0.79
+   * - ``down_*``, ``up_*``
+     - 576
      - 0 to 400
-     - 53.1 to 814.5 (``u_slice4/down_flit[12]``)
-   * - ``cfg_*`` inputs
+     - 328.9 (``u_slice7/down_flit[25]``)
+     - 67.3
+     - ``BUFx4_ASAP7_75t_L``
+     - 1.13
+   * - ``cfg_*``
+     - 624
      - 0 to 400
-     - 31.0 to 833.5 (``u_slice3/cfg_wdata[3]``)
+     - 346.0 (``u_slice0/cfg_valid``)
+     - 68.4
+     - ``BUFx4_ASAP7_75t_L``
+     - 1.01
    * - ``cluster_id``
-     - 0 to 400
-     - 36.6 to 665.1
+     - 32
+     - 0 to 440
+     - 348.3 (``u_slice3/cluster_id[0]``)
+     - 75.1
+     - ``BUFx4_ASAP7_75t_L``
+     -
    * - ``spike_rst_n``
-     - 0 to 600
-     - 169.0 to 722.0
-   * - ``scan_in``
-     - 0 to 353
-     - 41.0 to 791.4
-   * - input drivers
-     - ``BUFx2_ASAP7_75t_R`` or stronger
-     - 7 inputs on ``INVx1`` cells (``cfg_valid`` of ``u_slice1``,
-       ``u_slice5``, ``u_slice6`` and ``u_slice7``, and three ``cfg_addr``
-       and ``cfg_wdata`` bits of ``u_slice0``)
-   * - output loads
-     - 10 fF
-     - not measured on this layout
+     - 8
+     - 0 to 440
+     - 331.9 (``u_slice7/spike_rst_n``)
+     - 124.9
+     - ``BUFx4_ASAP7_75t_L``
+     -
+   * - ``scan_*``
+     - 72
+     - 0 to 652.8 (``scan_in``), 0 to 352.8 (``scan_en``)
+     - 581.2 (``u_slice2/scan_in[0]``)
+     - 27.5
+     - ``BUFx4_ASAP7_75t_L``
+     - 1.50
+
+The check ends ``boundary func slow: PASS, 744 inputs timed (0 late over
+budget, 0 early under), 0 drivers weaker than the contract, 0 of 696 output
+loads over, 32 constant, 88 unread, 0 other faults``, and passes in the shift
+mode and at FF as well. The 32 constant inputs are ``slice_id``, tied beside
+each copy, and ``scan_en``, held by the mode's case analysis; the 88 unread
+ones are the ``down_flit`` bits that the partition does not use. The clock
+pins are left to the clock checks. The output budgets are not measured by
+this check: the top's sign-off through the views and flat timing time those
+paths.
 
 The top's flow times the partition through budget views, in which every
 port arc states the port's budget (Partition port budgets, section Budget
@@ -449,11 +489,7 @@ of the routed views. The flow's own timing reports, the flat timing, the
 hand-off and the sign-off keep the routed views.
 
 Every path across the boundary meets in the top's sign-off and in the flat
-timing. The tree and table budgets were set at two and a half times an
-estimate of 160 ps (Partition port budgets, section Tree and table ports),
-and the base top's paths are longer than the budgets at every port class.
-The output loads, and the depth and view slack of the longest configuration
-path, were not measured again on the final layouts.
+timing.
 
 Hand-off views
 --------------

@@ -223,7 +223,7 @@ Own tests
 ---------
 
 These tests stand beside the sign-off benches. ``make signoff`` runs the
-scan, four-state, flat timing, clock skew, floorplan and SLVT checks on the
+scan, four-state, flat timing, clock skew, boundary, floorplan and SLVT checks on the
 final layouts of each revision (``signoff-own-checks`` and
 ``signoff-own-checks-b0``). The B0 targets read the B0 partition's netlist,
 DEF and parasitics, the B0 top and the patched sources, and write into
@@ -277,11 +277,19 @@ folders of their own, so the base results are kept.
      - the top with every partition's netlist and parasitics at its instance,
        in both modes at SS and FF, and the clock arrival at every register,
        clock gate and SRAM
+   * - partition boundary
+     - ``boundary``
+     - ``boundary-b0``
+     - at every copy, each partition input's latest and earliest arrival
+       against that copy's register mean and the partition's budget, each
+       input's driver against the contract's, and each output's load
+       against 10 fF, in both modes at SS and FF (Integration, section
+       Constraints for integration)
 
 Each own check has a target that damages its input and passes only when the
 check fails (``equiv-core_slice-fault``, ``scan-core_slice-fault``,
 ``xprop-core_slice-fault``, ``threshold-core_slice-fault``,
-``flat-timing-fault``, ``clock-skew-fault``), except the floorplan checks,
+``flat-timing-fault``, ``clock-skew-fault``, ``boundary-fault``), except the floorplan checks,
 whose failure on a damaged layout is recorded in the run records.
 
 Model counterexamples

@@ -244,3 +244,107 @@ partitions aside). Each run that decided something has a record of its own.
      - 0
      -
      - ``release-1``
+   * - ``top-scan-1``
+     - GDS, balanced scan chains (37 chains, longest 726 flops)
+     - +27.1 ps (flat)
+     - 0
+     - +5.3 ps (flow)
+     - 657
+     - router 0
+     -
+     - ``top-scan-1``
+   * - ``signoff-8``
+     - whole sign-off of the partition with the scan input budget of
+       553 ps: PASS
+     - +240.7 ps
+     - 0
+     - +12.9 ps
+     -
+     - 0
+     -
+     - ``top-scan-1``
+   * - ``top-route-4``
+     - GDS with pin buffers, broadcast and reset trees and budget views
+     - -1.1 ps (flat); +32.1 ps (sign-off, views)
+     - not recorded
+     - +13.7 ps (sign-off)
+     - not recorded
+     - router 0
+     -
+     - ``top-route-4``
+   * - ``signoff-9``
+     - whole sign-off of the partition with the budgets derived from
+       ``top-route-4``: PASS
+     - +244.9 ps
+     - 0
+     - +6.4 ps
+     -
+     - 0
+     - 8,182, 1,386
+     - ``top-route-5``
+   * - ``top-route-5``
+     - GDS on the partition of ``signoff-9``
+     - -3.8 ps (flow and flat)
+     - -3.8 ps
+     - +7.9 ps
+     - 447
+     - router 0
+     -
+     - ``top-route-5``
+   * - ``top-route-6``
+     - repair closes ends within reach; detoured partition-pin nets routed
+       again
+     - -4.7 ps
+     - -13.4 ps
+     - +8.7 ps
+     - not recorded
+     - router 0
+     -
+     - ``top-route-5``
+   * - ``top-route-7``
+     - repair on the routed database
+     - -5.4 ps
+     - -15.5 ps
+     - +8.6 ps
+     - not recorded
+     - router 0
+     -
+     - ``top-route-5``
+   * - ``top-route-8``
+     - ``scan_en`` bounded by the shift period in the flow's constraints
+     - +86.6 ps (flow and flat); +108.0 ps (sign-off)
+     - 0
+     - +14.0 ps
+     - not recorded
+     - router 0
+     -
+     - ``top-route-5``
+   * - ``top-route-9``
+     - core budget 650 ps, the partition's core pins held to their span
+     - +6.9 ps (flow and flat)
+     - 0
+     - +13.2 ps
+     - 66
+     - router 0
+     - 92,475, see ``release-2``
+     - ``top-route-5``
+   * - ``top-route-10``
+     - the held buffers' output nets named apart; same timing as
+       ``top-route-9``
+     - +6.9 ps (flow and flat); +31.3 ps (sign-off)
+     - 0
+     - +13.2 ps (flow), +12.9 ps (sign-off)
+     - 66
+     - router 0
+     - as ``top-route-9``
+     - ``top-timing-1``
+   * - ``top-route-11``
+     - grid via arrays narrowed, not removed, where a rail would reach over
+       4 um; the layout of release 1.1
+     - +17.1 ps (flow and flat); +33.9 ps (sign-off)
+     - 0
+     - +13.6 ps (flow), +13.2 ps (sign-off)
+     - 66
+     - router 0
+     - 92,475, see ``release-2``
+     - ``top-route-5``

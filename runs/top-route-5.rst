@@ -1,5 +1,5 @@
-Runs top-route-5 to top-route-8: the top's repair reaches its outputs
-=====================================================================
+Runs top-route-5 to top-route-11: the top's repair reaches its outputs
+======================================================================
 
 The partition was rebuilt against the budgets derived from run
 ``top-route-4`` (Partition port budgets, section Budgets from the top) and
@@ -64,7 +64,22 @@ slack,electrical``.
      - +6.9 ps, +13.2 ps (PASS)
      - every input inside its budget, every driver and load within the
        contract (PASS in both modes at both corners)
-     - in the whole sign-off of ``make signoff`` (Run release-2)
+     - not run on this layout
+   * - ``top-route-10``
+     - the held buffers' output nets named apart from the buffers
+     - +6.9 ps, +13.2 ps (as ``top-route-9``)
+     - +6.9 ps, +13.2 ps (PASS)
+     - PASS, as ``top-route-9``
+     - +31.3 ps, +12.9 ps; whole run: IR drop VSS 2.104% against 2.0%
+       (FAIL)
+   * - ``top-route-11``
+     - a grid via array that clears a cell stays, narrowed, where its rail
+       would reach over 4 um to the next array
+     - +17.1 ps (``east_out_flit[30]``), +13.6 ps
+     - +17.1 ps, +13.6 ps (PASS)
+     - PASS at every copy
+     - +33.9 ps, +13.2 ps, IR drop 1.38% VDD and 1.13% VSS (PASS); the
+       whole run is that of Run release-2
 
 The detoured load
 -----------------
@@ -182,6 +197,26 @@ mean insertion of 531.6 ps and a spread of 67.0 ps at SS, against 493.8 ps
 and 37.2 ps. The mesh outputs launch from registers beside the router and
 their budget counts from the top's mean, so the tree's spread falls on them.
 This was not changed further.
+
+Netlist names and the supply of the central channel
+---------------------------------------------------
+
+The first whole sign-off of the top on ``top-route-9``'s scripts stopped in
+four checks (crossings, equivalence, power, IR) on the netlist that it
+writes from the DEF: every held buffer's output net had the buffer's own
+name, 2,302 pairs, and its reader refused them ("Failed to detect width for
+identifier pin_buffer_u_slice0_cfg_addr_0"). The nets now end in ``_out``
+(``top-route-10``, same timing). Its next whole run failed the IR check
+alone: VSS 2.104% against 2.0% at ``rebuffer7752`` (153.4, 75.1 um), in the
+central channel. The drop map showed one spot: the clearance of the grid's
+M1 to M2 via arrays from the cells' own cuts had removed three arrays of the
+ground strap at x = 150.65 um (rows at y = 73.44, 73.98 and 75.06 um), since
+each rail kept another array, and the rails' east ends then lay 9 um of M1
+from the array at x = 144.79 um. An array now goes only where no point of its
+rail lies over 4 um from another array (``GRID_ARRAY_REACH``, top only), and
+is narrowed to its cuts that clear the cells otherwise: in ``top-route-11``
+all 26 such arrays were narrowed, none removed and none left whole, and the
+drop fell to 1.38% on VDD and 1.13% on VSS.
 
 Hold paths and the path skew at SS
 ----------------------------------

@@ -254,3 +254,52 @@ Not checked
   sign-off does not time in the functional mode.
 - The shift mode in the flow's stage reports, against sign-off.
 - A layout repaired with the output budgets read as sign-off reads them.
+
+The repair sessions' reading of ``scan_en`` was later found to stop every
+repair before the mesh outputs, and the flow's constraints now bound those
+paths by the shift period (Run top-route-5).
+
+Release 1.1's layout
+--------------------
+
+On the final base top of release 1.1 (run ``top-route-11``), read by the
+flow's final report and flat timing, and by sign-off's slack check
+(``signoff run signoff/spike_hub.toml --only ir,slack,electrical,crossings``
+on the same DEF), at SS in the functional mode, hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - flow and flat timing
+     - sign-off
+     - difference
+   * - worst setup
+     - +17.1 ps, ``east_out_flit[30]``
+     - +33.9 ps, between registers (``u_output_local`` credit to
+       ``u_input_east`` head)
+     - 16.8 ps
+   * - ``east_out_flit[30]``
+     - +17.1 ps
+     - +73.7 ps
+     - 56.6 ps, the timers' reading of the output budget's reference
+   * - worst path to ``u_input_east/g_vc[1].u_buffer/head_info[5]``
+     - +26.5 ps
+     - +33.9 ps
+     - 7.4 ps, the router's extraction (7% more capacitance)
+   * - worst hold
+     - +13.6 ps
+     - +13.2 ps
+     - 0.4 ps
+
+Where both read the same kind of path the flow is within 10 ps of sign-off:
+7.4 ps on the worst register path and 0.4 ps on hold. The worst setup of
+each differs by 16.8 ps because they lie on different paths: the flow's worst
+is a mesh output, which its timer reads 56.6 ps tighter than sign-off for the
+reference of the output budget (section The timers' reference at outputs),
+while sign-off's worst is the register path above. Both causes stand as
+found; the flow keeps the tighter reading, so its repair leaves sign-off more
+margin and never less. The tree of this layout has a mean insertion of
+531.4 ps at SS, against 467 ps in ``top-route-3``, so the 5% derates on the
+reference's branch count for more than the 49.5 ps found there. The same
+comparison on ``top-route-10`` gave 24.4, 59.5, 11.0 and 0.3 ps.
