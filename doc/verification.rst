@@ -566,29 +566,30 @@ base top's floorplan, which the frozen check of its sign-off run compares.
      - ``spike_hub-b0``
    * - scan shift
      - 4 chains of 589 and 590 flops pass
-     - 37 chains of 110 to 1,815 flops pass
+     - 37 chains of 110 to 726 flops pass
    * - four-state reset
      - 0 outputs and 0 samples with X over 376 cycles
      - 0 outputs and 0 samples with X over 750 cycles
    * - floorplan and scan targets
-     - all pass, utilization 51.8%, core 63.666 x 128.520 um
+     - all pass, utilization 51.7%, core 63.666 x 128.520 um
      - not run
    * - SLVT share
-     - 50 of 7,169 logic cells (0.7%)
-     - 4,066 of 32,862 logic cells (12.4%)
+     - 53 of 7,220 logic cells (0.7%)
+     - 6,234 of 34,509 logic cells (18.1%)
    * - flat setup at SS
      -
-     - +63.5 ps (func), +791.1 ps (shift)
+     - +17.1 ps (func), +626.6 ps (shift)
    * - flat hold
      -
-     - +32.2 ps at SS, +12.6 ps at FF, in both modes
+     - +23.3 ps at SS, +13.4 ps at FF, in both modes
    * - clock skew of ``spike_clk``
      -
-     - 26,130 flops, spread 35.0 ps at SS and 29.3 ps at FF
+     - 26,130 flops, spread 62.2 ps at SS and 38.6 ps at FF
 
-The worst flat path overall ends at ``south_out_flit[3]`` in the top. The
+The worst flat path overall ends at ``east_out_flit[30]`` in the top. The
 worst path inside a partition is the tag compare that B0 changes, from the
-tag SRAM's read data to ``hit_index[11]`` (+71.5 ps at SS in every slice).
+tag SRAM's read data to ``hit_index[11]`` (+71.0 ps at SS, ``u_slice2`` and
+``u_slice6``). The figures are those of run ``release-2``.
 
 Each B0 target was seen to fail on a missing input (netlist, patched source,
 DEF or digest record). Flat timing was seen to refuse the base partition's

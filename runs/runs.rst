@@ -348,3 +348,51 @@ partitions aside). Each run that decided something has a record of its own.
      - router 0
      - 92,475, see ``release-2``
      - ``top-route-5``
+   * - ``signoff-10``
+     - whole sign-off of the partition with the core budget of 650 ps, in
+       ``make signoff`` from a clean checkout, ``--record``: PASS
+     - +162.6 ps
+     - 0
+     - +13.4 ps
+     -
+     - 0 (47 of 91 windows in five draws)
+     - 8,182, 1,382
+     - ``release-2``
+   * - ``top-signoff-5``
+     - whole sign-off of the top of ``top-route-11``, same ``make signoff``:
+       PASS
+     - +33.9 ps
+     - 0
+     - +13.2 ps
+     - 66
+     - 0 (288 of 961 windows in three draws)
+     - 92,475, 5,626
+     - ``release-2``
+   * - ``b0-signoff-2``
+     - B0 by ECO on the partition of ``signoff-10`` (101 cells added, 55
+       removed, none moved), whole sign-off: PASS
+     - +86.4 ps
+     - 0
+     - +13.4 ps
+     -
+     - 0
+     - 8,182, 1,387
+     - ``release-2``
+   * - ``b0-top-signoff-2``
+     - whole sign-off of the B0 top: PASS
+     - +33.9 ps
+     - 0
+     - +13.2 ps
+     - 66
+     - 0
+     - 92,475, 5,626
+     - ``release-2``
+   * - ``release-2``
+     - ``--release`` runs of the four configurations
+     - as recorded
+     - 0
+     - as recorded
+     -
+     - 0
+     -
+     - ``release-2``
