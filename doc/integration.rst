@@ -10,10 +10,12 @@ chip integration. The ports and their protocols are specified in Interface
 the specification (sections Floorplan and Clocks and resets), and the port
 budgets in Partition port budgets.
 
-Figures are those of the final base layouts: the partition of run
-``route-4``, signed off as ``signoff-7`` (SIGNOFF PASS), and the top of run
-``top-route-3``, whose whole sign-off run ``top-signoff-4`` passed every
-check. Figures that rest on the SRAM's typical-only timing view are marked as
+Figures are those of the final base layouts of release 1.1 where a section
+names run ``signoff-10`` (the partition, SIGNOFF PASS), ``top-route-11`` or
+``top-signoff-5`` (the top, SIGNOFF PASS); sections that name runs
+``route-4``, ``signoff-7``, ``top-route-3`` or ``top-signoff-4`` give
+figures of release 1.0's layouts, which were not measured again where the
+floorplan, pins and grid they describe are unchanged. Figures that rest on the SRAM's typical-only timing view are marked as
 estimates.
 
 Placement
@@ -94,11 +96,11 @@ and ``top-route-3``, and the abstract of the hand-off carries 135 ``VDD`` and
 and south edges are kept 0.1 um clear of the M5 straps, so that the router
 never reaches a pin by an M4 jog into the SRAMs' obstruction.
 
-The top's static drop at the partitions' supply is 0.27% on ``VDD`` and
-0.23% on ``VSS``, and at its own cells 1.12% and 1.68% (run
-``top-signoff-4``), against 2%. Inside the partition the drop below the
-windows is 0.58% on ``VDD`` and 0.76% on ``VSS`` (run ``signoff-7``), against
-1.0%. Both drops count the SRAMs at the 3.0 mW a macro that the
+The top's static drop at its own cells is 1.38% on ``VDD`` and 1.13% on
+``VSS`` (run ``top-signoff-5``), against 2%; at the partitions' supply it
+was 0.27% and 0.23% in run ``top-signoff-4`` and was not read again. Inside
+the partition the drop is 0.43% on ``VDD`` and 0.62% on ``VSS`` (run
+``signoff-10``), against 1.0%. Both drops count the SRAMs at the 3.0 mW a macro that the
 specification's limits assume, so they are estimates.
 
 Pins
@@ -583,9 +585,9 @@ before the ECO (missing files).
 The base revision
 ~~~~~~~~~~~~~~~~~
 
-The timing of the hand-off views of the base revision (runs ``route-4`` and
-``top-route-3``), in the functional mode (the shift mode has more slack at
-every corner):
+The timing of the hand-off views of the base revision (runs ``signoff-10``
+and ``top-route-11``, ``make handoff`` of run ``release-2``), in the
+functional mode (the shift mode has more slack at every corner):
 
 .. list-table::
    :header-rows: 1
@@ -598,19 +600,19 @@ every corner):
      - FF setup
      - FF hold
    * - ``core_slice``
-     - +228.0 ps
-     - +39.0 ps
-     - +342.5 ps
-     - +24.3 ps
-     - +389.8 ps
-     - +12.0 ps
+     - +153.6 ps
+     - +35.6 ps
+     - +293.2 ps
+     - +22.4 ps
+     - +337.1 ps
+     - +13.6 ps
    * - ``spike_hub``
-     - +35.8 ps
-     - +22.9 ps
-     - +160.3 ps
-     - +17.6 ps
-     - +240.3 ps
-     - +10.5 ps
+     - +17.1 ps
+     - +23.3 ps
+     - +158.5 ps
+     - +21.2 ps
+     - +242.9 ps
+     - +13.6 ps
 
 The partition's figures include the paths into and out of its SRAMs, which
 are estimates. Their own slacks were not measured again on the final layout.
@@ -624,10 +626,12 @@ The B0 partition comes from an ECO on the routed base partition, and the B0
 top is the base top's layout with the B0 partition merged into its GDS. Both
 revisions therefore share the top's netlist, parasitics and placement, and
 the B0 partition must keep the base abstract and pin order exactly, which
-``make handoff`` checks. Its layouts are those of run ``eco-b0-2``, and its IR
-reports come from the sign-off runs in ``build/signoff/core_slice-b0``
-(``b0-signoff-1``, SIGNOFF PASS, setup +83.7 ps at SS) and
-``build/signoff/spike_hub-b0`` (``b0-top-signoff-1``). Until every input
+``make handoff`` checks. Its layouts are those of the ECO of run
+``release-2``, and its IR reports come from the sign-off runs in
+``build/signoff/core_slice-b0`` (``b0-signoff-2``, SIGNOFF PASS, setup
++86.4 ps at SS) and ``build/signoff/spike_hub-b0`` (``b0-top-signoff-2``).
+The B0 partition's hand-off views read setup +71.1 ps at SS and hold
++13.4 ps at FF. Until every input
 exists ``make handoff-b0`` fails and names each missing file.
 
 What the views were checked against
@@ -640,21 +644,20 @@ The base partition's hand-off views were checked in two ways.
 
    * - check
      - result
-   * - the top's whole sign-off (``top-signoff-4``), timed through the
+   * - the top's whole sign-off (``top-signoff-5``), timed through the
        partition's slow, typical and fast views
-     - setup +80.4 ps at SS (``u_output_south/out_vc`` to ``south_out_vc``),
-       +83.4 ps between registers, hold +25.8 ps at SS and +12.9 ps at FF,
-       met in both modes, every check passed
+     - setup +33.9 ps at SS between registers (``u_output_local`` credit to
+       ``u_input_east`` head), +73.7 ps at ``east_out_flit[30]``, hold
+       +13.2 ps at FF, met in both modes, every check passed
    * - flat timing of the same layout with every partition read from its own
        netlist and parasitics (``flat-timing``)
-     - setup +24.2 ps at SS (``u_output_east/out_flit[5]`` to
-       ``east_out_flit[5]``), hold +22.9 ps at SS and +10.5 ps at FF
+     - setup +17.1 ps at SS (``u_output_east/out_flit[30]`` to
+       ``east_out_flit[30]``), hold +23.3 ps at SS and +13.6 ps at FF
 
 The hand-off's own timing through the views ends on the same port as the
-flat timing, at +35.8 ps, and has the same hold figures. The 11.6 ps between
-the two on that output port, and the difference to the sign-off's own
-extraction, were not analysed. Paths inside a partition have the same slack
-flat as alone.
+flat timing, at +17.1 ps, with the same hold figures. The differences to
+sign-off are those of Run top-timing-1 (the timers' reading of the output
+budget's reference, and the router's extraction).
 
 Not checked:
 

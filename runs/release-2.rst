@@ -136,6 +136,17 @@ Each release run counts one check more than its record run: the record
 check, which compares the figures with ``runs/signoff.csv``, applies only
 where the run does not write them.
 
+Hand-off
+--------
+
+``make handoff`` in the same clone ended after 85 s with every level
+passing: ``handoff base core_slice: PASS``, ``handoff base spike_hub:
+PASS``, ``handoff b0 core_slice: PASS``, ``handoff b0 spike_hub: PASS``.
+Its timing through the views in the functional mode (setup at SS, hold at
+FF): ``core_slice`` +153.6 ps and +13.6 ps, ``spike_hub`` +17.1 ps and
++13.6 ps, B0 ``core_slice`` +71.1 ps and +13.4 ps, B0 ``spike_hub`` as the
+base top.
+
 Rule deck draws
 ---------------
 
