@@ -16,21 +16,28 @@ source [file join [file dirname [info script]] flat_session.tcl]
 # partition's own constraints of this mode set them
 set budgets {}
 set clock_ports {}
+set uncertainty {}
 if {![file readable $::env(BUDGET_FILE)]} {
   lappend failures "no port budgets: $::env(BUDGET_FILE)"
   session_failed "no port budgets"
 }
 set file [open $::env(BUDGET_FILE)]
 foreach line [split [read $file] \n] {
-  if {![regexp {^(create_clock|set_input_delay|set_driving_cell|set_load)\M} $line -> command]} continue
+  if {![regexp {^(create_clock|set_clock_uncertainty|set_input_delay|set_output_delay|set_driving_cell|set_load)\M} $line \
+    -> command]} continue
   set ports {}
   switch $command {
     create_clock {
       regexp {\[get_ports \{([^\}]+)\}\]$} $line -> ports
       lappend clock_ports {*}$ports
     }
-    set_input_delay {
-      if {[regexp {^set_input_delay (-?[0-9.]+) -clock \[get_clocks \{\S+\}\] -(min|max) -add_delay \[get_ports \{([^\}]+)\}\]$} \
+    set_clock_uncertainty {
+      if {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) (\S+)$} $line -> side value ports]} {
+        dict set uncertainty $side $value
+      }
+    }
+    set_input_delay - set_output_delay {
+      if {[regexp {^set_(?:input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{\S+\}\] -(min|max) -add_delay \[get_ports \{([^\}]+)\}\]$} \
         $line -> value side ports]} {
         foreach port $ports {
           dict set budgets $port $side $value
@@ -57,7 +64,12 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-puts "port budgets read from $::env(BUDGET_FILE): [dict size $budgets] ports, clocks $clock_ports"
+foreach side {setup hold} {
+  if {![dict exists $uncertainty $side]} {
+    lappend failures "no $side uncertainty in $::env(BUDGET_FILE)"
+  }
+}
+puts "port budgets read from $::env(BUDGET_FILE): [dict size $budgets] ports, clocks $clock_ports, uncertainty $uncertainty"
 if {[llength $failures]} {
   session_failed "[llength $failures] port budget lines not read"
 }
@@ -372,6 +384,92 @@ foreach output $outputs {
   dict set load_of $name [list $class $wire_cap $pin_cap [expr {$wire_cap + $pin_cap}] $limit $verdict $fanout]
 }
 
+# the top's side of every output, read from the copy's driver of the pin: the
+# latest arrival there that the top still captures and the earliest change
+# that its hold checks allow, both against the copy's register mean M. As in
+# the budget views (Partition port budgets, section Budget views), an output
+# of budget B may arrive until M + T - U(setup) - B, T the spike clock's
+# period in this mode, and change from M + B(min) + U(hold): the top's late
+# use, M + T - U(setup) less the latest arrival it takes, is at most B, and
+# its hold need, the earliest change it allows less M + U(hold), at most
+# B(min). Paths that end in another copy are left to that copy's input check.
+set period [get_property [get_clocks spike_clk] period]
+# the required time at the driver, for each edge its arrival and its slack
+# over every path through it; the worst path must end outside the copies, or
+# the top's side can't be told from the other copy's
+proc top_side {driver side} {
+  global partitions
+  set name [get_full_name $driver]
+  set paths [find_timing_paths -through $driver -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return [list "" "" "no path passes $name"]
+  }
+  set end [get_full_name [get_property [lindex $paths 0] endpoint]]
+  if {[slice_of $end] in $partitions} {
+    return [list "" $end "its worst path ends inside [slice_of $end]"]
+  }
+  set required ""
+  foreach edge {rise fall} {
+    set at [get_property $driver arrival_${side}_$edge]
+    set slack [get_property $driver slack_${side}_$edge]
+    if {![string is double -strict $at] || ![string is double -strict $slack] || abs($at) > 1e6 || abs($slack) > 1e6} {
+      continue
+    }
+    # setup: the latest arrival that the top still captures; hold: the earliest
+    set time [expr {$side eq "max" ? $at + $slack : $at - $slack}]
+    if {$required eq "" || ($side eq "max" ? $time < $required : $time > $required)} {
+      set required $time
+    }
+  }
+  if {$required eq ""} {
+    return [list "" $end "no $side arrival or slack at $name"]
+  }
+  return [list $required $end ""]
+}
+set output_times {}
+set outputs_untimed {}
+foreach output $outputs {
+  lassign $output instance name port class outer
+  set mean [dict get $means $instance]
+  set missing 0
+  foreach key {max min} {
+    if {[budget $port $key] eq ""} {
+      lappend failures "$name: the partition's constraints give no output $key for $port"
+      incr missing
+    }
+  }
+  if {$missing} continue
+  lassign [connected [get_nets -quiet $name] [list $name]] leaves
+  set drivers {}
+  foreach leaf $leaves {
+    if {[get_property $leaf direction] eq "output" && [slice_of [get_full_name $leaf]] eq $instance} {
+      lappend drivers $leaf
+    }
+  }
+  if {[llength $drivers] != 1} {
+    lappend failures "$name has [llength $drivers] drivers inside the copy"
+    continue
+  }
+  set driver [lindex $drivers 0]
+  lassign [top_side $driver max] late_required late_end late_reason
+  lassign [top_side $driver min] early_required early_end early_reason
+  if {$late_required eq "" && $early_required eq ""} {
+    if {[constant_of $driver] ne ""} {
+      lappend outputs_untimed [list $name "held at [constant_of $driver] by the mode's case analysis"]
+    } else {
+      lappend outputs_untimed [list $name $late_reason]
+    }
+    count $class untimed
+    continue
+  }
+  if {$late_required eq "" || $early_required eq ""} {
+    lappend failures "$name: [expr {$late_required eq "" ? "setup: $late_reason" : "hold: $early_reason"}]"
+    continue
+  }
+  dict set output_times $name [list $class [expr {$mean + $period - [dict get $uncertainty setup] - $late_required}] \
+    $late_end [expr {$early_required - $mean - [dict get $uncertainty hold]}] $early_end [budget $port max] [budget $port min]]
+}
+
 # per pin listing
 set judge_late [expr {$corner eq "slow"}]
 set timed 0
@@ -443,6 +541,46 @@ foreach name [lsort -dictionary [dict keys $load_of]] {
   }
 }
 
+set outputs_timed 0
+set outputs_late 0
+set outputs_early 0
+set output_summary {}
+puts "\noutputs, top's side: late use and hold need against the copy's register mean, ps"
+puts "([expr {$judge_late ? "late and early judged" : "early judged, late listed"}]; T = [format %.1f $period] ps, uncertainty $uncertainty)"
+puts [format "%-32s %-11s %7s %7s %7s %7s  %-7s %s" pin class late budget early min verdict "late end"]
+foreach name [lsort -dictionary [dict keys $output_times]] {
+  lassign [dict get $output_times $name] class late late_end early early_end max limit
+  incr outputs_timed
+  set faults {}
+  if {$judge_late && $late > $max} {
+    lappend faults late
+    incr outputs_late
+    lappend failures [format "%s: the top uses %.1f ps after the partition's output, over its budget of %.1f ps (to %s)" \
+      $name $late $max $late_end]
+  }
+  if {$early > $limit} {
+    lappend faults early
+    incr outputs_early
+    lappend failures [format "%s: the top's hold needs the output held %.1f ps after the copy's mean and the hold uncertainty, over its minimum of %.1f ps (to %s)" \
+      $name $early $limit $early_end]
+  }
+  puts [format "%-32s %-11s %7.1f %7.1f %7.1f %7.1f  %-7s %s" $name $class $late $max $early $limit \
+    [expr {[llength $faults] ? [join $faults ,] : "ok"}] $late_end]
+  if {![dict exists $output_summary $class] || $late > [lindex [dict get $output_summary $class] 0]} {
+    dict set output_summary $class [list $late $name $max]
+  }
+}
+puts "\noutput class summary: worst late use, ps ([expr {$judge_late ? "judged" : "not judged"}])"
+foreach class $classes {
+  if {![dict exists $output_summary $class]} continue
+  lassign [dict get $output_summary $class] late name max
+  puts [format "%-11s %7.1f of %7.1f  %s" $class $late $max $name]
+}
+puts "\noutputs not timed"
+foreach pin $outputs_untimed {
+  puts "  [join $pin {, }]"
+}
+
 puts "\nconstant inputs, not timed"
 foreach constant $constants {
   puts "  [join $constant {, }]"
@@ -476,10 +614,11 @@ foreach failure $failures {
   puts "FAIL: $failure"
 }
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-puts [format "boundary %s %s: %s, %d inputs timed (%d late over budget%s, %d early under), %d drivers weaker than the contract, %d of %d output loads over, %d constant, %d unread, %d other faults" \
+puts [format "boundary %s %s: %s, %d inputs timed (%d late over budget%s, %d early under), %d outputs timed (%d late over budget%s, %d early over), %d drivers weaker than the contract, %d of %d output loads over, %d constant, %d unread, %d outputs not timed, %d other faults" \
   $mode $corner $verdict $timed $late_over [expr {$judge_late ? "" : ", not judged"}] $early_under \
-  $drivers_failed $loads_over [dict size $load_of] [llength $constants] [llength $unread] \
-  [expr {[llength $failures] - $late_over - $early_under - $drivers_failed - $loads_over}]]
+  $outputs_timed $outputs_late [expr {$judge_late ? "" : ", not judged"}] $outputs_early \
+  $drivers_failed $loads_over [dict size $load_of] [llength $constants] [llength $unread] [llength $outputs_untimed] \
+  [expr {[llength $failures] - $late_over - $early_under - $outputs_late - $outputs_early - $drivers_failed - $loads_over}]]
 if {$verdict ne "PASS"} {
   exit 1
 }

@@ -35,7 +35,7 @@ FLAT_TOP_FINAL ?= $(SPIKE_HUB_FINAL)
 FLAT_TOP_ROUTED ?= $(FLAT_TOP_RESULTS)/5_route.odb
 
 .PHONY: flat-top-views flat-timing flat-timing-fault clock-skew clock-skew-fault flat-timing-b0 clock-skew-b0 \
-	boundary boundary-fault boundary-b0
+	boundary boundary-fault boundary-output-fault boundary-b0
 
 # the top's netlist and parasitics are the final views when they equal the
 # final stage's own and that stage began from the present route (its first
@@ -130,7 +130,8 @@ clock-skew-fault:
 # and load, which a session of the partition alone reads from its own
 # constraints of each mode
 BOUNDARY_PARTITION_SDC_DIR ?= constraints
-BOUNDARY_SECTIONS = "^register mean" "^inputs: " "^outputs: " "^constant inputs" "^inputs without a load" "^class summary"
+BOUNDARY_SECTIONS = "^register mean" "^inputs: " "^outputs: " "^outputs, top's side" "^output class summary" \
+	"^outputs not timed" "^constant inputs" "^inputs without a load" "^class summary"
 
 boundary: flat-top-views
 	rm -f $(FLAT_BUILD)/boundary_summary.txt
@@ -169,6 +170,22 @@ boundary-fault:
 		echo "the boundary check passed an input 1 ns late"; exit 1; fi
 	grep "^FAIL: $(BOUNDARY_FAULT_PIN) late [0-9.]* ps, over its budget of 400.0 ps" \
 		$(BOUNDARY_FAULT_BUILD)/boundary_func_slow.txt
+
+# and on an output: the wire from one partition output to its loads in the
+# top is given a delay of 1 ns
+BOUNDARY_OUTPUT_FAULT_BUILD = build/checks/boundary_output_fault
+BOUNDARY_OUTPUT_FAULT_PIN = u_slice6/up_valid
+
+boundary-output-fault:
+	mkdir -p $(BOUNDARY_OUTPUT_FAULT_BUILD)
+	cp constraints/spike_hub_func.sdc $(BOUNDARY_OUTPUT_FAULT_BUILD)
+	echo 'set_assigned_delay -net -from [get_pins -of_objects [get_nets {$(BOUNDARY_OUTPUT_FAULT_PIN)}] -filter "direction == output"] -to [get_pins -of_objects [get_nets -of_objects [get_pins {$(BOUNDARY_OUTPUT_FAULT_PIN)}]] -filter "direction == input"] 1000' \
+		>> $(BOUNDARY_OUTPUT_FAULT_BUILD)/spike_hub_func.sdc
+	if $(MAKE) --no-print-directory boundary FLAT_BUILD=$(BOUNDARY_OUTPUT_FAULT_BUILD) FLAT_SDC_DIR=$(BOUNDARY_OUTPUT_FAULT_BUILD) \
+		FLAT_MODES=func FLAT_CORNERS=slow; then \
+		echo "the boundary check passed an output whose top side is 1 ns longer"; exit 1; fi
+	grep "^FAIL: $(BOUNDARY_OUTPUT_FAULT_PIN): the top uses [0-9.]* ps after the partition's output, over its budget of 620.0 ps" \
+		$(BOUNDARY_OUTPUT_FAULT_BUILD)/boundary_func_slow.txt
 
 # stepping B0: the base top finished with the B0 partition, each partition
 # read from the B0 netlist and parasitics and paired with the record that
