@@ -24,13 +24,13 @@ sdc = ["constraints/core_slice_shift.sdc"]
 name = ["core_*"]
 modes = ["func"]
 input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+output_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = ["up_*", "down_*", "cfg_*"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.620]
 
 [[timing.port]]
 name = ["slice_id*", "cluster_id*"]
