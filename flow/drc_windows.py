@@ -18,6 +18,7 @@ that the share is never overstated.
 """
 import glob
 import math
+import multiprocessing
 import sys
 
 import klayout.db as db
@@ -26,6 +27,7 @@ import numpy
 SMALL_UM = 2.0      # shapes under this size in both directions place a clip
 INSIDE_SHARE = 0.99  # share of a draw's small shapes inside their windows, with EDGE_UM
 EDGE_UM = 1.0
+PROCESSES = 4       # clips read side by side
 
 
 def fail(message):
@@ -95,7 +97,8 @@ def main():
         paths = glob.glob(folder + '/drc/window*.gds')
         if not paths:
             fail('%s has no drawn windows' % folder)
-        placed = [window_of(p, width, height, nx, ny) for p in paths]
+        with multiprocessing.Pool(PROCESSES) as pool:
+            placed = pool.starmap(window_of, [(p, width, height, nx, ny) for p in paths])
         found = [window for window, _, _ in placed]
         share = sum(n for _, n, _ in placed) / sum(n for _, _, n in placed)
         if share < INSIDE_SHARE:
