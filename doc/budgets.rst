@@ -59,8 +59,10 @@ the buffer that the top places at the partition's pin (Integration, section
 Pin buffers and trees), and the top's port delay, which counts from its
 reference register's late arrival, up to 35 ps after the copy's mean, and
 on some copies the hold buffers that keep the earliest arrival at FF above
-the minimum of 0. The core budget is now 650 ps each way, and the partition
-keeps 491 ps for its own side of every core path.
+the minimum of 0. The core budget is now 650 ps into the partition and
+680 ps out of it (section Output budgets from the top), and the partition
+keeps 491 ps for its own side of a core input path and 461 ps for a core
+output.
 
 Tree and table ports
 --------------------
@@ -88,8 +90,10 @@ repeated wire.
 The first budget was 400 ps each way, about two and a half times the
 estimate, because the top's wires are laid out after the partition is frozen.
 It is now derived from the top's measured arrivals (section Budgets from the
-top), and stays at 400 ps. The partition keeps 741 ps for a path of one port
-buffer and a register.
+top), and stays at 400 ps into the partition, which keeps 741 ps for a path
+of one port buffer and a register. Out of the partition the top's side ends
+at its queues' clock gates, not at a register beside the router, and takes
+620 ps (section Output budgets from the top).
 
 ``slice_id`` is tied beside each placement and ``cluster_id`` comes from the
 top's register at the router. ``spike_rst_n`` comes from the top's reset
@@ -190,11 +194,64 @@ budget is 650 ps each way. Its sum with the partition's own worst core path
 stays within the period at SS with the derates and the uncertainty, since the
 partition is signed off against it.
 
-The outputs keep their budgets; the boundary check holds the top to their
-load, and the top's sign-off through the views times them. The sum of both
-sides stays within the period at SS with the derates and the uncertainty:
-the partition is signed off against these budgets, and the boundary check
-holds every copy of the top within them.
+Output budgets from the top
+---------------------------
+
+The outputs first kept the inputs' budgets: 400 ps for the trees and the
+table, 650 ps for the core ports. The boundary check first measured only
+input arrivals and output loads, and the top's sign-off through the routed
+views passed, because the routed partition drives its outputs long before its
+budget. Timed through the budget views (section Budget views), the top of run
+``top-route-11`` missed at SS by up to 114.1 ps, and the boundary check, which
+now also times each output's top side (Integration, section Constraints for
+integration), found eight outputs over their budget (run ``top-timing-2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - budget (ps)
+     - top's side, worst copy (ps)
+     - partition's side, latest after its mean (ps)
+     - with 20%, rounded (ps)
+     - budget now (ps)
+   * - ``up_*``, ``down_credit``, ``cfg_done``, ``cfg_rdata``
+     - 400
+     - 510.6 (``u_slice7/up_valid``); 395.4 on ``cfg_rdata``
+     - 280.9 (``up_flit[3]``)
+     - 620
+     - 620
+   * - ``core_spike_ready``, ``core_axon_*``
+     - 650
+     - 641.2 (``u_slice6/core_axon_valid``), a share of 171.2 beyond 470
+     - 244.6 (``core_axon_valid``)
+     - 470 + 210
+     - 680
+   * - ``scan_out``
+     - 352.8
+     - 322.0 (``u_slice5/scan_out[2]``)
+     - 233.5
+     -
+     - 352.8
+
+The top's side of ``up_valid`` ends at the clock gates of its queues' entries,
+whose enables ``up_valid`` drives through one gate: the gate's clock arrives
+about 100 ps before the register mean of the copy that sends, and its setup is
+60 to 84 ps, against 26 ps at a register. The estimate of 155 ps counted a
+register beside the router. On ``u_slice7`` the pin buffer takes 60.9 ps, and
+the queues of the north row stand in the channel between ``u_slice0`` and
+``u_slice1``, where the placer put them beside the tree's root, so that the
+wire to the gate and its enable net take about 250 ps. The core outputs pass
+the pin buffer, the top's port buffer and the wire to the die edge.
+
+The partition's outputs leave it within 281 ps of its register mean at SS,
+against the 741 ps and 491 ps that the first budgets left it. Each output
+budget is therefore the top's measured side with 20% added and rounded up to
+10 ps, as for the inputs; the scan outputs keep theirs, which holds. The
+partition keeps 1,176 - 35 - 620 = 521 ps for its tree and table outputs and
+461 ps for its core outputs, against a measured 281 ps and 245 ps, and is
+signed off against them; the sum of both sides is the period less the
+uncertainty, as the budget views state it.
 
 Budgets
 -------
@@ -208,11 +265,11 @@ Budgets
      - shift (ps)
    * - ``core_spike_*``, ``core_axon_*``
      - 650
-     - 650
+     - 680
      - 3,180
    * - ``up_*``, ``down_*``, ``cfg_*``
      - 400
-     - 400
+     - 620
      - 3,000
    * - ``slice_id``, ``cluster_id``
      - 440
