@@ -282,14 +282,17 @@ folders of their own, so the base results are kept.
      - ``boundary-b0``
      - at every copy, each partition input's latest and earliest arrival
        against that copy's register mean and the partition's budget, each
-       input's driver against the contract's, and each output's load
-       against 10 fF, in both modes at SS and FF (Integration, section
-       Constraints for integration)
+       input's driver against the contract's, each output's load
+       against 10 fF, and each output's top side (the latest arrival and
+       earliest change the top takes at the copy's driver) against the
+       output budget and minimum, in both modes at SS and FF (Integration,
+       section Constraints for integration)
 
 Each own check has a target that damages its input and passes only when the
 check fails (``equiv-core_slice-fault``, ``scan-core_slice-fault``,
 ``xprop-core_slice-fault``, ``threshold-core_slice-fault``,
-``flat-timing-fault``, ``clock-skew-fault``, ``boundary-fault``), except the floorplan checks,
+``flat-timing-fault``, ``clock-skew-fault``, ``boundary-fault``,
+``boundary-output-fault``), except the floorplan checks,
 whose failure on a damaged layout is recorded in the run records.
 
 Model counterexamples
@@ -574,22 +577,27 @@ base top's floorplan, which the frozen check of its sign-off run compares.
      - all pass, utilization 51.7%, core 63.666 x 128.520 um
      - not run
    * - SLVT share
-     - 53 of 7,220 logic cells (0.7%)
-     - 6,234 of 34,509 logic cells (18.1%)
+     - 54 of 7,119 logic cells (0.8%)
+     - 4,936 of 35,070 logic cells (14.1%)
    * - flat setup at SS
      -
-     - +17.1 ps (func), +626.6 ps (shift)
+     - +46.6 ps (func), +576.5 ps (shift)
    * - flat hold
      -
-     - +23.3 ps at SS, +13.4 ps at FF, in both modes
+     - +33.1 ps at SS, +11.9 ps at FF, in both modes
    * - clock skew of ``spike_clk``
      -
-     - 26,130 flops, spread 62.2 ps at SS and 38.6 ps at FF
+     - 26,130 flops, spread 69.7 ps at SS and 51.0 ps at FF
+   * - partition boundary
+     -
+     - 744 inputs and 696 outputs timed at every copy, none over its budget
 
-The worst flat path overall ends at ``east_out_flit[30]`` in the top. The
-worst path inside a partition is the tag compare that B0 changes, from the
-tag SRAM's read data to ``hit_index[11]`` (+71.0 ps at SS, ``u_slice2`` and
-``u_slice6``). The figures are those of run ``release-2``.
+The worst flat path overall is a register path in the top's router, from
+``u_output_east/g_mesh.u_credit0/available`` to
+``u_input_east/g_vc[1].u_buffer/head_info[0]``. The worst path inside a
+partition is the tag compare that B0 changes, from the tag SRAM's read data
+to ``hit_index[11]`` (+61.2 ps at SS, every copy). The figures are those of
+run ``release-3``.
 
 Each B0 target was seen to fail on a missing input (netlist, patched source,
 DEF or digest record). Flat timing was seen to refuse the base partition's
