@@ -11,11 +11,15 @@ the specification (sections Floorplan and Clocks and resets), and the port
 budgets in Partition port budgets.
 
 Figures are those of the final base layouts of release 1.1 where a section
-names run ``signoff-10`` (the partition, SIGNOFF PASS), ``top-route-11`` or
-``top-signoff-5`` (the top, SIGNOFF PASS); sections that name runs
-``route-4``, ``signoff-7``, ``top-route-3`` or ``top-signoff-4`` give
-figures of release 1.0's layouts, which were not measured again where the
-floorplan, pins and grid they describe are unchanged. Figures that rest on the SRAM's typical-only timing view are marked as
+names run ``release-3``, ``signoff-11`` (the partition, SIGNOFF PASS) or
+``top-signoff-6`` (the top, SIGNOFF PASS). Sections that name runs
+``signoff-10``, ``top-route-11`` or ``top-signoff-5`` give figures of the
+layouts of commit ``87384bb``, which the derived output budgets of release
+1.1 laid out again with the same floorplan, pins, grid and flow settings;
+sections that name runs ``route-4``, ``signoff-7``, ``top-route-3`` or
+``top-signoff-4`` give figures of release 1.0's layouts. Neither was
+measured again where the floorplan, pins and grid they describe are
+unchanged. Figures that rest on the SRAM's typical-only timing view are marked as
 estimates.
 
 Placement
@@ -96,11 +100,13 @@ and ``top-route-3``, and the abstract of the hand-off carries 135 ``VDD`` and
 and south edges are kept 0.1 um clear of the M5 straps, so that the router
 never reaches a pin by an M4 jog into the SRAMs' obstruction.
 
-The top's static drop at its own cells is 1.38% on ``VDD`` and 1.13% on
-``VSS`` (run ``top-signoff-5``), against 2%; at the partitions' supply it
-was 0.27% and 0.23% in run ``top-signoff-4`` and was not read again. Inside
-the partition the drop is 0.43% on ``VDD`` and 0.62% on ``VSS`` (run
-``signoff-10``), against 1.0%. Both drops count the SRAMs at the 3.0 mW a macro that the
+The top's static drop at its own cells is 1.80% on ``VDD`` and 1.55% on
+``VSS`` (run ``top-signoff-6``, the top of release 1.1; 1.38% and 1.13% on
+the earlier layout of ``top-signoff-5``), against 2%, worst at the clock
+leaf buffer ``clkbuf_leaf_10_spike_clk`` in the central channel; at the
+partitions' supply it was 0.27% and 0.23% in run ``top-signoff-4`` and was
+not read again. Inside the partition the drop is 0.48% on ``VDD`` and 0.67%
+on ``VSS`` (run ``signoff-11``), against 1.0%. Both drops count the SRAMs at the 3.0 mW a macro that the
 specification's limits assume, so they are estimates.
 
 Pins
@@ -276,9 +282,9 @@ at FF after the driver's input.
 The budgets assume that the partition's registers and the top's registers
 have the same mean arrival. A difference comes out of one side's share, and
 the boundary check counts each copy's inputs from that copy's own mean. Timed
-flat on run ``top-route-11``, with each copy's registers linked in (each
-register midway between early and late arrival, as the budgets count; the
-boundary check's register mean):
+flat on the top of release 1.1 (run ``release-3``), with each copy's
+registers linked in (each register midway between early and late arrival, as
+the budgets count; the boundary check's register mean):
 
 .. list-table::
    :header-rows: 1
@@ -287,23 +293,26 @@ boundary check's register mean):
      - SS
      - FF
    * - top (7,258)
-     - 488.7 ps
-     - 257.8 ps
-   * - ``u_slice0``, ``u_slice2``, ``u_slice4``, ``u_slice6`` (2,363 each)
-     - 499.6 to 500.1 ps
-     - 264.2 to 264.9 ps
+     - 494.4 ps
+     - 274.6 ps
+   * - ``u_slice0``, ``u_slice4`` (2,363 each)
+     - 474.9 to 475.1 ps
+     - 267.5 to 267.8 ps
    * - ``u_slice1``, ``u_slice5``
-     - 506.6 to 506.7 ps
-     - 269.5 to 269.6 ps
+     - 484.8 to 486.9 ps
+     - 275.9 to 277.6 ps
+   * - ``u_slice2``, ``u_slice6``
+     - 461.9 to 462.3 ps
+     - 255.1 to 255.5 ps
    * - ``u_slice3``, ``u_slice7``
-     - 487.7 to 487.9 ps
-     - 259.2 to 259.4 ps
+     - 471.9 to 472.0 ps
+     - 259.5 to 259.6 ps
 
-The copies lie between 1.0 ps before and 18.0 ps after the top's registers at
-SS, and between 1.4 ps and 11.8 ps after them at FF. Inside each copy the
-registers lie within 57.3 ps of each other at SS (the earliest are those
+The copies lie between 32.5 ps and 7.5 ps before the top's registers at SS,
+and between 19.5 ps before and 3.0 ps after them at FF. Inside each copy the
+registers lie within 62.3 ps of each other at SS (the earliest are those
 behind the partition's clock gates), and the flat clock skew check of the
-same run gives the spread over the whole design (run ``release-2``).
+same run gives the spread over the whole design.
 
 Resets
 ------
@@ -314,10 +323,10 @@ synchronizer (``u_spike_reset_sync``), active low and synchronous to
 output registers through one gate. It must arrive within 0 to 440 ps of the
 partition's registers' mean clock arrival, the same bound at every copy, so
 the copies leave reset in the same cycle. The top distributes it through a
-balanced tree (section Pin buffers and trees). In run ``top-route-11``, timed
-flat, its latest arrival at SS is 331.9 ps (``u_slice7``) after that mean
-and its earliest at FF 124.9 ps (``u_slice7``); the boundary check passes at
-every copy. In run ``top-route-3``, before the tree, it reached four copies
+balanced tree (section Pin buffers and trees). On the top of release 1.1
+(run ``release-3``), timed flat, its latest arrival at SS is 348.0 ps
+(``u_slice6``) after that mean and its earliest at FF 134.2 ps
+(``u_slice5``); the boundary check passes at every copy. In run ``top-route-3``, before the tree, it reached four copies
 at up to 722.0 ps against the 600 ps of that budget.
 
 The top's own ``spike_rst_n`` pin is asynchronous and shared by the mesh.
@@ -406,81 +415,103 @@ partition's views or flat. The project's own boundary check
 this on the final top at every copy, timed flat with each copy's netlist and
 parasitics: each input's latest arrival at SS and earliest at SS and FF
 against the mean clock arrival of that copy's own registers, each input's
-driver, and each output's load (the top's wire and the pins it reaches, from
-the top's parasitics). It fails on an arrival outside the budget, on a
-driver that is not a buffer or inverter of at least the contract's drive
-and threshold, and on a load over 10 fF. It was seen to fail on a copy of
-the top's constraints that gives the wire into ``u_slice1/up_credit`` a delay
-of 1 ns (``make boundary-fault``), on the detoured load of run
-``top-route-5`` (18.14 fF on ``u_slice1/cfg_rdata[18]``) and on the core
-inputs of run ``top-route-8`` (615.4 ps against the 610 ps of that budget).
+driver, each output's load (the top's wire and the pins it reaches, from
+the top's parasitics), and each output's top side. For an output it reads,
+at the copy's driver of the pin, the latest arrival that the top still
+captures (at SS) and the earliest change that the top's hold checks allow
+(at SS and FF), and takes them as the budget views do (Partition port
+budgets, section Budget views): the late use, the copy's register mean plus
+the period less the setup uncertainty less that latest arrival, must stay
+within the output's budget, and the hold need, that earliest change less
+the mean and the hold uncertainty, within its minimum of 0. A path that ends
+inside another copy is left to that copy's input check. The check fails on
+an arrival outside the budget, on a driver that is not a buffer or inverter
+of at least the contract's drive and threshold, on a load over 10 fF, and on
+an output whose top side goes beyond its budget or minimum. It was seen to
+fail on a copy of the top's constraints that gives the wire into
+``u_slice1/up_credit`` a delay of 1 ns (``make boundary-fault``), on one
+that gives the wire from ``u_slice6/up_valid`` 1 ns
+(``make boundary-output-fault``), on the detoured load of run
+``top-route-5`` (18.14 fF on ``u_slice1/cfg_rdata[18]``), on the core
+inputs of run ``top-route-8`` (615.4 ps against the 610 ps of that budget)
+and on eight outputs of run ``top-route-11`` against the first output
+budgets (``u_slice7/up_valid`` 510.6 ps against 400 ps; run
+``top-timing-2``).
 
-Its class summary on the final base top (run ``top-route-11``, functional
-mode, latest arrival at SS, earliest at FF; ps against each copy's register
-mean):
+Its class summary on the final base top of release 1.1 (run ``release-3``,
+functional mode; inputs' latest arrival at SS and earliest at FF, outputs'
+late use at SS; ps against each copy's register mean):
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - pins
-     - budget (ps)
-     - latest at SS (ps)
-     - earliest at FF (ps)
+     - budget in, out (ps)
+     - inputs, latest at SS (ps)
+     - inputs, earliest at FF (ps)
+     - outputs, late use at SS (ps)
      - drivers
      - largest load (fF)
    * - ``core_*``
      - 224
-     - 0 to 650
-     - 613.0 (``u_slice6/core_spike_neuron[3]``)
-     - 16.2
+     - 650, 680
+     - 637.7 (``u_slice5/core_spike_timestep[0]``)
+     - 24.5
+     - 644.1 (``u_slice3/core_axon_index[5]``)
      - ``BUFx4_ASAP7_75t_L``
-     - 0.79
+     - 0.77
    * - ``down_*``, ``up_*``
      - 576
-     - 0 to 400
-     - 328.9 (``u_slice7/down_flit[25]``)
-     - 67.3
+     - 400, 620
+     - 346.0 (``u_slice0/down_valid``)
+     - 83.9
+     - 567.8 (``u_slice7/up_valid``)
      - ``BUFx4_ASAP7_75t_L``
-     - 1.13
+     - 1.40
    * - ``cfg_*``
      - 624
-     - 0 to 400
-     - 346.0 (``u_slice0/cfg_valid``)
-     - 68.4
+     - 400, 620
+     - 358.5 (``u_slice0/cfg_wdata[21]``)
+     - 85.5
+     - 572.3 (``u_slice7/cfg_rdata[1]``)
      - ``BUFx4_ASAP7_75t_L``
-     - 1.01
+     - 1.14
    * - ``cluster_id``
      - 32
-     - 0 to 440
-     - 348.3 (``u_slice3/cluster_id[0]``)
-     - 75.1
+     - 440
+     - 353.8 (``u_slice0/cluster_id[0]``)
+     - 100.5
+     -
      - ``BUFx4_ASAP7_75t_L``
      -
    * - ``spike_rst_n``
      - 8
-     - 0 to 440
-     - 331.9 (``u_slice7/spike_rst_n``)
-     - 124.9
+     - 440
+     - 348.0 (``u_slice6/spike_rst_n``)
+     - 134.2
+     -
      - ``BUFx4_ASAP7_75t_L``
      -
    * - ``scan_*``
      - 72
-     - 0 to 652.8 (``scan_in``), 0 to 352.8 (``scan_en``)
-     - 581.2 (``u_slice2/scan_in[0]``)
-     - 27.5
+     - 652.8 (``scan_in``), 352.8 (``scan_en``), 352.8 (``scan_out``)
+     - 619.9 (``u_slice6/scan_in[0]``)
+     - 42.3
+     - 315.8 (``u_slice7/scan_out[1]``)
      - ``BUFx4_ASAP7_75t_L``
-     - 1.50
+     - 1.37
 
+Every minimum is 0. The earliest change that the top allows at an output lies
+at least 40.7 ps before the copy's mean at FF (``u_slice2/core_axon_valid``).
 The check ends ``boundary func slow: PASS, 744 inputs timed (0 late over
-budget, 0 early under), 0 drivers weaker than the contract, 0 of 696 output
-loads over, 32 constant, 88 unread, 0 other faults``, and passes in the shift
+budget, 0 early under), 696 outputs timed (0 late over budget, 0 early over),
+0 drivers weaker than the contract, 0 of 696 output loads over, 32 constant,
+88 unread, 0 outputs not timed, 0 other faults``, and passes in the shift
 mode and at FF as well. The 32 constant inputs are ``slice_id``, tied beside
 each copy, and ``scan_en``, held by the mode's case analysis; the 88 unread
 ones are the ``down_flit`` bits that the partition does not use. The clock
-pins are left to the clock checks. The output budgets are not measured by
-this check: the top's sign-off through the views and flat timing time those
-paths.
+pins are left to the clock checks.
 
 The top's flow times the partition through budget views, in which every
 port arc states the port's budget (Partition port budgets, section Budget
@@ -585,8 +616,8 @@ before the ECO (missing files).
 The base revision
 ~~~~~~~~~~~~~~~~~
 
-The timing of the hand-off views of the base revision (runs ``signoff-10``
-and ``top-route-11``, ``make handoff`` of run ``release-2``), in the
+The timing of the hand-off views of the base revision (runs ``signoff-11``
+and ``top-route-12``, ``make handoff`` of run ``release-3``), in the
 functional mode (the shift mode has more slack at every corner):
 
 .. list-table::
@@ -600,19 +631,19 @@ functional mode (the shift mode has more slack at every corner):
      - FF setup
      - FF hold
    * - ``core_slice``
-     - +153.6 ps
-     - +35.6 ps
-     - +293.2 ps
-     - +22.4 ps
-     - +337.1 ps
-     - +13.6 ps
+     - +212.4 ps
+     - +32.9 ps
+     - +294.9 ps
+     - +20.5 ps
+     - +337.8 ps
+     - +11.9 ps
    * - ``spike_hub``
-     - +17.1 ps
-     - +23.3 ps
-     - +158.5 ps
-     - +21.2 ps
-     - +242.9 ps
-     - +13.6 ps
+     - +46.6 ps
+     - +33.1 ps
+     - +189.1 ps
+     - +22.0 ps
+     - +257.7 ps
+     - +13.8 ps
 
 The partition's figures include the paths into and out of its SRAMs, which
 are estimates. Their own slacks were not measured again on the final layout.
@@ -627,11 +658,11 @@ top is the base top's layout with the B0 partition merged into its GDS. Both
 revisions therefore share the top's netlist, parasitics and placement, and
 the B0 partition must keep the base abstract and pin order exactly, which
 ``make handoff`` checks. Its layouts are those of the ECO of run
-``release-2``, and its IR reports come from the sign-off runs in
-``build/signoff/core_slice-b0`` (``b0-signoff-2``, SIGNOFF PASS, setup
-+86.4 ps at SS) and ``build/signoff/spike_hub-b0`` (``b0-top-signoff-2``).
-The B0 partition's hand-off views read setup +71.1 ps at SS and hold
-+13.4 ps at FF. Until every input
+``release-3``, and its IR reports come from the sign-off runs in
+``build/signoff/core_slice-b0`` (``b0-signoff-3``, SIGNOFF PASS, setup
++75.1 ps at SS) and ``build/signoff/spike_hub-b0`` (``b0-top-signoff-3``).
+The B0 partition's hand-off views read setup +61.2 ps at SS and hold
++12.0 ps at FF. Until every input
 exists ``make handoff-b0`` fails and names each missing file.
 
 What the views were checked against
@@ -644,20 +675,21 @@ The base partition's hand-off views were checked in two ways.
 
    * - check
      - result
-   * - the top's whole sign-off (``top-signoff-5``), timed through the
+   * - the top's whole sign-off (``top-signoff-6``), timed through the
        partition's slow, typical and fast views
-     - setup +33.9 ps at SS between registers (``u_output_local`` credit to
-       ``u_input_east`` head), +73.7 ps at ``east_out_flit[30]``, hold
-       +13.2 ps at FF, met in both modes, every check passed
+     - setup +63.9 ps at SS between registers (``u_output_east`` credit to
+       ``u_input_east`` head), +113.8 ps at the mesh outputs, hold
+       +13.4 ps at FF, met in both modes, every check passed
    * - flat timing of the same layout with every partition read from its own
        netlist and parasitics (``flat-timing``)
-     - setup +17.1 ps at SS (``u_output_east/out_flit[30]`` to
-       ``east_out_flit[30]``), hold +23.3 ps at SS and +13.6 ps at FF
+     - setup +46.6 ps at SS at the same register end, hold +33.1 ps at SS
+       and +11.9 ps at FF
 
-The hand-off's own timing through the views ends on the same port as the
-flat timing, at +17.1 ps, with the same hold figures. The differences to
-sign-off are those of Run top-timing-1 (the timers' reading of the output
-budget's reference, and the router's extraction).
+The hand-off's own timing through the views ends on the same register as
+flat timing and sign-off, at +46.6 ps, with the same hold figures at SS;
+sign-off reads 17.3 ps more there. The differences to sign-off named in Run
+top-timing-1 (the router's extraction, and the timers' reading of the output
+budget's reference) were not measured again on this layout.
 
 Not checked:
 

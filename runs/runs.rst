@@ -355,7 +355,7 @@ partitions aside). Each run that decided something has a record of its own.
      - 0
      - +13.4 ps
      -
-     - 0 (47 of 91 windows in five draws)
+     - 0 (47 of 91 windows in five draws, by the first window count)
      - 8,182, 1,382
      - ``release-2``
    * - ``top-signoff-5``
@@ -365,7 +365,8 @@ partitions aside). Each run that decided something has a record of its own.
      - 0
      - +13.2 ps
      - 66
-     - 0 (288 of 961 windows in three draws)
+     - 0 (288 of 961 windows in three draws by the first window count,
+       322 by the corrected one of ``release-3``)
      - 92,475, 5,626
      - ``release-2``
    * - ``b0-signoff-2``
@@ -396,3 +397,73 @@ partitions aside). Each run that decided something has a record of its own.
      - 0
      -
      - ``release-2``
+   * - ``top-timing-2``
+     - the top of ``top-route-11`` through the budget views and the boundary
+       check's output reading; no layout
+     - -114.1 ps (budget views, ``u_row1/g_slice[3]`` clock gate enable)
+     - not recorded
+     -
+     -
+     -
+     -
+     - ``top-timing-2``
+   * - ``signoff-11``
+     - whole sign-off of the partition with the derived output budgets (620
+       and 680 ps), ``make signoff`` from a clean checkout, ``--record``:
+       PASS
+     - +212.8 ps
+     - 0
+     - +11.4 ps
+     -
+     - 0 (53 of 91 windows in four draws)
+     - 8,182, 1,377
+     - ``release-3``
+   * - ``top-route-12``
+     - GDS on the partition of ``signoff-11``, budget views with the derived
+       output budgets; the layout of release 1.1
+     - +46.6 ps (flow and flat); +63.9 ps (sign-off)
+     - 0
+     - +13.8 ps (flow), +11.9 ps (flat), +13.4 ps (sign-off)
+     - 22
+     - router 0
+     - 92,475, 5,511
+     - ``release-3``
+   * - ``top-signoff-6``
+     - whole sign-off of the top of ``top-route-12``, same ``make signoff``:
+       PASS
+     - +63.9 ps
+     - 0
+     - +13.4 ps
+     - 22
+     - 0 (343 of 961 windows in three draws)
+     - 92,475, 5,511
+     - ``release-3``
+   * - ``b0-signoff-3``
+     - B0 by ECO on the partition of ``signoff-11`` (100 cells added, 50
+       removed, none moved), whole sign-off, ``--record``: PASS
+     - +75.1 ps
+     - 0
+     - +11.5 ps
+     -
+     - 0
+     - 8,182, 1,382
+     - ``release-3``
+   * - ``b0-top-signoff-3``
+     - whole sign-off of the B0 top, ``--record``: PASS
+     - +63.9 ps
+     - 0
+     - +13.4 ps
+     - 22
+     - 0
+     - 92,475, 5,511
+     - ``release-3``
+   * - ``release-3``
+     - ``make signoff SIGNOFF_ARGS=--release`` of the four configurations
+       on the layouts of ``signoff-11``, ``top-route-12`` and the ECO
+     - as recorded
+     - 0
+     - as recorded
+     -
+     - 0
+     -
+     - ``release-3``
