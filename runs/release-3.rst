@@ -1,5 +1,5 @@
 Release 1.1: the derived output budgets, both revisions again
-============================================================
+=============================================================
 
 Release 1.1 ships the base revision and stepping B0 at both levels from the
 layouts that the flow of commit ``7d694c9`` builds: the partition of run
@@ -170,8 +170,15 @@ own check of both revisions with the figures above.
 Each release run counts one check more than its record run: the record
 check applies only where the run does not write the figures. The early
 constraint check of the placed partition (``make early-core_slice``) was
-also run on the new budgets and passed; CI was not run again on this
-release's commits.
+also run on the new budgets and passed.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit ``6abaad1`` with an empty ``HOME``,
+with nothing else running on the machine: ``ci: 14 passed, 0 failed``,
+``make ci`` 746 s, 12.5 minutes in all, two steps at a time at 7 threads
+each.
 
 Hand-off
 --------

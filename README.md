@@ -76,7 +76,8 @@ What release 1.1 closed, against release 1.0:
   timers (run `top-timing-1`).
 - The rule deck drew 53 of the partition's 91 windows (58%, four draws),
   all clean, counted on the deck's own window grid (run `release-3`).
-- CI takes 15.0 minutes (14 steps, two at a time, 7 threads each).
+- CI takes 12.5 minutes on a quiet machine (14 steps, two at a time, 7
+  threads each; commit `6abaad1`, run `release-3`).
 
 Open points and known weaknesses, none of which a sign-off check fails:
 
@@ -108,8 +109,6 @@ Open points and known weaknesses, none of which a sign-off check fails:
   the top took over two hours, so more did not fit in this release (run
   `release-3`). The earlier count of 288 windows for the first candidate's
   three draws placed windows on a wrong grid; counted again, they drew 322.
-- CI's 15.0 minutes were measured while a whole `make signoff` ran beside
-  it; a quiet machine was not measured.
 - Three mutants of the top and one of the partition survive the benches; the
   verification document argues for each that no sequence the specification
   allows changes a port.
@@ -224,9 +223,9 @@ coverage and mutants in the base revision and in B0, the mesh pair test and
 the four-state reset test, takes the partition through global placement with
 its flow, floorplan, scan and SLVT checks, runs the early constraint checks
 of both levels, and proves the placed partition and the synthesized top
-equal to the RTL (15.0 minutes at commit `8eb1287`, two steps at a time, 7
-threads each, measured in a fresh clone with an empty `HOME` while other work
-ran). `make signoff` rebuilds every level to GDS, runs both whole sign-off
+equal to the RTL (12.5 minutes at commit `6abaad1`, two steps at a time, 7
+threads each, measured in a fresh clone with an empty `HOME` and nothing else
+running). `make signoff` rebuilds every level to GDS, runs both whole sign-off
 runs and the project's own checks on the final layouts, then makes B0 by ECO
 and does the same for it (78.2 minutes with `--release` on built layouts,
 run `release-3`; 90.3 minutes from a clean checkout of commit `87384bb`
