@@ -196,8 +196,9 @@ Rule deck draws
 
 The deck runs on a sample of the die's windows in each run; ``--seed`` draws
 others. The draws below ran on the final layouts with ``signoff run
---only drc --seed N``, each with its own ``--out``, beside the other runs
-and at a lower priority. ``flow/drc_windows.py`` places each drawn clip on
+--only drc --seed N``, each with its own ``--out``; the partition's and
+the top's seeds 31 and 32 ran beside the other runs at a lower priority.
+``flow/drc_windows.py`` places each drawn clip on
 the deck's window grid (31 x 31 at the top, 7 x 13 in the partition) and
 counts the union.
 
@@ -213,15 +214,16 @@ counts the union.
      - 53 of 91 (36, 11, 3, 3), 58.2%
      - 0 in every draw
    * - ``spike_hub``
-     - the whole run's (``top-signoff-6``) and seeds 31 and 32
-     - 343 of 961 (193, 86, 64), 35.7%
+     - the whole run's (``top-signoff-6``) and seeds 31 to 37
+     - 555 of 961 (193, 86, 64, 55, 48, 39, 42, 28), 57.8%
      - 0 in every draw
 
-A top draw took over two hours beside the record and release runs, so no
-more were made; half of the top's windows was not reached. Each draw
-repeats many windows of the earlier ones. Two further draws of the top
-(seeds 41, and 33 to 40 queued) were stopped unfinished and are not
-counted; the partition's seeds 24 to 26 were not started.
+Each draw repeats many windows of the earlier ones. Seeds 31 and 32 ran
+beside the record and release runs and took over two hours each; seeds 33
+to 37 ran side by side after them, on a machine with nothing else to do, in
+about 70 minutes. Earlier draws of the top with seeds 33 to 36 and 41 were
+stopped unfinished to free the machine for the release and CI runs and are
+not counted; the partition's seeds 24 to 26 were not started.
 
 The count was corrected in this release: the first count placed each clip
 on 10 um squares from the die's corner by its densest square, which merged

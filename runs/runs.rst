@@ -435,7 +435,7 @@ partitions aside). Each run that decided something has a record of its own.
      - 0
      - +13.4 ps
      - 22
-     - 0 (343 of 961 windows in three draws)
+     - 0 (555 of 961 windows in eight draws)
      - 92,475, 5,511
      - ``release-3``
    * - ``b0-signoff-3``

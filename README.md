@@ -74,8 +74,12 @@ What release 1.1 closed, against release 1.0:
   On the layout of `top-route-11` the difference was 7.4 ps and the mesh
   outputs 56.6 ps tighter in the flow for a stated difference between the
   timers (run `top-timing-1`).
-- The rule deck drew 53 of the partition's 91 windows (58%, four draws),
-  all clean, counted on the deck's own window grid (run `release-3`).
+- The rule deck drew more than half of each die's windows, all clean,
+  counted on the deck's own window grid: 53 of the partition's 91 (58%,
+  four draws) and 555 of the top's 961 (57.8%, eight draws) (run
+  `release-3`). The earlier count of 288 windows for the first candidate's
+  three top draws placed windows on a wrong grid; counted again, they drew
+  322.
 - CI takes 12.5 minutes on a quiet machine (14 steps, two at a time, 7
   threads each; commit `6abaad1`, run `release-3`).
 
@@ -103,12 +107,6 @@ Open points and known weaknesses, none of which a sign-off check fails:
   `scan_en` constant in both modes, and the specification names no mode in
   which it switches, so its switching between shift and capture is not timed
   by sign-off.
-- The rule deck drew 343 of the top's 961 windows (35.7%) in three draws,
-  all clean, against the aim of half: each draw repeats many windows of the
-  earlier ones (193, then 86 and 64 new), and on a loaded machine a draw of
-  the top took over two hours, so more did not fit in this release (run
-  `release-3`). The earlier count of 288 windows for the first candidate's
-  three draws placed windows on a wrong grid; counted again, they drew 322.
 - Three mutants of the top and one of the partition survive the benches; the
   verification document argues for each that no sequence the specification
   allows changes a port.
@@ -127,7 +125,7 @@ Open points and known weaknesses, none of which a sign-off check fails:
 | partition outline | near 1:2, 52%, at most 8,300 um2 | 63.882 x 128.52 um, 8,210 um2 | `signoff-11` |
 | top outline | near square, at most 93,500 um2 | 302.778 x 305.640 um, 92,541 um2 | `top-signoff-6` |
 | static IR drop | 1.0% partition, 2.0% top | 0.48% VDD, 0.67% VSS (`core_slice`); 1.80% VDD, 1.55% VSS at the top's cells (`spike_hub`) | `signoff-11`, `top-signoff-6` |
-| DRC, LVS | clean | clean at both levels; the deck drew 53 of 91 windows in the partition (four draws) and 343 of 961 at the top (three draws) | same, `release-3` |
+| DRC, LVS | clean | clean at both levels; the deck drew 53 of 91 windows in the partition (four draws) and 555 of 961 at the top (eight draws) | same, `release-3` |
 | hold buffers at the top | | 2,879 inserted (1,227 after the tree, 1,605 after global routing, 47 on the routed database), against 2,242 in `top-route-11` and 1,412 in `top-route-3` | `top-route-12` |
 | cells | about 185,000 planned | 58,855 synthesized over all levels; planned size corrected | `top-signoff-6` |
 
