@@ -24,7 +24,7 @@ SPIKE_HUB_CLOCK_SKEW = $(shell sed -n 's/^export HUB_CLOCK_SKEW *= *//p' $(SPIKE
 SPIKE_HUB_KEEP = -o $(abspath $(SPIKE_HUB_RESULTS))/1_2_yosys.v -o $(abspath $(SPIKE_HUB_RESULTS))/1_2_yosys.sdc
 
 .PHONY: synth-spike_hub floorplan-spike_hub global-place-spike_hub place-spike_hub check-spike_hub \
-	cts-spike_hub grt-spike_hub route-spike_hub final-spike_hub
+	cts-spike_hub grt-spike_hub route-spike_hub final-spike_hub timing-correlation
 
 # synthesis, with the partition as a macro
 $(SPIKE_HUB_BUILD)/synth/spike_hub.v: $(SPIKE_HUB_SOURCES) $(SPIKE_HUB_SDC) tools/synth.tcl $(CORE_SLICE_VIEW_FILES)
@@ -135,3 +135,27 @@ final-spike_hub: route-spike_hub $(SPIKE_HUB_STAMPS)/6_1_fill
 	$(call spike_hub_timing,$(SPIKE_HUB_RESULTS)/6_final.odb,final,SPEF_FILE=$(SPIKE_HUB_FINAL)/spike_hub.spef)
 	DEF_FILE=$(SPIKE_HUB_FINAL)/spike_hub.def LEF_FILES="$(SPIKE_HUB_LEFS)" IMAGE_FILE=$(SPIKE_HUB_FINAL)/spike_hub.png \
 		IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/save_image.tcl
+
+# The top's worst register path as sign-off reads it, beside the flow's timer on
+# the flow's extraction and on sign-off's, stage by stage, and the two
+# extractions net by net (run record top-timing-3). It needs a sign-off run of
+# the top in SPIKE_HUB_SIGNOFF.
+SPIKE_HUB_SIGNOFF ?= build/signoff/spike_hub
+SPIKE_HUB_CORRELATION = $(SPIKE_HUB_BUILD)/correlation
+correlate_path = LIB_FILES="$(SPIKE_HUB_SLOW_LIBS)" ODB_FILE=$(SPIKE_HUB_RESULTS)/6_final.odb \
+	SDC_FILE=constraints/spike_hub_func.sdc ENDPOINT="$$end" SPEF_FILE=$(1) \
+	$(PNR) flow/correlate_path.tcl > $(SPIKE_HUB_CORRELATION)/$(2).txt || exit 1
+
+timing-correlation:
+	@for file in $(SPIKE_HUB_SIGNOFF)/timing/func/SS/setup.rpt $(SPIKE_HUB_SIGNOFF)/parasitics/SS.spef \
+		$(SPIKE_HUB_RESULTS)/6_final.odb $(SPIKE_HUB_FINAL)/spike_hub.spef; do \
+		test -s $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
+	mkdir -p $(SPIKE_HUB_CORRELATION)
+	end=$$(python3 flow/correlate.py end $(SPIKE_HUB_SIGNOFF)/timing/func/SS/setup.rpt) || { echo "$$end"; exit 1; }; \
+	$(call correlate_path,$(SPIKE_HUB_FINAL)/spike_hub.spef,flow_extraction); \
+	$(call correlate_path,$(SPIKE_HUB_SIGNOFF)/parasitics/SS.spef,signoff_extraction)
+	python3 flow/correlate.py table $(SPIKE_HUB_SIGNOFF)/timing/func/SS/setup.rpt \
+		$(SPIKE_HUB_CORRELATION)/flow_extraction.txt $(SPIKE_HUB_CORRELATION)/signoff_extraction.txt \
+		$(SPIKE_HUB_FINAL)/spike_hub.spef $(SPIKE_HUB_SIGNOFF)/parasitics/SS.spef > $(SPIKE_HUB_CORRELATION)/table.txt \
+		|| { cat $(SPIKE_HUB_CORRELATION)/table.txt; exit 1; }
+	cat $(SPIKE_HUB_CORRELATION)/table.txt

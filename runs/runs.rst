@@ -457,6 +457,17 @@ partitions aside). Each run that decided something has a record of its own.
      - 0
      - 92,475, 5,511
      - ``release-3``
+   * - ``top-timing-3``
+     - the worst register path of the top of ``top-route-12`` in sign-off's
+       report and in the flow's timer on both extractions; no layout
+     - +46.6 ps (flow's extraction), +63.4 ps (sign-off's), +63.9 ps
+       (sign-off)
+     - 0
+     -
+     -
+     -
+     -
+     - ``top-timing-3``
    * - ``release-3``
      - ``make signoff SIGNOFF_ARGS=--release`` of the four configurations
        on the layouts of ``signoff-11``, ``top-route-12`` and the ECO
