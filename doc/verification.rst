@@ -276,7 +276,10 @@ folders of their own, so the base results are kept.
      - ``flat-timing-b0``, ``clock-skew-b0``
      - the top with every partition's netlist and parasitics at its instance,
        in both modes at SS and FF, and the clock arrival at every register,
-       clock gate and SRAM
+       clock gate and SRAM; a third reading (mode ``transition``) leaves
+       ``scan_en`` free and times its switch between shift and capture into
+       every scan flop and clock gate of both levels against the shift period
+       (``constraints/spike_hub_transition.sdc``)
    * - partition boundary
      - ``boundary``
      - ``boundary-b0``
@@ -291,8 +294,8 @@ folders of their own, so the base results are kept.
 Each own check has a target that damages its input and passes only when the
 check fails (``equiv-core_slice-fault``, ``scan-core_slice-fault``,
 ``xprop-core_slice-fault``, ``threshold-core_slice-fault``,
-``flat-timing-fault``, ``clock-skew-fault``, ``boundary-fault``,
-``boundary-output-fault``), except the floorplan checks,
+``flat-timing-fault``, ``flat-scan-en-fault``, ``clock-skew-fault``,
+``boundary-fault``, ``boundary-output-fault``), except the floorplan checks,
 whose failure on a damaged layout is recorded in the run records.
 
 Model counterexamples

@@ -6,6 +6,9 @@ endif
 # netlist and parasitics, in both modes at SS and FF
 FLAT_BUILD ?= build/flat
 FLAT_MODES ?= func shift
+# flat timing also reads the switch of scan_en between shift and capture, which
+# both modes hold constant (constraints/spike_hub_transition.sdc)
+FLAT_TIMING_MODES ?= $(FLAT_MODES) transition
 FLAT_CORNERS ?= slow fast
 FLAT_SDC_DIR ?= constraints
 FLAT_PARTITIONS = u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
@@ -35,7 +38,7 @@ FLAT_TOP_FINAL ?= $(SPIKE_HUB_FINAL)
 FLAT_TOP_ROUTED ?= $(FLAT_TOP_RESULTS)/5_route.odb
 
 .PHONY: flat-top-views flat-timing flat-timing-fault clock-skew clock-skew-fault flat-timing-b0 clock-skew-b0 \
-	boundary boundary-fault boundary-output-fault boundary-b0
+	boundary boundary-fault boundary-output-fault boundary-b0 flat-scan-en-fault
 
 # the top's netlist and parasitics are the final views when they equal the
 # final stage's own and that stage began from the present route (its first
@@ -69,7 +72,7 @@ flat-top-views:
 flat-timing: flat-top-views
 	rm -f $(FLAT_BUILD)/summary.txt
 	read layout netlist spef < $(FLAT_TOP_VIEWS); \
-	status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	status=0; for mode in $(FLAT_TIMING_MODES); do for corner in $(FLAT_CORNERS); do \
 		report=$(FLAT_BUILD)/flat_$${mode}_$$corner.txt; \
 		MODE=$$mode CORNER=$$corner SDC_FILE=$(FLAT_SDC_DIR)/spike_hub_$$mode.sdc \
 		LIB_FILES="$$(if [ $$corner = slow ]; then echo $(call flat_libs,slow); else echo $(call flat_libs,fast); fi)" \
@@ -90,7 +93,7 @@ flat-timing-fault:
 	sed '0,/ BUFx2_ASAP7_75t_R /s// BUFx3_ASAP7_75t_R /' $(CORE_SLICE_FINAL)/core_slice.v > $(FLAT_FAULT_BUILD)/partition/core_slice.v
 	! cmp -s $(CORE_SLICE_FINAL)/core_slice.v $(FLAT_FAULT_BUILD)/partition/core_slice.v
 	if $(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(FLAT_FAULT_BUILD) FLAT_PARTITION_DIR=$(FLAT_FAULT_BUILD)/partition \
-		FLAT_MODES=func FLAT_CORNERS=slow; then \
+		FLAT_TIMING_MODES=func FLAT_CORNERS=slow; then \
 		echo "flat timing passed a partition netlist that the top was not built on"; exit 1; fi
 	grep "^FAIL: .*core_slice.v is not the partition the top was built on" $(FLAT_FAULT_BUILD)/flat_func_slow.txt
 
@@ -206,3 +209,17 @@ clock-skew-b0:
 
 boundary-b0:
 	$(MAKE) --no-print-directory boundary $(FLAT_B0)
+
+# the scan_en reading seen failing: a bound of 100 ps from scan_en, which its
+# tree across the die cannot meet
+FLAT_SCAN_EN_FAULT_BUILD = build/checks/scan_en_fault
+
+flat-scan-en-fault: flat-top-views
+	mkdir -p $(FLAT_SCAN_EN_FAULT_BUILD)/sdc
+	{ echo "source constraints/spike_hub_transition.sdc"; echo "set_max_delay 100 -from [get_ports scan_en]"; } \
+		> $(FLAT_SCAN_EN_FAULT_BUILD)/sdc/spike_hub_transition.sdc
+	cp $(FLAT_TOP_VIEWS) $(FLAT_SCAN_EN_FAULT_BUILD)/top_views.txt
+	if $(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(FLAT_SCAN_EN_FAULT_BUILD) \
+		FLAT_SDC_DIR=$(FLAT_SCAN_EN_FAULT_BUILD)/sdc FLAT_TIMING_MODES=transition FLAT_CORNERS=slow; then \
+		echo "flat timing passed scan_en against a bound of 100 ps"; exit 1; fi
+	grep "^FAIL: scan_en misses its bound" $(FLAT_SCAN_EN_FAULT_BUILD)/flat_transition_slow.txt

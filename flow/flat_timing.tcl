@@ -98,6 +98,41 @@ puts [string trimright $gaps]
 set unconstrained 0
 regexp {(\d+) unconstrained endpoints?} $gaps -> unconstrained
 
+# scan_en, in the mode that leaves it free: its worst paths into the scan
+# flops and clock gates of each level against the bound of the constraints
+set scan_en_text ""
+set scan_en_ports [get_ports -quiet scan_en]
+if {$mode eq "transition"} {
+  if {![llength $scan_en_ports]} {
+    session_failed "no port scan_en"
+  }
+  puts "\nscan_en into the scan flops and clock gates"
+  set scan_en_ends [find_timing_paths -from $scan_en_ports -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  if {![llength $scan_en_ends]} {
+    session_failed "scan_en is free in this mode, but no path from it was timed"
+  }
+  set levels {}
+  foreach end $scan_en_ends {
+    set level [slice_of [get_full_name [get_property $end endpoint]]]
+    if {$level ni $partitions} {
+      set level top
+    }
+    dict incr levels $level
+  }
+  dict for {level count} $levels {
+    puts [format "%-10s %6d ends" $level $count]
+  }
+  set scan_en_setup [get_property [lindex [find_timing_paths -from $scan_en_ports -path_delay max -sort_by_slack] 0] slack]
+  set scan_en_hold [get_property [lindex [find_timing_paths -from $scan_en_ports -path_delay min -sort_by_slack] 0] slack]
+  report_checks -from $scan_en_ports -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  report_checks -from $scan_en_ports -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  set scan_en_text [format ", scan_en setup %.1f ps and hold %.1f ps at %d ends" $scan_en_setup $scan_en_hold \
+    [llength $scan_en_ends]]
+  if {($corner eq "slow" && $scan_en_setup < 0) || $scan_en_hold < 0} {
+    puts "FAIL: scan_en misses its bound"
+  }
+}
+
 # setup is judged at the slow corner only, hold at both
 set verdict PASS
 if {$corner eq "slow" && $setup < 0} {
@@ -106,13 +141,16 @@ if {$corner eq "slow" && $setup < 0} {
 if {$hold < 0} {
   set verdict FAIL
 }
+if {$scan_en_text ne "" && (($corner eq "slow" && $scan_en_setup < 0) || $scan_en_hold < 0)} {
+  set verdict FAIL
+}
 if {$corner eq "slow"} {
   set setup_text [format "setup %.1f ps (TNS %.1f)" $setup $setup_tns]
 } else {
   set setup_text "setup not judged"
 }
-puts [format "flat %s %s: %s, %s, hold %.1f ps (TNS %.1f), %d unconstrained endpoints" \
-  $mode $corner $verdict $setup_text $hold $hold_tns $unconstrained]
+puts [format "flat %s %s: %s, %s, hold %.1f ps (TNS %.1f), %d unconstrained endpoints%s" \
+  $mode $corner $verdict $setup_text $hold $hold_tns $unconstrained $scan_en_text]
 if {$verdict ne "PASS"} {
   exit 1
 }
