@@ -49,6 +49,11 @@ Benches
        downward, then a reset of 12 cycles and one of one cycle in
        mid-traffic, with table requests offered inside the reset and in the
        cycle the port rises; every word read back after each reset
+   * - ``core_slice``
+     - ``test=single``
+     - spikes of one valid descriptor each, offered back to back: one packet
+       per cycle over 1,000 cycles from the first, which needs a descriptor
+       read in every cycle (Specification, section Data flow)
    * - ``spike_hub``
      - ``test=workload``
      - idle latency from every input to every output, all four inputs
@@ -519,9 +524,15 @@ output register's reset. No mutant of the standard
 draw falls on the wildcard compare or the index adder. Two further draws of
 the partition (``--seed 2`` and ``--seed 3``) caught 49 and 50 of 50, among
 them the wildcard offset forced on (``|(first & any_cluster)`` stuck at 1)
-and a way's cluster match stuck at 0. The one survivor of ``--seed 2`` lies in
-the egress path (``u_egress_lookup.tail_valid`` stuck at 1 in
-``tail_valid & reading``), which B0 does not change.
+and a way's cluster match stuck at 0. The one survivor of ``--seed 2`` lay in
+the egress path, which B0 does not change: ``tail_valid`` stuck at 1 in the
+lookup's room for a read (``~(tail_valid & reading)``), which lets a read
+start only every other cycle. The workload's spikes carry four descriptors
+each, so half the read rate still fed one packet a cycle. ``test=single``
+(spikes of one descriptor each, back to back) now catches it: with the mutant
+in the RTL by hand, the simulator's run of the test fails and that of
+``test=workload`` passes, and the unchanged RTL passes both, in both
+revisions.
 
 .. list-table::
    :header-rows: 1

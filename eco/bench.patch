@@ -1,6 +1,6 @@
 --- a/tb/ref/core_slice_model.sv
 +++ b/tb/ref/core_slice_model.sv
-@@ -24,11 +24,24 @@
+@@ -24,11 +24,24 @@ package core_slice_model_pkg;
      return flit;
    endfunction
  
@@ -25,7 +25,7 @@
  
      // a word whose write was cut short by a spike reset holds either value
      bit unsure;
-@@ -36,7 +49,8 @@
+@@ -36,7 +49,8 @@ package core_slice_model_pkg;
      int unsure_addr;
      logic [31:0] unsure_word;
  
@@ -35,7 +35,7 @@
        foreach (egress[i])
          egress[i] = 'x;
        foreach (subscription[i])
-@@ -73,6 +87,11 @@
+@@ -73,6 +87,11 @@ package core_slice_model_pkg;
        return with_parity(flit);
      endfunction
  
@@ -47,7 +47,7 @@
      // subscription lookup, with one word optionally replaced (addr -1 for none)
      function bit filter(logic [33:0] flit, int addr, logic [31:0] word, output logic [11:0] index);
        int set;
-@@ -81,8 +100,10 @@
+@@ -81,8 +100,10 @@ package core_slice_model_pkg;
        for (int way = 0; way < 4; way++) begin
          logic [31:0] entry;
          entry = (4 * set + way == addr) ? word : subscription[4 * set + way];
@@ -62,7 +62,7 @@
        end
 --- a/tb/ref/hub_model.sv
 +++ b/tb/ref/hub_model.sv
-@@ -20,6 +20,18 @@
+@@ -20,6 +20,18 @@ package hub_model_pkg;
  
    typedef logic [33:0] flit_t;
  
@@ -81,7 +81,7 @@
    function automatic string side_name(int side);
      case (side)
        NORTH: return "north";
-@@ -202,6 +214,7 @@
+@@ -202,6 +214,7 @@ package hub_model_pkg;
  
    class hub_model;
      logic [3:0] cluster_id;
@@ -89,7 +89,7 @@
  
      logic [31:0] table_word [2][8][1024];
      bit table_known [2][8][1024];
-@@ -227,7 +240,8 @@
+@@ -227,7 +240,8 @@ package hub_model_pkg;
      int last_source;
      string problem;
  
@@ -99,7 +99,7 @@
        for (int k = 0; k < 2; k++)
          for (int s = 0; s < 8; s++)
            for (int w = 0; w < 1024; w++) begin
-@@ -303,15 +317,21 @@
+@@ -303,15 +317,21 @@ package hub_model_pkg;
          problem = text;
      endfunction
  
@@ -125,7 +125,7 @@
        end
 --- a/tb/core_slice_tb.sv
 +++ b/tb/core_slice_tb.sv
-@@ -122,8 +122,12 @@
+@@ -122,8 +122,12 @@ module core_slice_tb;
    order_checker ingress_check;
    bench_random rng;
  
@@ -139,7 +139,7 @@
      egress_check = new("egress");
      ingress_check = new("ingress");
    end
-@@ -618,6 +622,8 @@
+@@ -632,6 +636,8 @@ module core_slice_tb;
               phase, spikes, packets, flits_taken, flits_ignored, events, down_credits);
    endtask
  
@@ -148,7 +148,7 @@
    // tests
    task automatic run_workload();
      real egress_rate;
-@@ -1061,8 +1067,15 @@
+@@ -1097,8 +1103,15 @@ module core_slice_tb;
      test_delay_ns = period_ns / 8.0;
      drive_delay_ns = period_ns / 4.0;
      rng = new(bench_seed, 0);
@@ -167,7 +167,7 @@
        "tables": run_tables();
 --- a/tb/spike_hub_tb.sv
 +++ b/tb/spike_hub_tb.sv
-@@ -940,7 +940,9 @@
+@@ -939,7 +939,9 @@ module spike_hub_tb;
            end else begin
              e = entry(0, t, next_base[c]);
            end
@@ -178,7 +178,7 @@
            addrs.push_back(table_address(c, SUBSCRIPTION, 4 * int'(sets[i]) + way));
            values.push_back(e);
          end
-@@ -2476,11 +2478,17 @@
+@@ -2475,11 +2477,17 @@ module spike_hub_tb;
      check_credits("local port");
    endtask
  
@@ -197,7 +197,7 @@
      for (int c = 0; c < 8; c++)
        next_base[c] = 12'($urandom_range(2047));
      void'($value$plusargs("test=%s", test_name));
-@@ -2499,6 +2507,7 @@
+@@ -2498,6 +2506,7 @@ module spike_hub_tb;
        end
      join_none
      case (test_name)
@@ -205,7 +205,7 @@
        "workload": test_workload();
        "random": test_random();
        "tables": test_tables();
-@@ -2510,6 +2519,12 @@
+@@ -2509,6 +2518,12 @@ module spike_hub_tb;
        "retention": test_retention();
        default: fail({"unknown test ", test_name});
      endcase
