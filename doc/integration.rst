@@ -338,7 +338,10 @@ Scan
 
 Every flop of the partition is a scan flop on one of four ``spike_clk``
 chains. ``scan_en`` is 0 by case analysis in the functional mode and 1 in the
-shift mode, where both clocks run at 10 ns.
+shift mode, where both clocks run at 10 ns. Its switch between the two, on
+the shift clock, is read by the project's flat timing (mode ``transition``)
+into every scan flop and clock gate of the top and of each copy, bounded by
+the shift period.
 
 .. list-table::
    :header-rows: 1
@@ -687,9 +690,12 @@ The base partition's hand-off views were checked in two ways.
 
 The hand-off's own timing through the views ends on the same register as
 flat timing and sign-off, at +46.6 ps, with the same hold figures at SS;
-sign-off reads 17.3 ps more there. The differences to sign-off named in Run
-top-timing-1 (the router's extraction, and the timers' reading of the output
-budget's reference) were not measured again on this layout.
+sign-off reads 17.3 ps more there. Run top-timing-3 measured the difference
+on this layout: on sign-off's parasitics the flow's timer reads the path
+within 0.5 ps of sign-off, and the rest is the flow's extraction, which puts
+7.4% more capacitance on the top's nets (11.0 ps on the data path) and less on
+the capturing clock branch (6.1 ps). The timers' reading of the output
+budget's reference (Run top-timing-1) is unchanged.
 
 Not checked:
 

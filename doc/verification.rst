@@ -532,7 +532,13 @@ each, so half the read rate still fed one packet a cycle. ``test=single``
 (spikes of one descriptor each, back to back) now catches it: with the mutant
 in the RTL by hand, the simulator's run of the test fails and that of
 ``test=workload`` passes, and the unchanged RTL passes both, in both
-revisions.
+revisions. The workload run now ends with that phase, so the number of bench
+runs is unchanged. The same draw (``signoff run signoff/core_slice-b0.toml
+--only lock,design,bench,mutants --seed 2``, run ``b0-mutants-seed2``) then
+caught 30 of 30 and 20 of 20 control mutants, and the standard draws of
+``make bench-b0`` (run ``bench-b0-2``) and of the base partition (run
+``verif-core_slice-2``) are unchanged: 29 of 30 and 20 of 20, the survivor
+being ``u_table_port.write`` inverted, as argued above.
 
 .. list-table::
    :header-rows: 1

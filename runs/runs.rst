@@ -478,3 +478,14 @@ partitions aside). Each run that decided something has a record of its own.
      - 0
      -
      - ``release-3``
+   * - ``clean-build-1``
+     - ``make signoff`` from a clean checkout of commit ``ecde292`` with an
+       empty ``build/``, end to end: four SIGNOFF PASS and every own check;
+       the layouts of ``release-3``, byte for byte in their DEF
+     - +212.8 ps (``core_slice``), +63.9 ps (``spike_hub``)
+     - 0
+     - +11.4 ps, +13.4 ps
+     - 22
+     - 0
+     - as ``release-3``
+     - ``clean-build-1``

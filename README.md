@@ -23,12 +23,20 @@ Figures below come from the runs of record `release-3`: one
 checkout after the ECO's except list was brought up to date, and the
 `--release` runs; a row that names another run says so.
 
+One `make signoff` in a clean checkout of commit `ecde292` with an empty
+`build/` then passed end to end in 79.4 minutes, with nothing run by hand:
+SIGNOFF PASS for `core_slice` (29 checks), `spike_hub` (30),
+`core_slice-b0` (30) and `spike_hub-b0` (31), and every own check of both
+revisions (run `clean-build-1`). It built the same layouts, byte for byte in
+their DEF, and every sign-off figure but power equals that of
+`release-3`; power reads 0.3% more, for the bench's new phase.
+
 Base revision: signed off at both levels. The partition `core_slice` passes
 its whole sign-off (SIGNOFF PASS, run `signoff-11`) and the top `spike_hub`
 its own (SIGNOFF PASS, run `top-signoff-6`), on the layout of run
 `top-route-12`. The project's own checks pass on the same layouts: scan
-shift through all 37 chains, four-state reset, flat timing, clock skew and
-insertion, the partition boundary at every copy (inputs and outputs),
+shift through all 37 chains, four-state reset, flat timing (with
+`scan_en`'s switch), clock skew and insertion, the partition boundary at every copy (inputs and outputs),
 floorplan and scan targets, and SLVT share.
 
 Stepping B0 (wildcard subscriptions): signed off at both levels. It is made
@@ -73,7 +81,19 @@ What release 1.1 closed, against release 1.0:
   +13.8, +11.9 and +13.4 ps; the mesh outputs read +113.8 ps in sign-off.
   On the layout of `top-route-11` the difference was 7.4 ps and the mesh
   outputs 56.6 ps tighter in the flow for a stated difference between the
-  timers (run `top-timing-1`).
+  timers (run `top-timing-1`). The 17.3 ps of the final layout are the
+  flow's extraction (run `top-timing-3`, open points below).
+- `scan_en`'s switch between shift and capture, which sign-off holds
+  constant in both modes, is timed by the own flat timing in a third mode,
+  `transition`, into all 26,776 scan flops and clock gates of both levels
+  against the 10 ns shift period: +7,393.0 ps at SS, hold +184.5 ps at SS
+  and +67.4 ps at FF (run `clean-build-1`); a 100 ps bound makes the check
+  fail, as it must.
+- The one survivor of the partition's second mutant draw (`--seed 2`), which
+  halves the descriptor read rate, is caught: the workload run now ends with
+  back-to-back spikes of one descriptor each and asks one packet a cycle
+  (verification document, section Surviving mutants; run
+  `b0-mutants-seed2`, 30 of 30 and 20 of 20).
 - The rule deck drew more than half of each die's windows, all clean,
   counted on the deck's own window grid: 53 of the partition's 91 (58%,
   four draws) and 555 of the top's 961 (57.8%, eight draws) (run
@@ -87,11 +107,17 @@ Open points and known weaknesses, none of which a sign-off check fails:
 
 - On the final top the flow and flat timing read the worst register path
   17.3 ps under sign-off (+46.6 against +63.9 ps), over the aim of about
-  10 ps; on the earlier layout of `top-route-11` it was 7.4 ps. The cause
-  found then, the flow's extraction against sign-off's, was not measured
-  again on this path. The flow's timer also reads the top's output budgets
-  tighter than sign-off (its reference register taken early with a credit
-  for the shared tree; run `top-timing-1`), and keeps the tighter reading.
+  10 ps. `make timing-correlation` (run `top-timing-3`) measured the cause:
+  on sign-off's parasitics the flow's timer reads the path within 0.5 ps of
+  sign-off, and the rest is the flow's extraction, which puts 7.4% more
+  capacitance on the top's nets (11.0 ps on the data path) and less on the
+  capturing clock branch (6.1 ps), with resistance within 1.5%. No setting
+  or older version of the flow's extractor came within 10 ps (runs
+  `top-timing-1`, `top-timing-3`), so the flow keeps its extraction and reads
+  setup tighter than sign-off on this path; hold agrees within 2 ps. The
+  flow's timer also reads the top's output budgets tighter than sign-off
+  (its reference register taken early with a credit for the shared tree;
+  run `top-timing-1`), and keeps the tighter reading.
 - The top's flow inserts 2,879 hold buffers (2,242 on the earlier layout,
   1,412 in release 1.0): every partition and port input keeps a minimum
   arrival of 0 at FF with the repair's 15 ps margin (run `top-route-5`).
@@ -102,11 +128,11 @@ Open points and known weaknesses, none of which a sign-off check fails:
   tree's root: those of the north row in the channel between `u_slice0` and
   `u_slice1`, up to 160 um from their partition (run `top-timing-2`). The
   tree outputs' budget of 620 ps holds this, and the top uses 567.8 ps of it.
-- The flow bounds `scan_en`'s paths by the shift period (10 ns) in its own
-  constraints, so that the repair is not stopped by them; sign-off holds
-  `scan_en` constant in both modes, and the specification names no mode in
-  which it switches, so its switching between shift and capture is not timed
-  by sign-off.
+- `scan_en`'s switch is timed by the own flat timing only: sign-off holds
+  it constant in both modes, and the specification names no mode in which it
+  switches. Its tree at the top is the repairs' growth of the planned tree:
+  its latest path runs through 34 stages and arrives 2.34 ns after the clock
+  edge at SS, well inside the 10 ns shift period (run `clean-build-1`).
 - Three mutants of the top and one of the partition survive the benches; the
   verification document argues for each that no sequence the specification
   allows changes a port.
@@ -170,7 +196,10 @@ and passed at every level.
 The record runs' `make signoff` did not pass end to end: its B0 steps
 stopped on the ECO's except list, which still named the earlier base
 partition's cells, and were run again in the same checkout after commit
-`7d694c9` (run record `release-3`).
+`7d694c9` (run record `release-3`). One `make signoff` from a clean checkout
+of commit `ecde292` with an empty `build/` later passed end to end in 79.4
+minutes on the same layouts, four SIGNOFF PASS and every own check of both
+revisions (run record `clean-build-1`).
 
 A first candidate of release 1.1, the layouts of commit `87384bb`, passed
 one `make signoff SIGNOFF_ARGS=--record` from a clean checkout end to end
@@ -226,6 +255,6 @@ threads each, measured in a fresh clone with an empty `HOME` and nothing else
 running). `make signoff` rebuilds every level to GDS, runs both whole sign-off
 runs and the project's own checks on the final layouts, then makes B0 by ECO
 and does the same for it (78.2 minutes with `--release` on built layouts,
-run `release-3`; 90.3 minutes from a clean checkout of commit `87384bb`
-with an empty `build/`, run `release-2`). `make handoff` writes the hand-off views of both revisions into
+run `release-3`; 79.4 minutes from a clean checkout of commit `ecde292`
+with an empty `build/`, run `clean-build-1`). `make handoff` writes the hand-off views of both revisions into
 `build/handoff`. `make model` runs the protocol models.
