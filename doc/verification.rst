@@ -21,7 +21,10 @@ Benches
    * - ``core_slice``
      - ``test=workload``
      - ``egress_rate`` and ``filter_rate`` over 1,000 cycles from the first
-       output, both ports at once
+       output, both ports at once; then a phase of spikes of one valid
+       descriptor each, offered back to back, that must give one packet per
+       cycle over 1,000 cycles, which needs a descriptor read in every cycle
+       (Specification, section Data flow)
    * - ``core_slice``
      - ``test=random`` (seeds 1 to 3)
      - random spikes, descriptors, down flits (hits, near misses, other
@@ -49,11 +52,6 @@ Benches
        downward, then a reset of 12 cycles and one of one cycle in
        mid-traffic, with table requests offered inside the reset and in the
        cycle the port rises; every word read back after each reset
-   * - ``core_slice``
-     - ``test=single``
-     - spikes of one valid descriptor each, offered back to back: one packet
-       per cycle over 1,000 cycles from the first, which needs a descriptor
-       read in every cycle (Specification, section Data flow)
    * - ``spike_hub``
      - ``test=workload``
      - idle latency from every input to every output, all four inputs
@@ -528,12 +526,14 @@ and a way's cluster match stuck at 0. The one survivor of ``--seed 2`` lay in
 the egress path, which B0 does not change: ``tail_valid`` stuck at 1 in the
 lookup's room for a read (``~(tail_valid & reading)``), which lets a read
 start only every other cycle. The workload's spikes carry four descriptors
-each, so half the read rate still fed one packet a cycle. ``test=single``
-(spikes of one descriptor each, back to back) now catches it: with the mutant
-in the RTL by hand, the simulator's run of the test fails and that of
-``test=workload`` passes, and the unchanged RTL passes both, in both
-revisions. The workload run now ends with that phase, so the number of bench
-runs is unchanged. The same draw (``signoff run signoff/core_slice-b0.toml
+each, so half the read rate still fed one packet a cycle. The workload run
+now ends with a phase of spikes of one descriptor each, back to back, which
+catches it: with the mutant put into the RTL by hand, the simulator's run of
+``test=workload`` fails in that phase (500 packets in 1,000 cycles), and the
+unchanged RTL passes it in both revisions. The phase lives in the workload
+run, so the number of bench runs is unchanged: sign-off's design check
+takes at most 12, and B0 has 12 (a thirteenth run for the phase was seen to
+fail that check). The same draw (``signoff run signoff/core_slice-b0.toml
 --only lock,design,bench,mutants --seed 2``, run ``b0-mutants-seed2``) then
 caught 30 of 30 and 20 of 20 control mutants, and the standard draws of
 ``make bench-b0`` (run ``bench-b0-2``) and of the base partition (run

@@ -129,3 +129,11 @@ own:
        lock,design,bench,mutants --seed 2``
      - 30 of 30 and 20 of 20 control mutants caught; the draw's one
        survivor before the single-descriptor phase is caught
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit ``a6fe2a9`` (this record's commit)
+with an empty ``HOME``, with nothing else running on the machine: ``ci: 14
+passed, 0 failed``, ``make ci`` 768 s, 12.8 minutes in all, two steps at a
+time at 7 threads each.
