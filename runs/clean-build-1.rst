@@ -137,3 +137,35 @@ CI
 with an empty ``HOME``, with nothing else running on the machine: ``ci: 14
 passed, 0 failed``, ``make ci`` 768 s, 12.8 minutes in all, two steps at a
 time at 7 threads each.
+
+Release runs and hand-off on the same layouts
+---------------------------------------------
+
+In the same clone, brought to commit ``a6fe2a9`` (documents only since
+``ecde292``), ``make signoff SIGNOFF_ARGS=--release`` found every layout up
+to date and ended ``signoff: every step passed`` after 4,236 s (70.6
+minutes): each configuration's release run, which compares its figures with
+``runs/signoff.csv`` and allows nothing open, and every own check of both
+revisions with the figures above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - last line
+   * - ``core_slice``
+     - ``SIGNOFF PASS core_slice: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults``
+   * - ``spike_hub``
+     - ``SIGNOFF PASS spike_hub: 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults``
+   * - ``core_slice-b0``
+     - ``SIGNOFF PASS core_slice-b0: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults``
+   * - ``spike_hub-b0``
+     - ``SIGNOFF PASS spike_hub-b0: 31 passed; not applicable: antenna,
+       rebuilt, faults``
+
+``make handoff`` then passed at every level: ``handoff base core_slice:
+PASS``, ``handoff base spike_hub: PASS``, ``handoff b0 core_slice: PASS``,
+``handoff b0 spike_hub: PASS``.

@@ -200,7 +200,10 @@ partition's cells, and were run again in the same checkout after commit
 `7d694c9` (run record `release-3`). One `make signoff` from a clean checkout
 of commit `ecde292` with an empty `build/` later passed end to end in 79.4
 minutes on the same layouts, four SIGNOFF PASS and every own check of both
-revisions (run record `clean-build-1`).
+revisions, and in that checkout, at commit `a6fe2a9`, one
+`make signoff SIGNOFF_ARGS=--release` passed in 70.6 minutes (29, 30, 30 and
+31 checks, every own check) and `make handoff` passed at every level (run
+record `clean-build-1`).
 
 A first candidate of release 1.1, the layouts of commit `87384bb`, passed
 one `make signoff SIGNOFF_ARGS=--record` from a clean checkout end to end
