@@ -36,8 +36,9 @@ its whole sign-off (SIGNOFF PASS, run `signoff-11`) and the top `spike_hub`
 its own (SIGNOFF PASS, run `top-signoff-6`), on the layout of run
 `top-route-12`. The project's own checks pass on the same layouts: scan
 shift through all 37 chains, four-state reset, flat timing (with
-`scan_en`'s switch), clock skew and insertion, the partition boundary at every copy (inputs and outputs),
-floorplan and scan targets, and SLVT share.
+`scan_en`'s switch, run `clean-build-1`), clock skew and insertion, the
+partition boundary at every copy (inputs and outputs), floorplan and scan
+targets, and SLVT share.
 
 Stepping B0 (wildcard subscriptions): signed off at both levels. It is made
 by the scripted ECO on the routed base partition (100 cells added,
