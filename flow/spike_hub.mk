@@ -24,7 +24,7 @@ SPIKE_HUB_CLOCK_SKEW = $(shell sed -n 's/^export HUB_CLOCK_SKEW *= *//p' $(SPIKE
 SPIKE_HUB_KEEP = -o $(abspath $(SPIKE_HUB_RESULTS))/1_2_yosys.v -o $(abspath $(SPIKE_HUB_RESULTS))/1_2_yosys.sdc
 
 .PHONY: synth-spike_hub floorplan-spike_hub global-place-spike_hub place-spike_hub check-spike_hub \
-	cts-spike_hub grt-spike_hub route-spike_hub final-spike_hub timing-correlation
+	cts-spike_hub grt-spike_hub route-spike_hub final-spike_hub timing-correlation hold-buffers
 
 # synthesis, with the partition as a macro
 $(SPIKE_HUB_BUILD)/synth/spike_hub.v: $(SPIKE_HUB_SOURCES) $(SPIKE_HUB_SDC) tools/synth.tcl $(CORE_SLICE_VIEW_FILES)
@@ -90,8 +90,11 @@ place-spike_hub: global-place-spike_hub
 SPIKE_HUB_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(SPIKE_HUB_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
 	$(CORE_SLICE_VIEWS)/core_slice.lef
-spike_hub_libs = $(foreach vt,$(SPIKE_HUB_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
-	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+# the same library versions as the partition's (and the flow's repair and
+# sign-off): the platform also holds a later RVT SIMPLE library at FF, which a
+# wildcard took in beside the earlier one, and whose delays the timer then used
+spike_hub_libs = $(foreach vt,$(SPIKE_HUB_VT),$(foreach group,$(CORE_SLICE_LIB_GROUPS), \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(vt)_$(1)_nldm_$(word 2,$(subst :, ,$(group))).lib*))) \
 	$(CORE_SLICE_VIEWS)/core_slice_$(2).lib
 SPIKE_HUB_SLOW_LIBS = $(call spike_hub_libs,SS,slow)
 SPIKE_HUB_FAST_LIBS = $(call spike_hub_libs,FF,fast)
@@ -159,3 +162,17 @@ timing-correlation:
 		$(SPIKE_HUB_FINAL)/spike_hub.spef $(SPIKE_HUB_SIGNOFF)/parasitics/SS.spef > $(SPIKE_HUB_CORRELATION)/table.txt \
 		|| { cat $(SPIKE_HUB_CORRELATION)/table.txt; exit 1; }
 	cat $(SPIKE_HUB_CORRELATION)/table.txt
+
+# the top's hold buffers counted by where their paths start and end, and on
+# the final database each chain's least hold slack at FF as the flow's repair
+# reads it (its constraints and the partition's budget views; run record
+# top-hold-1); HOLD_BUFFERS_ODB names another database, which is counted only
+HOLD_BUFFERS_ODB ?= $(SPIKE_HUB_RESULTS)/6_final.odb
+HOLD_BUFFERS_TIMING = $(if $(filter $(SPIKE_HUB_RESULTS)/6_final.odb,$(HOLD_BUFFERS_ODB)), \
+	LIB_FILES="$(filter-out $(CORE_SLICE_VIEWS)/%,$(call spike_hub_libs,FF,fast)) $(CORE_SLICE_BUDGET_VIEWS)/core_slice_fast.lib" \
+	SDC_FILE=constraints/spike_hub_flow.sdc SPEF_FILE=$(SPIKE_HUB_FINAL)/spike_hub.spef)
+hold-buffers:
+	test -s $(HOLD_BUFFERS_ODB) || { echo "FAIL: $(HOLD_BUFFERS_ODB) is missing"; exit 1; }
+	ODB_FILE=$(HOLD_BUFFERS_ODB) $(HOLD_BUFFERS_TIMING) $(PNR) flow/hold_buffers.tcl > $(SPIKE_HUB_BUILD)/hold_buffers.txt \
+		|| { cat $(SPIKE_HUB_BUILD)/hold_buffers.txt; exit 1; }
+	grep -v "^read \|^generated-by" $(SPIKE_HUB_BUILD)/hold_buffers.txt

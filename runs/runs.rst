@@ -489,3 +489,14 @@ partitions aside). Each run that decided something has a record of its own.
      - 0
      - as ``release-3``
      - ``clean-build-1``
+   * - ``top-hold-1``
+     - the top's hold buffers counted by path on the layout of
+       ``top-route-12``; a copy from the tree onward with hold repair held
+       off after the tree
+     - +56.7 ps (the copy's flow)
+     - 0
+     - +8.2 ps (the copy's flow)
+     -
+     -
+     -
+     - ``top-hold-1``

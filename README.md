@@ -121,8 +121,19 @@ Open points and known weaknesses, none of which a sign-off check fails:
   (its reference register taken early with a credit for the shared tree;
   run `top-timing-1`), and keeps the tighter reading.
 - The top's flow inserts 2,879 hold buffers (2,242 on the earlier layout,
-  1,412 in release 1.0): every partition and port input keeps a minimum
-  arrival of 0 at FF with the repair's 15 ps margin (run `top-route-5`).
+  1,412 in release 1.0). `make hold-buffers` (run `top-hold-1`) counts them
+  by path: 953 on the mesh inputs, 626 on the partitions' up-tree outputs
+  into the row queues, 579 on shift paths, 342 on partition outputs to the
+  top's ports (most of them the axon outputs to the core ports). Each class
+  follows a minimum of 0 in the constraints (mesh and core ports from the
+  reference register, partition outputs at the partition's mean register
+  clock) read at FF with the
+  repair's 15 ps margin against capturing clocks 40 to 50 ps later. The
+  chains also keep more than they need: the median chain ends at +42.9 ps of
+  hold slack at FF against the 15 ps margin, for a cause not found.
+  Repairing hold first on global routes gave 3,289 buffers and was not
+  taken. Minima derived from the real earliest changes are a contract change
+  left for a later layout.
 - The static drop at the top's cells is 1.80% on `VDD` against the 2.0%
   limit (1.38% on the earlier layout), worst at a clock leaf buffer in the
   central channel; the margin is 0.2 points.
