@@ -136,7 +136,9 @@ CI
 ``.ci/run`` in a fresh clone of commit ``a6fe2a9`` (this record's commit)
 with an empty ``HOME``, with nothing else running on the machine: ``ci: 14
 passed, 0 failed``, ``make ci`` 768 s, 12.8 minutes in all, two steps at a
-time at 7 threads each.
+time at 7 threads each. The same at commit ``bc5c802`` (the hold buffer
+count and the pinned report libraries): ``ci: 14 passed, 0 failed``, 739 s
+for ``make ci``, 12.4 minutes in all.
 
 Release runs and hand-off on the same layouts
 ---------------------------------------------

@@ -101,9 +101,9 @@ What release 1.1 closed, against release 1.0:
   `release-3`). The earlier count of 288 windows for the first candidate's
   three top draws placed windows on a wrong grid; counted again, they drew
   322.
-- CI takes 12.8 minutes on a quiet machine (14 steps, two at a time, 7
-  threads each; commit `a6fe2a9`, run `clean-build-1`; 12.5 minutes at
-  commit `6abaad1`, run `release-3`).
+- CI takes 12.4 minutes on a quiet machine (14 steps, two at a time, 7
+  threads each; commit `bc5c802`, run `clean-build-1`; 12.8 minutes at
+  commit `a6fe2a9` and 12.5 minutes at commit `6abaad1`).
 
 Open points and known weaknesses, none of which a sign-off check fails:
 
@@ -266,7 +266,7 @@ coverage and mutants in the base revision and in B0, the mesh pair test and
 the four-state reset test, takes the partition through global placement with
 its flow, floorplan, scan and SLVT checks, runs the early constraint checks
 of both levels, and proves the placed partition and the synthesized top
-equal to the RTL (12.8 minutes at commit `a6fe2a9`, two steps at a time, 7
+equal to the RTL (12.4 minutes at commit `bc5c802`, two steps at a time, 7
 threads each, measured in a fresh clone with an empty `HOME` and nothing else
 running). `make signoff` rebuilds every level to GDS, runs both whole sign-off
 runs and the project's own checks on the final layouts, then makes B0 by ECO
