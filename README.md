@@ -127,8 +127,8 @@ Open points and known weaknesses, none of which a sign-off check fails:
   top's ports (most of them the axon outputs to the core ports). Each class
   follows a minimum of 0 in the constraints (mesh and core ports from the
   reference register, partition outputs at the partition's mean register
-  clock) read at FF with the
-  repair's 15 ps margin against capturing clocks 40 to 50 ps later. The
+  clock) read at FF with the repair's 15 ps margin against capturing clocks
+  40 to 50 ps later. The
   chains also keep more than they need: the median chain ends at +42.9 ps of
   hold slack at FF against the 15 ps margin, for a cause not found.
   Repairing hold first on global routes gave 3,289 buffers and was not
