@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/accounting.mk
 include tools/equiv.mk
 include tools/sim.mk
 include flow/flat.mk
