@@ -8,3 +8,9 @@
 # within reach (the mesh outputs) stayed open. -close_reachable goes on to
 # close every end that is within reach and keeps the worst one's slack.
 set_opt_config -close_reachable 1
+
+# The repair also buffers nets into and over the partitions for the noise
+# that neighbours may throw on them, which no limit of the sign-off asks
+# for: after global routing that put 6,898 buffers into 6,695 nets
+# (RSZ-9972). Slew and capacitance limits are still repaired.
+set_signoff_parts -noise_cures 0

@@ -13,6 +13,7 @@ if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne "
 }
 set_propagated_clock [all_clocks]
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 0 \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::all_args
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::all_args \
+  -design_args [list -slew_margin $::env(HUB_ROUTE_SLEW_MARGIN)]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

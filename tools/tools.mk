@@ -31,5 +31,6 @@ EQUIV_EXE = eqcheck
 EQUIV = $(EQUIV_EXE) --config
 
 # clock tree: skew bounded by $(1) ps; a latency that the flow sets on a clock
-# pin before the tree is built into the tree as skew, then removed
-clock_tree_args = -max_skew $(1) -latency_as_skew
+# pin before the tree is built into the tree as skew, then removed; with $(2),
+# the tree takes these buffers alone and no inverters
+clock_tree_args = -max_skew $(1) -latency_as_skew$(if $(2), -buf_list {$(2)} -no_inverters)
