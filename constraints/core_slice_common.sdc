@@ -12,3 +12,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # loads
 set_load 10 [all_outputs]
+
+# outputs keep their old value this long after the registers' mean clock
+# arrival and the hold uncertainty, in both modes, and the top's hold repair
+# counts on it (Partition port budgets, Output hold floors)
+set core_out_hold 35
+set tree_out_hold 25
+set scan_out_hold 20

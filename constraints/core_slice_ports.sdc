@@ -8,7 +8,7 @@ set core_out_budget [expr {470 + $core_out_wire}]
 set_input_delay {*}$outside -max $core_budget [get_ports {core_spike_valid core_spike_neuron* core_spike_timestep* core_axon_ready}]
 set_input_delay {*}$outside -min 0 [get_ports {core_spike_valid core_spike_neuron* core_spike_timestep* core_axon_ready}]
 set_output_delay {*}$outside -max $core_out_budget [get_ports {core_spike_ready core_axon_valid core_axon_index*}]
-set_output_delay {*}$outside -min 0 [get_ports {core_spike_ready core_axon_valid core_axon_index*}]
+set_output_delay {*}$outside -min [expr {-$core_out_hold}] [get_ports {core_spike_ready core_axon_valid core_axon_index*}]
 
 # up and down trees, registered on both sides; the top's side of the tree and
 # table outputs ends at its queues' clock gates (Output budgets from the top)
@@ -17,13 +17,13 @@ set tree_out_budget 620
 set_input_delay {*}$outside -max $tree_budget [get_ports {down_valid down_flit* up_credit}]
 set_input_delay {*}$outside -min 0 [get_ports {down_valid down_flit* up_credit}]
 set_output_delay {*}$outside -max $tree_out_budget [get_ports {up_valid up_flit* down_credit}]
-set_output_delay {*}$outside -min 0 [get_ports {up_valid up_flit* down_credit}]
+set_output_delay {*}$outside -min [expr {-$tree_out_hold}] [get_ports {up_valid up_flit* down_credit}]
 
 # table access, registered on both sides
 set_input_delay {*}$outside -max $tree_budget [get_ports {cfg_valid cfg_write cfg_table cfg_addr* cfg_wdata*}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_write cfg_table cfg_addr* cfg_wdata*}]
 set_output_delay {*}$outside -max $tree_out_budget [get_ports {cfg_done cfg_rdata*}]
-set_output_delay {*}$outside -min 0 [get_ports {cfg_done cfg_rdata*}]
+set_output_delay {*}$outside -min [expr {-$tree_out_hold}] [get_ports {cfg_done cfg_rdata*}]
 
 # static inputs and the synchronized reset
 set static_budget 440
@@ -40,4 +40,4 @@ set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$outside -max [expr {$scan_budget + $scan_wire}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min [expr {-$scan_out_hold}] [get_ports scan_out*]

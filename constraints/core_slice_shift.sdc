@@ -21,4 +21,6 @@ set_input_delay {*}$outside -max [expr {$shift_budget + $core_wire}] \
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $shift_budget [all_outputs]
 set_output_delay {*}$outside -max [expr {$shift_budget + $core_wire}] [get_ports {core_spike_ready core_axon_valid core_axon_index*}]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min [expr {-$tree_out_hold}] [get_ports {up_valid up_flit* down_credit cfg_done cfg_rdata*}]
+set_output_delay {*}$outside -min [expr {-$core_out_hold}] [get_ports {core_spike_ready core_axon_valid core_axon_index*}]
+set_output_delay {*}$outside -min [expr {-$scan_out_hold}] [get_ports scan_out*]

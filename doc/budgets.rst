@@ -288,9 +288,48 @@ Budgets
      -
      - 3,300
 
-Every minimum delay is 0, as at the top's core ports. Every input is driven by
-``BUFx2_ASAP7_75t_R`` and the clock by ``BUFx4_ASAP7_75t_R``, and every output
-carries 10 fF.
+Every input's minimum delay is 0, as at the top's core ports, and every
+output has a hold floor (section Output hold floors). Every input is driven
+by ``BUFx2_ASAP7_75t_R`` and the clock by ``BUFx4_ASAP7_75t_R``, and every
+output carries 10 fF.
+
+Output hold floors
+------------------
+
+An output with a minimum delay of 0 may change at the partition's register
+mean plus the hold uncertainty, and the top has to hold every path from it
+against that. The routed partition changes its outputs much later, so the
+top's repair put in hold buffers for a change that never comes: in release
+1.1, 342 on the core outputs and most of the 626 in front of the row queues
+(run ``top-hold-1``). Each output therefore states a floor F, the time after
+the register mean and the hold uncertainty before which it keeps its old
+value, as a minimum output delay of -F, in both modes. The partition's own
+sign-off holds it, and the budget views give the top an earliest change of
+M + F + U\ :sub:`hold` (section Budget views).
+
+The floors come from the routed partition of release 1.1, whose least hold
+slack at each group of outputs against a minimum delay of 0 was measured at
+FF (SS reads 107 ps and more), base and B0 alike, and keep at least 19.8 ps of
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - least hold slack at FF, minimum 0 (ps)
+     - floor F (ps)
+   * - ``core_spike_ready``, ``core_axon_*``
+     - 55.4 (B0), 56.2 (base)
+     - 35
+   * - ``up_*``, ``down_credit``
+     - 45.2 (B0), 45.9 (base)
+     - 25
+   * - ``cfg_done``, ``cfg_rdata``
+     - 47.3 (B0), 48.0 (base)
+     - 25
+   * - ``scan_out``
+     - 39.8 (B0), 40.5 (base)
+     - 20
 
 Top exceptions
 --------------
@@ -335,7 +374,7 @@ table over the clock's slew.
    * - output, clock to output, late
      - (M + T - U\ :sub:`setup` - B\ :sub:`max`) / 1.05
    * - output, clock to output, early
-     - (M + B\ :sub:`min` + U\ :sub:`hold`) / 0.95
+     - (M - B\ :sub:`min` + U\ :sub:`hold`) / 0.95
    * - output, maximum capacitance
      - the port's load, 10 fF
 
@@ -343,8 +382,9 @@ T is the period, U the clock uncertainty of 35 ps for setup and 8 ps for
 hold, and B the port's maximum and minimum delay. Through these arcs the top
 checks exactly the contract: an input must arrive between M + B\ :sub:`min`
 and M + B\ :sub:`max` after the clock at the pin, and an output is taken to
-change from M + B\ :sub:`min` + U\ :sub:`hold`, since the partition's own hold
-check at the port holds a change back by that much, and to be valid by M + T - U\ :sub:`setup` -
+change from M - B\ :sub:`min` + U\ :sub:`hold`, where -B\ :sub:`min` is its
+hold floor, since the partition's own hold check at the port holds a change
+back by that much, and to be valid by M + T - U\ :sub:`setup` -
 B\ :sub:`max`. The uncertainty is taken out of the input checks because the
 budget already holds it, and the output arcs are divided by the derates
 because the top derates the view's arcs again. The clock pin's arcs (clock

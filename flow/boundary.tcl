@@ -389,10 +389,11 @@ foreach output $outputs {
 # that its hold checks allow, both against the copy's register mean M. As in
 # the budget views (Partition port budgets, section Budget views), an output
 # of budget B may arrive until M + T - U(setup) - B, T the spike clock's
-# period in this mode, and change from M + B(min) + U(hold): the top's late
+# period in this mode, and change from M - B(min) + U(hold): the top's late
 # use, M + T - U(setup) less the latest arrival it takes, is at most B, and
 # its hold need, the earliest change it allows less M + U(hold), at most
-# B(min). Paths that end in another copy are left to that copy's input check.
+# -B(min), the output's hold floor. Paths that end in another copy are left
+# to that copy's input check.
 set period [get_property [get_clocks spike_clk] period]
 # the required time at the driver, for each edge its arrival and its slack
 # over every path through it; the worst path must end outside the copies, or
@@ -467,7 +468,7 @@ foreach output $outputs {
     continue
   }
   dict set output_times $name [list $class [expr {$mean + $period - [dict get $uncertainty setup] - $late_required}] \
-    $late_end [expr {$early_required - $mean - [dict get $uncertainty hold]}] $early_end [budget $port max] [budget $port min]]
+    $late_end [expr {$early_required - $mean - [dict get $uncertainty hold]}] $early_end [budget $port max] [expr {-[budget $port min]}]]
 }
 
 # per pin listing
@@ -547,7 +548,7 @@ set outputs_early 0
 set output_summary {}
 puts "\noutputs, top's side: late use and hold need against the copy's register mean, ps"
 puts "([expr {$judge_late ? "late and early judged" : "early judged, late listed"}]; T = [format %.1f $period] ps, uncertainty $uncertainty)"
-puts [format "%-32s %-11s %7s %7s %7s %7s  %-7s %s" pin class late budget early min verdict "late end"]
+puts [format "%-32s %-11s %7s %7s %7s %7s  %-7s %s" pin class late budget early floor verdict "late end"]
 foreach name [lsort -dictionary [dict keys $output_times]] {
   lassign [dict get $output_times $name] class late late_end early early_end max limit
   incr outputs_timed
@@ -561,7 +562,7 @@ foreach name [lsort -dictionary [dict keys $output_times]] {
   if {$early > $limit} {
     lappend faults early
     incr outputs_early
-    lappend failures [format "%s: the top's hold needs the output held %.1f ps after the copy's mean and the hold uncertainty, over its minimum of %.1f ps (to %s)" \
+    lappend failures [format "%s: the top's hold needs the output held %.1f ps after the copy's mean and the hold uncertainty, over its hold floor of %.1f ps (to %s)" \
       $name $early $limit $early_end]
   }
   puts [format "%-32s %-11s %7.1f %7.1f %7.1f %7.1f  %-7s %s" $name $class $late $max $early $limit \

@@ -225,8 +225,9 @@ def rewrite(library, budgets, name, routed=()):
         # the top derates the view's arcs again, so they are stored divided by its derate
         latest = [(mean + period - setup_uncertainty - budget) / late for mean in means]
         # the partition's own hold check at the output keeps a change back by
-        # the hold uncertainty after the reference, so that is the earliest
-        earliest = [(mean + floor + hold_uncertainty) / early for mean in means]
+        # the hold uncertainty and the floor (an output delay of -floor) after
+        # the reference, so that is the earliest
+        earliest = [(mean - floor + hold_uncertainty) / early for mean in means]
         arcs = [item for item in pin.groups("timing") if item.attribute("timing_type") == "rising_edge"]
         kinds = sorted("early" if arc.attribute("sdf_cond") else "late" for arc in arcs)
         if kinds != ["early", "late"]:
