@@ -18,8 +18,9 @@ SPIKE_HUB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CORE_SLICE_VIEWS=$(abspath $(CORE_SLICE_VIEWS)) CORE_SLICE_BUDGET_VIEWS=$(abspath $(CORE_SLICE_BUDGET_VIEWS)) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) REPAIR_SETTINGS_TCL=$(PNR_REPAIR_SETTINGS) ROUTED_REPAIR_TCL=$(PNR_ROUTED_REPAIR) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	CTS_ARGS="$(call clock_tree_args,$(SPIKE_HUB_CLOCK_SKEW))"
+	CTS_ARGS="$(call clock_tree_args,$(SPIKE_HUB_CLOCK_SKEW),$(SPIKE_HUB_CLOCK_BUFFERS))"
 SPIKE_HUB_CLOCK_SKEW = $(shell sed -n 's/^export HUB_CLOCK_SKEW *= *//p' $(SPIKE_HUB_CONFIG))
+SPIKE_HUB_CLOCK_BUFFERS = $(shell sed -n 's/^export HUB_CLOCK_BUFFERS *= *//p' $(SPIKE_HUB_CONFIG))
 
 SPIKE_HUB_KEEP = -o $(abspath $(SPIKE_HUB_RESULTS))/1_2_yosys.v -o $(abspath $(SPIKE_HUB_RESULTS))/1_2_yosys.sdc
 
@@ -43,11 +44,12 @@ $(SPIKE_HUB_STAMPS)/2_2_floorplan_macro: flow/spike_hub/partitions.tcl
 $(SPIKE_HUB_STAMPS)/2_3_floorplan_tapcell: flow/spike_hub/keepout.tcl
 $(SPIKE_HUB_STAMPS)/2_4_floorplan_pdn: flow/spike_hub/pdn.tcl
 $(SPIKE_HUB_STAMPS)/3_1_place_gp_skip_io: flow/spike_hub/router.tcl flow/spike_hub/boundary.tcl flow/spike_hub/channel_sites.tcl \
-	flow/spike_hub/pin_buffers.tcl flow/spike_hub/broadcast_plan.tcl flow/spike_hub/reset_tree.tcl flow/core_slice/scan_stitch.tcl
-$(SPIKE_HUB_STAMPS)/4_1_cts: flow/spike_hub/clock_prepare.tcl flow/spike_hub/clock_repair.tcl flow/scan_restitch.tcl \
-	$(SPIKE_HUB_SDC) $(PNR_REPAIR_SETTINGS)
-$(SPIKE_HUB_STAMPS)/5_1_grt: flow/spike_hub/route_layers.tcl
-$(SPIKE_HUB_STAMPS)/5_2_route: flow/pre_detail_route.tcl flow/grid_cut_clearance.tcl flow/cell_cuts.py \
+	flow/spike_hub/pin_buffers.tcl flow/spike_hub/broadcast_plan.tcl flow/spike_hub/reset_tree.tcl flow/spike_hub/queue_regions.tcl \
+	flow/core_slice/scan_stitch.tcl
+$(SPIKE_HUB_STAMPS)/4_1_cts: flow/spike_hub/clock_prepare.tcl flow/spike_hub/clock_repair.tcl flow/scan_restitch.tcl flow/spike_hub/hold_cells.tcl \
+	flow/spike_hub/scan_enable_tree.tcl $(SPIKE_HUB_SDC) $(PNR_REPAIR_SETTINGS)
+$(SPIKE_HUB_STAMPS)/5_1_grt: flow/spike_hub/route_layers.tcl flow/spike_hub/hold_cells.tcl
+$(SPIKE_HUB_STAMPS)/5_2_route: flow/spike_hub/hold_cells.tcl flow/vt_recovery.tcl flow/pre_detail_route.tcl flow/grid_cut_clearance.tcl flow/cell_cuts.py \
 	flow/reroute_violations.tcl flow/spike_hub/post_route.tcl $(PNR_ROUTED_REPAIR) \
 	flow/core_slice/via_keepout.tcl flow/core_slice/via_keepout_remove.tcl
 $(SPIKE_HUB_STAMPS)/6_1_fill: flow/spike_hub/final_rc.tcl

@@ -11,3 +11,4 @@ foreach inst [concat $::held_cells $::port_buffers] {
   $inst setDoNotTouch 1
 }
 global_connect
+source [file join [file dirname [info script]] queue_regions.tcl]

@@ -7,10 +7,14 @@ source $::env(HUB_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan_en by its own tree, which the repairs leave alone
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
 # repair settings beyond OpenROAD's, where the flow's tool takes them
 if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
   source $::env(REPAIR_SETTINGS_TCL)
 }
+source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

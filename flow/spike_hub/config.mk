@@ -82,6 +82,21 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/core_slice/scan_stitc
 # insertion delay that their views give
 export HUB_CLOCK_SKEW = 30
 export PRE_CTS_TCL = $(HUB_DIR)/clock_prepare.tcl
+# the row queues' registers, ahead of the tree (ps)
+export HUB_QUEUE_CLOCK_EARLY = 40
+# the tree of strong buffers alone: with inverters and the smallest buffers
+# among its cells, branches of one level differed by up to 40 ps at FF
+export HUB_CLOCK_BUFFERS = BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+
+# scan_en: a tree by region over the top's scan flops, clock gates and
+# partition pins, built after the clock tree and held from the repairs
+export HUB_SCAN_EN_LEAF = BUFx4f_ASAP7_75t_R
+export HUB_SCAN_EN_TRUNK = BUFx12f_ASAP7_75t_R
+export HUB_SCAN_EN_ROOT = BUFx24_ASAP7_75t_R
+export HUB_SCAN_EN_DELAY = HB4xp67_ASAP7_75t_R
+export HUB_SCAN_EN_LEAF_SINKS = 24
+export HUB_SCAN_EN_FANOUT = 8
+export HUB_SCAN_EN_DELAYS = 12
 
 # repair after the tree against the budgets that count from the tree
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -97,6 +112,11 @@ export SKIP_BUFFER_REMOVAL = 1
 # global route: congestion is read from its report before detailed routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export HUB_UPPER_ADJUSTMENT = 0.10
+# sign-off read slews up to 12% over the flow's on long nets over the
+# partitions, so the repairs from global routing on keep a tenth of each
+# limit in hand (%); from placement on, the margin gave a placement whose
+# tree came out with twice the skew
+export HUB_ROUTE_SLEW_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(HUB_DIR)/route_layers.tcl
 
 # detailed route: grid v1 arrays cleared of cell cuts, and signal v1 cuts
@@ -109,6 +129,10 @@ export POST_DETAIL_ROUTE_TCL = $(HUB_DIR)/post_route.tcl
 export HUB_REROUTE_ROUNDS = 2
 # setup slack that the repair on the routed database aims at, ps
 export ROUTED_SETUP_MARGIN = 10
+# SLVT cells with this much setup slack go to RVT, then with less to LVT,
+# and none is left under the margin (ps)
+export VT_RECOVERY_STEPS = R 150 R 100 L 70 L 50
+export VT_RECOVERY_MARGIN = 40
 
 # final: the partitions' GDS is merged into the top's; the srams inside them
 # have no layout of their own
