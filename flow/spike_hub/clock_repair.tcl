@@ -16,6 +16,10 @@ if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne "
 }
 source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_helper
+
+# the tree's buffers kept apart, since those that it gathers near its root
+# drew the worst static drop of the top on their rails
+set_placement_padding -instances [get_cells clkbuf_*] -left $::env(HUB_CLOCK_PADDING) -right $::env(HUB_CLOCK_PADDING)
 detailed_placement
 check_placement -verbose
 

@@ -87,6 +87,8 @@ export HUB_QUEUE_CLOCK_EARLY = 40
 # the tree of strong buffers alone: with inverters and the smallest buffers
 # among its cells, branches of one level differed by up to 40 ps at FF
 export HUB_CLOCK_BUFFERS = BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+# sites kept free on each side of a clock buffer
+export HUB_CLOCK_PADDING = 4
 
 # scan_en: a tree by region over the top's scan flops, clock gates and
 # partition pins, built after the clock tree and held from the repairs
@@ -113,10 +115,11 @@ export SKIP_BUFFER_REMOVAL = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export HUB_UPPER_ADJUSTMENT = 0.10
 # sign-off read slews up to 12% over the flow's on long nets over the
-# partitions, so the repairs from global routing on keep a tenth of each
-# limit in hand (%); from placement on, the margin gave a placement whose
-# tree came out with twice the skew
-export HUB_ROUTE_SLEW_MARGIN = 10
+# partitions, and with a margin of 10% still 1% over on two pins, so the
+# repairs from global routing on keep a fifth of each limit in hand (%);
+# from placement on, the margin gave a placement whose tree came out with
+# twice the skew
+export HUB_ROUTE_SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(HUB_DIR)/route_layers.tcl
 
 # detailed route: grid v1 arrays cleared of cell cuts, and signal v1 cuts
