@@ -10,9 +10,10 @@ chip integration. The ports and their protocols are specified in Interface
 the specification (sections Floorplan and Clocks and resets), and the port
 budgets in Partition port budgets.
 
-Figures are those of the final base layouts of release 1.1 where a section
-names run ``release-3``, ``signoff-11`` (the partition, SIGNOFF PASS) or
-``top-signoff-6`` (the top, SIGNOFF PASS). Sections that name runs
+Figures are those of the final base layouts of release 1.2 where a section
+names run ``release-4``, ``signoff-12`` (the partition, SIGNOFF PASS) or
+``top-signoff-7`` (the top, SIGNOFF PASS), and of release 1.1 where it names
+``release-3``, ``signoff-11`` or ``top-signoff-6``. Sections that name runs
 ``signoff-10``, ``top-route-11`` or ``top-signoff-5`` give figures of the
 layouts of commit ``87384bb``, which the derived output budgets of release
 1.1 laid out again with the same floorplan, pins, grid and flow settings;
@@ -53,6 +54,15 @@ the south row, 32 nm for the north row), and the corners above include that
 shift. The partition uses M1 to M5. Its abstract blocks every layer up to M5
 over the whole outline, so the top routes over it on M6 and M7 and reaches
 each pin only by a via from an M6 track.
+
+Each queue of the up tree, with its credit return, is placed by a region in
+the half of the central channel beside the copy that it serves, over the
+copy's width (``flow/spike_hub/queue_regions.tcl``): ``u_row0`` serves
+``u_slice0`` to ``u_slice3`` and ``u_row1`` serves ``u_slice4`` to
+``u_slice7``, queue ``k`` of a row taking copy ``k`` of it. A queue is found
+from the loads of the buffer at its copy's ``up_flit[0]``, and fills about
+31% of its region. Left to the placer, the queues stood beside the tree's
+root, up to 160 um from their copies.
 
 Supply
 ------
@@ -100,14 +110,17 @@ and ``top-route-3``, and the abstract of the hand-off carries 135 ``VDD`` and
 and south edges are kept 0.1 um clear of the M5 straps, so that the router
 never reaches a pin by an M4 jog into the SRAMs' obstruction.
 
-The top's static drop at its own cells is 1.80% on ``VDD`` and 1.55% on
-``VSS`` (run ``top-signoff-6``, the top of release 1.1; 1.38% and 1.13% on
-the earlier layout of ``top-signoff-5``), against 2%, worst at the clock
-leaf buffer ``clkbuf_leaf_10_spike_clk`` in the central channel; at the
-partitions' supply it was 0.27% and 0.23% in run ``top-signoff-4`` and was
-not read again. Inside the partition the drop is 0.48% on ``VDD`` and 0.67%
-on ``VSS`` (run ``signoff-11``), against 1.0%. Both drops count the SRAMs at the 3.0 mW a macro that the
-specification's limits assume, so they are estimates.
+The top's static drop at its own cells is 1.11% on ``VDD`` and 1.26% on
+``VSS`` (run ``top-signoff-7``, the top of release 1.2), against 2%, worst
+at the clock leaf buffer ``clkbuf_leaf_9_spike_clk`` at (191.4, 166.1) um on
+``VDD`` and in the central vertical channel at (153.5, 185.8) um on ``VSS``.
+In release 1.1 it was 1.80% and 1.55% (run ``top-signoff-6``), worst where
+the clock tree gathered its leaf buffers; the top's flow now keeps four free
+sites on each side of every clock buffer. At the partitions' supply it was
+0.27% and 0.23% in run ``top-signoff-4`` and was not read again. Inside the
+partition the drop is 0.52% on ``VDD`` and 0.68% on ``VSS`` (run
+``signoff-12``), against 1.0%. Both drops count the SRAMs at the 3.0 mW a
+macro that the specification's limits assume, so they are estimates.
 
 Pins
 ----
@@ -241,6 +254,38 @@ The trees' buffers are held like the pin buffers. The net from the launching
 register to the root is left to the repair, which can size the register and
 its inverter and add hold delay there.
 
+``scan_en`` reaches its 7,528 loads at the top (the top's scan flops and
+clock gates, and the eight copies' pin buffers) through a tree that is
+planned by region once the clock tree stands
+(``flow/spike_hub/scan_enable_tree.tcl``). The loads are split, each time
+along the longer side of their extent, into leaves of at most 24; the
+leaves are grouped the same way by eight, and so on up to one root. Each
+buffer stands at the middle of what it drives, on the nearest free site,
+and the port's own buffer stands at the pin. The tree's buffers and nets are
+held from the repairs, which had grown the earlier tree to 1,218 buffers and
+34 stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - count
+   * - port buffer, root
+     - ``BUFx24_ASAP7_75t_R``
+     - 1 each
+   * - trunk levels
+     - ``BUFx12f_ASAP7_75t_R``
+     - 5 and 40
+   * - leaves
+     - ``BUFx4f_ASAP7_75t_R``
+     - 314
+
+The port's minimum delay of 0 from the registers' mean clock arrival asks
+the tree for hold against the latest scan flops; delay cells
+(``HB4xp67_ASAP7_75t_R``) would be put behind the port's buffer until the
+hold slack reaches the flow's hold margin, and none was needed.
+
 Clocks
 ------
 
@@ -282,7 +327,7 @@ at FF after the driver's input.
 The budgets assume that the partition's registers and the top's registers
 have the same mean arrival. A difference comes out of one side's share, and
 the boundary check counts each copy's inputs from that copy's own mean. Timed
-flat on the top of release 1.1 (run ``release-3``), with each copy's
+flat on the top of release 1.2 (run ``release-4``), with each copy's
 registers linked in (each register midway between early and late arrival, as
 the budgets count; the boundary check's register mean):
 
@@ -293,24 +338,24 @@ the budgets count; the boundary check's register mean):
      - SS
      - FF
    * - top (7,258)
-     - 494.4 ps
-     - 274.6 ps
+     - 454.2 ps
+     - 255.7 ps
    * - ``u_slice0``, ``u_slice4`` (2,363 each)
-     - 474.9 to 475.1 ps
-     - 267.5 to 267.8 ps
+     - 447.5 to 447.6 ps
+     - 255.3 ps
    * - ``u_slice1``, ``u_slice5``
-     - 484.8 to 486.9 ps
-     - 275.9 to 277.6 ps
+     - 460.5 to 460.9 ps
+     - 267.9 to 268.3 ps
    * - ``u_slice2``, ``u_slice6``
-     - 461.9 to 462.3 ps
-     - 255.1 to 255.5 ps
+     - 447.9 to 448.1 ps
+     - 247.7 to 247.8 ps
    * - ``u_slice3``, ``u_slice7``
-     - 471.9 to 472.0 ps
-     - 259.5 to 259.6 ps
+     - 452.1 ps
+     - 252.1 to 252.2 ps
 
-The copies lie between 32.5 ps and 7.5 ps before the top's registers at SS,
-and between 19.5 ps before and 3.0 ps after them at FF. Inside each copy the
-registers lie within 62.3 ps of each other at SS (the earliest are those
+The copies lie between 6.7 ps before and 6.7 ps after the top's registers at
+SS, and between 8.0 ps before and 12.6 ps after them at FF. Inside each copy
+the registers lie within 62.5 ps of each other at SS (the earliest are those
 behind the partition's clock gates), and the flat clock skew check of the
 same run gives the spread over the whole design.
 
@@ -323,10 +368,10 @@ synchronizer (``u_spike_reset_sync``), active low and synchronous to
 output registers through one gate. It must arrive within 0 to 440 ps of the
 partition's registers' mean clock arrival, the same bound at every copy, so
 the copies leave reset in the same cycle. The top distributes it through a
-balanced tree (section Pin buffers and trees). On the top of release 1.1
-(run ``release-3``), timed flat, its latest arrival at SS is 348.0 ps
-(``u_slice6``) after that mean and its earliest at FF 134.2 ps
-(``u_slice5``); the boundary check passes at every copy. In run ``top-route-3``, before the tree, it reached four copies
+balanced tree (section Pin buffers and trees). On the top of release 1.2
+(run ``release-4``), timed flat, its latest arrival at SS is 404.2 ps
+(``u_slice4``) after that mean and its earliest at FF 151.2 ps
+(``u_slice1``); the boundary check passes at every copy. In run ``top-route-3``, before the tree, it reached four copies
 at up to 722.0 ps against the 600 ps of that budget.
 
 The top's own ``spike_rst_n`` pin is asynchronous and shared by the mesh.
@@ -426,11 +471,12 @@ captures (at SS) and the earliest change that the top's hold checks allow
 budgets, section Budget views): the late use, the copy's register mean plus
 the period less the setup uncertainty less that latest arrival, must stay
 within the output's budget, and the hold need, that earliest change less
-the mean and the hold uncertainty, within its minimum of 0. A path that ends
+the mean and the hold uncertainty, within its hold floor (Partition port
+budgets, section Output hold floors). A path that ends
 inside another copy is left to that copy's input check. The check fails on
 an arrival outside the budget, on a driver that is not a buffer or inverter
 of at least the contract's drive and threshold, on a load over 10 fF, and on
-an output whose top side goes beyond its budget or minimum. It was seen to
+an output whose top side goes beyond its budget or hold floor. It was seen to
 fail on a copy of the top's constraints that gives the wire into
 ``u_slice1/up_credit`` a delay of 1 ns (``make boundary-fault``), on one
 that gives the wire from ``u_slice6/up_valid`` 1 ns
@@ -441,7 +487,7 @@ and on eight outputs of run ``top-route-11`` against the first output
 budgets (``u_slice7/up_valid`` 510.6 ps against 400 ps; run
 ``top-timing-2``).
 
-Its class summary on the final base top of release 1.1 (run ``release-3``,
+Its class summary on the final base top of release 1.2 (run ``release-4``,
 functional mode; inputs' latest arrival at SS and earliest at FF, outputs'
 late use at SS; ps against each copy's register mean):
 
@@ -459,54 +505,56 @@ late use at SS; ps against each copy's register mean):
    * - ``core_*``
      - 224
      - 650, 680
-     - 637.7 (``u_slice5/core_spike_timestep[0]``)
-     - 24.5
-     - 644.1 (``u_slice3/core_axon_index[5]``)
+     - 603.5 (``u_slice4/core_spike_timestep[0]``)
+     - 7.4
+     - 619.3 (``u_slice2/core_axon_index[4]``)
      - ``BUFx4_ASAP7_75t_L``
      - 0.77
    * - ``down_*``, ``up_*``
      - 576
      - 400, 620
-     - 346.0 (``u_slice0/down_valid``)
-     - 83.9
-     - 567.8 (``u_slice7/up_valid``)
+     - 370.7 (``u_slice0/down_flit[10]``)
+     - 76.9
+     - 538.6 (``u_slice5/up_valid``)
      - ``BUFx4_ASAP7_75t_L``
-     - 1.40
+     - 1.42
    * - ``cfg_*``
      - 624
      - 400, 620
-     - 358.5 (``u_slice0/cfg_wdata[21]``)
-     - 85.5
-     - 572.3 (``u_slice7/cfg_rdata[1]``)
+     - 354.6 (``u_slice7/cfg_wdata[29]``)
+     - 76.0
+     - 569.2 (``u_slice3/cfg_rdata[6]``)
      - ``BUFx4_ASAP7_75t_L``
-     - 1.14
+     - 1.02
    * - ``cluster_id``
      - 32
      - 440
-     - 353.8 (``u_slice0/cluster_id[0]``)
-     - 100.5
+     - 385.3 (``u_slice3/cluster_id[2]``)
+     - 71.0
      -
      - ``BUFx4_ASAP7_75t_L``
      -
    * - ``spike_rst_n``
      - 8
      - 440
-     - 348.0 (``u_slice6/spike_rst_n``)
-     - 134.2
+     - 404.2 (``u_slice4/spike_rst_n``)
+     - 151.2
      -
      - ``BUFx4_ASAP7_75t_L``
      -
    * - ``scan_*``
      - 72
      - 652.8 (``scan_in``), 352.8 (``scan_en``), 352.8 (``scan_out``)
-     - 619.9 (``u_slice6/scan_in[0]``)
-     - 42.3
-     - 315.8 (``u_slice7/scan_out[1]``)
+     - 560.0 (``u_slice6/scan_in[0]``)
+     - 18.4
+     - 266.7 (``u_slice0/scan_out[3]``)
      - ``BUFx4_ASAP7_75t_L``
-     - 1.37
+     - 1.27
 
-Every minimum is 0. The earliest change that the top allows at an output lies
-at least 40.7 ps before the copy's mean at FF (``u_slice2/core_axon_valid``).
+Every input's minimum is 0, and every output's hold floor is that of
+Partition port budgets (section Output hold floors). The top's hold needs
+at the outputs stay at least 50.1 ps under their floors at FF (the largest,
+-25.1 ps against a floor of 25 ps, at ``u_slice4/up_flit[22]``).
 The check ends ``boundary func slow: PASS, 744 inputs timed (0 late over
 budget, 0 early under), 696 outputs timed (0 late over budget, 0 early over),
 0 drivers weaker than the contract, 0 of 696 output loads over, 32 constant,

@@ -291,8 +291,8 @@ folders of their own, so the base results are kept.
        input's driver against the contract's, each output's load
        against 10 fF, and each output's top side (the latest arrival and
        earliest change the top takes at the copy's driver) against the
-       output budget and minimum, in both modes at SS and FF (Integration,
-       section Constraints for integration)
+       output budget and hold floor, in both modes at SS and FF
+       (Integration, section Constraints for integration)
 
 Each own check has a target that damages its input and passes only when the
 check fails (``equiv-core_slice-fault``, ``scan-core_slice-fault``,
@@ -597,27 +597,29 @@ base top's floorplan, which the frozen check of its sign-off run compares.
      - all pass, utilization 51.7%, core 63.666 x 128.520 um
      - not run
    * - SLVT share
-     - 54 of 7,119 logic cells (0.8%)
-     - 4,936 of 35,070 logic cells (14.1%)
+     - 51 of 7,128 logic cells (0.7%)
+     - 449 of 27,592 logic cells (1.6%)
    * - flat setup at SS
      -
-     - +46.6 ps (func), +576.5 ps (shift)
+     - +39.4 ps (func), +598.4 ps (shift)
    * - flat hold
      -
-     - +33.1 ps at SS, +11.9 ps at FF, in both modes
+     - +36.8 ps at SS, +12.6 ps at FF, in both modes
+   * - ``scan_en`` (flat, mode ``transition``)
+     -
+     - setup +8,566.9 ps at SS, hold +221.1 ps at SS and +128.4 ps at FF,
+       26,776 ends
    * - clock skew of ``spike_clk``
      -
-     - 26,130 flops, spread 69.7 ps at SS and 51.0 ps at FF
+     - 26,130 flops, spread 78.0 ps at SS and 52.8 ps at FF
    * - partition boundary
      -
      - 744 inputs and 696 outputs timed at every copy, none over its budget
 
-The worst flat path overall is a register path in the top's router, from
-``u_output_east/g_mesh.u_credit0/available`` to
-``u_input_east/g_vc[1].u_buffer/head_info[0]``. The worst path inside a
-partition is the tag compare that B0 changes, from the tag SRAM's read data
-to ``hit_index[11]`` (+61.2 ps at SS, every copy). The figures are those of
-run ``release-3``.
+The worst flat path overall runs in the top from a row queue's head
+(``u_row1/g_slice[2].u_queue/head_valid``) through the row's select of the
+queue heads to ``u_row1/row_flit[31]``. The figures are those of run
+``release-4``.
 
 Each B0 target was seen to fail on a missing input (netlist, patched source,
 DEF or digest record). Flat timing was seen to refuse the base partition's

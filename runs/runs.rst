@@ -500,3 +500,143 @@ partitions aside). Each run that decided something has a record of its own.
      -
      -
      - ``top-hold-1``
+   * - ``top-accounting-1``
+     - the top's placed cells by origin at each stage and its power by class,
+       on the layout of ``top-route-12``; no layout
+     - +63.9 ps (sign-off)
+     - 0
+     - +13.4 ps
+     -
+     -
+     - 92,475, 5,511
+     - ``top-accounting-1``
+   * - ``top-route-13``
+     - hold floors, delay cells for hold, no noise buffering over the
+       partitions, planned ``scan_en`` tree, queue regions; flow's final report
+     - +46.9 ps (flow)
+     - 0
+     - +0.8 ps (flow)
+     -
+     -
+     - 92,475, 5,009
+     - ``top-recovery-1``
+   * - ``top-route-14``
+     - row queues 70 ps and mesh input units 50 ps early, leakage recovery;
+       partial sign-off (power, drop, slack, electrical: 5 slews over)
+     - +31.9 ps
+     - 0
+     - +13.8 ps
+     -
+     -
+     - 92,475, 4,898
+     - ``top-recovery-1``
+   * - ``top-route-15``
+     - row queues 40 ps early, tree of strong buffers; flow's final report
+     - +40.4 ps (flow)
+     - 0
+     - +11.1 ps (flow)
+     -
+     -
+     - 92,475, 4,898
+     - ``top-recovery-1``
+   * - ``top-route-16``
+     - three strap pairs a vertical channel, slew margin from placement, hold
+       margin 10 ps; partial sign-off (drop 1.17% and 1.07%)
+     - -25.7 ps (flow)
+     -
+     - -6.2 ps (flow)
+     -
+     -
+     - 92,475, 5,201
+     - ``top-recovery-1``
+   * - ``top-route-17``
+     - as ``top-route-16`` with the queues 40 ps early; stopped after the tree
+       (83.8 ps of skew)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top-recovery-1``
+   * - ``top-route-18``
+     - two strap pairs, chains led from later leaves to earlier ones; flow's
+       final report
+     - +10.5 ps (flow)
+     - 0
+     - +10.3 ps (flow)
+     -
+     -
+     - 92,475, 5,032
+     - ``top-recovery-1``
+   * - ``top-route-19``
+     - clock trunks' layers set for global routing; the same database as ``top-
+       route-18``, byte for byte
+     - +10.5 ps (flow)
+     - 0
+     - +10.3 ps (flow)
+     -
+     -
+     -
+     - ``top-recovery-1``
+   * - ``top-route-20``
+     - tree alone on the placement of ``top-route-18``, hold margins of 15 ps
+       and 10 ps (82.5 ps of skew either way)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top-recovery-1``
+   * - ``top-route-21``
+     - slew margin from global routing on, chains as stitched; partial sign-off
+       (drop 1.75% and 1.52%, two slews 1% over), flat, boundary and clock
+       checks pass
+     - +30.8 ps
+     - 0
+     - +13.7 ps
+     -
+     -
+     - 92,475, 4,911
+     - ``top-recovery-1``
+   * - ``top-route-22``
+     - three strap pairs a vertical channel; partial sign-off (drop 0.72% and
+       0.82%), flat and boundary checks pass
+     - +24.2 ps (flow)
+     - 0
+     - +14.2 ps (flow)
+     -
+     -
+     - 92,475, 4,990
+     - ``top-recovery-1``
+   * - ``top-route-23``
+     - two strap pairs, clock buffers kept apart, slew margin 20%; partial
+       sign-off (drop 1.38% and 1.45%, electrical passes)
+     - +31.3 ps (flow)
+     - 0
+     - +12.0 ps (flow)
+     -
+     -
+     -
+     - ``top-recovery-1``
+   * - ``top-route-24``
+     - a row's four queues over the two middle columns; stopped in detailed
+       placement (no room)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top-recovery-1``
+   * - ``top-route-25``
+     - as ``top-route-24`` with three strap pairs; stopped in detailed
+       placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top-recovery-1``

@@ -1,60 +1,60 @@
 name,figure,value
 core_slice,bench_egress_rate,1
 core_slice,bench_filter_rate,1
-core_slice,cell_area_um2,1376.76
+core_slice,cell_area_um2,1377.65
 core_slice,core_area_um2,8182.35
 core_slice,die_area_um2,8210.11
 core_slice,excepted_endpoints,0
 core_slice,exceptions,2
-core_slice,hold_slack_ns,0.01141
+core_slice,hold_slack_ns,0.011926
 core_slice,period_ns,1.176
-core_slice,power_mw,23.9411
-core_slice,setup_slack_ns,0.212826
+core_slice,power_mw,24.025
+core_slice,setup_slack_ns,0.212853
 core_slice,synth_cells,5415
 core_slice,timed_endpoints,10298
-core_slice,wire_length_um,70296
+core_slice,wire_length_um,70242.4
 core_slice-b0,bench_egress_rate,1
 core_slice-b0,bench_filter_rate,1
-core_slice-b0,cell_area_um2,1381.8
+core_slice-b0,cell_area_um2,1382.67
 core_slice-b0,core_area_um2,8182.35
 core_slice-b0,die_area_um2,8210.11
-core_slice-b0,eco_cells,100
+core_slice-b0,eco_cells,97
 core_slice-b0,excepted_endpoints,0
 core_slice-b0,exceptions,2
-core_slice-b0,hold_slack_ns,0.011483
+core_slice-b0,hold_slack_ns,0.011955
 core_slice-b0,period_ns,1.176
-core_slice-b0,power_mw,23.9536
-core_slice-b0,setup_slack_ns,0.075098
+core_slice-b0,power_mw,24.0323
+core_slice-b0,setup_slack_ns,0.07907
 core_slice-b0,synth_cells,5439
 core_slice-b0,timed_endpoints,10298
-core_slice-b0,wire_length_um,70959.1
+core_slice-b0,wire_length_um,70906
 spike_hub,bench_mesh_latency,4
 spike_hub,bench_mesh_rate,1
-spike_hub,cell_area_um2,5510.6
+spike_hub,cell_area_um2,4847.94
 spike_hub,core_area_um2,92475
 spike_hub,die_area_um2,92541.1
 spike_hub,excepted_endpoints,340
 spike_hub,exceptions,8
-spike_hub,hold_slack_ns,0.013412
+spike_hub,hold_slack_ns,0.013714
 spike_hub,max_delays_ns,1.176
 spike_hub,period_ns,1.176
-spike_hub,power_mw,198.85
-spike_hub,setup_slack_ns,0.063853
-spike_hub,synth_cells,15574
+spike_hub,power_mw,199.55
+spike_hub,setup_slack_ns,0.044599
+spike_hub,synth_cells,15567
 spike_hub,timed_endpoints,31678
-spike_hub,wire_length_um,440449
+spike_hub,wire_length_um,562723
 spike_hub-b0,bench_mesh_latency,4
 spike_hub-b0,bench_mesh_rate,1
-spike_hub-b0,cell_area_um2,5510.6
+spike_hub-b0,cell_area_um2,4847.94
 spike_hub-b0,core_area_um2,92475
 spike_hub-b0,die_area_um2,92541.1
 spike_hub-b0,excepted_endpoints,340
 spike_hub-b0,exceptions,8
-spike_hub-b0,hold_slack_ns,0.013412
+spike_hub-b0,hold_slack_ns,0.013714
 spike_hub-b0,max_delays_ns,1.176
 spike_hub-b0,period_ns,1.176
-spike_hub-b0,power_mw,198.957
-spike_hub-b0,setup_slack_ns,0.063853
-spike_hub-b0,synth_cells,15574
+spike_hub-b0,power_mw,199.615
+spike_hub-b0,setup_slack_ns,0.044599
+spike_hub-b0,synth_cells,15567
 spike_hub-b0,timed_endpoints,31678
-spike_hub-b0,wire_length_um,440449
+spike_hub-b0,wire_length_um,562723
