@@ -640,3 +640,51 @@ partitions aside). Each run that decided something has a record of its own.
      -
      -
      - ``top-recovery-1``
+   * - ``signoff-12``
+     - whole sign-off of the partition laid out again under its hold floors,
+       ``--record``: PASS
+     - +212.9 ps
+     - 0
+     - +11.9 ps
+     -
+     - 0
+     - 8,182, 1,378
+     - ``release-4``
+   * - ``top-signoff-7``
+     - whole sign-off of the top of release 1.2, ``--record``: PASS
+     - +44.6 ps
+     - 0
+     - +13.7 ps
+     -
+     - 0
+     - 92,475, 4,848
+     - ``release-4``
+   * - ``b0-signoff-4``
+     - B0 partition by ECO on ``signoff-12`` (97 cells added, 50 removed, none
+       moved), whole sign-off, ``--record``: PASS
+     - +79.1 ps
+     - 0
+     - +12.0 ps
+     -
+     - 0
+     - 8,182, 1,383
+     - ``release-4``
+   * - ``b0-top-signoff-4``
+     - whole sign-off of the B0 top, ``--record``: PASS
+     - +44.6 ps
+     - 0
+     - +13.7 ps
+     -
+     - 0
+     - 92,475, 4,848
+     - ``release-4``
+   * - ``release-4``
+     - ``make signoff SIGNOFF_ARGS=--release`` of the four configurations on
+       the recorded layouts, then ``make handoff``
+     - as recorded
+     - 0
+     - as recorded
+     -
+     - 0
+     -
+     - ``release-4``
