@@ -10,6 +10,7 @@ include flow/flat.mk
 include model/model.mk
 include eco/eco.mk
 include eco/bench.mk
+include eco/b1/sources.mk
 include flow/handoff.mk
 
 # the model checker comes from a Debian package

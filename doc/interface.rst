@@ -177,6 +177,33 @@ axon base as in the base revision.
 Table writes and reads over the configuration port are the same in both
 revisions, and the lookup's latency and rate are unchanged.
 
+Stepping B1
+~~~~~~~~~~~
+
+Stepping B1 is B0 with one change: a wildcard entry does not hit a packet
+whose source cluster equals the hub's own ``cluster_id``. Such a packet hits
+only an exact entry (wildcard bit clear) whose source cluster, core and
+neuron equal the packet's. A wildcard entry never hits a packet of the own
+cluster, whatever its stored source cluster field holds, even when that
+field equals the own cluster.
+
+Everything else is as in B0. An exact entry hits as in B0. A wildcard entry
+hits a packet from any other cluster when it is valid and its source core
+and neuron equal the packet's, and delivers::
+
+    index[11:0] = (axon_base + source_cluster) mod 4096
+
+When several ways of the set hit, exact and wildcard entries alike, the
+lowest hitting way wins; a wildcard entry that does not hit an own-cluster
+packet takes no part in that choice, so an exact entry in a higher way of the
+same set wins. Table writes and reads, the lookup's latency and rate are
+those of B0. The mapping software of B1 keeps wildcard entries for remote
+clusters, and writes an exact entry for each own-cluster subscription.
+
+``cluster_id`` is the hub's static strap (section Top ports), seen by the
+partition on its ``cluster_id`` inputs; it is not changed while the hub
+runs, nor in the first cycle after a reset ends.
+
 Top ports
 ---------
 
