@@ -448,17 +448,33 @@ proc clock_root {inst} {
 }
 
 set scan_flops {}
+set spare_flops {}
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
-  if {[string match SDF* [$master getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[string match SDF* [$master getName]]} {
     dict set scan_flops [$inst getName] 0
   } elseif {![string match ICG* [$master getName]]} {
     lappend plain [$inst getName]
   }
 }
 verdict [expr {![llength $plain]}] "every flop is a scan flop [lrange $plain 0 5]"
+
+# spare flops stay off the chains, every input but the clock tied low
+set loose {}
+foreach inst $spare_flops {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+      lappend loose [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+verdict [expr {![llength $loose]}] "[llength $spare_flops] spare flops off the chains with tied inputs [lrange $loose 0 5]"
 
 # a chain from a net through scan flops to a port; marks its flops as taken
 proc walk_chain {net port} {
@@ -568,6 +584,7 @@ while {[llength $nets]} {
 }
 set scan_enables 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[$inst findITerm SE] ne "NULL" || [$inst findITerm scan_en] ne "NULL"} {
     incr scan_enables
   }

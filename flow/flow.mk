@@ -45,6 +45,7 @@ synth-core_slice: $(CORE_SLICE_RESULTS)/1_synth.odb
 # a changed hook takes its stage and every later one back
 $(CORE_SLICE_STAMPS)/2_1_floorplan: $(CORE_SLICE_CONFIG) flow/core_slice/outline.tcl flow/core_slice/scan_swap.tcl flow/core_slice/pins.tcl
 $(CORE_SLICE_STAMPS)/2_2_floorplan_macro: flow/core_slice/macros.tcl
+$(CORE_SLICE_STAMPS)/2_3_floorplan_tapcell: flow/core_slice/spares.tcl flow/spare_cells.tcl
 $(CORE_SLICE_STAMPS)/2_4_floorplan_pdn: flow/core_slice/pdn.tcl flow/core_slice/supply_pins.tcl
 $(CORE_SLICE_STAMPS)/3_1_place_gp_skip_io: flow/core_slice/scan_stitch.tcl
 $(CORE_SLICE_STAMPS)/3_2_place_iop: flow/core_slice/pin_access.tcl
@@ -59,7 +60,8 @@ $(CORE_SLICE_STAMPS)/%:
 	rm -f $(CORE_SLICE_RESULTS)/$*.odb
 	touch $@
 
-CORE_SLICE_FLOORPLAN_STAMPS = $(addprefix $(CORE_SLICE_STAMPS)/,2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn)
+CORE_SLICE_FLOORPLAN_STAMPS = $(addprefix $(CORE_SLICE_STAMPS)/,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
+	2_4_floorplan_pdn)
 
 # floorplan, srams, pins, power grid and scan swap
 floorplan-core_slice: synth-core_slice $(CORE_SLICE_FLOORPLAN_STAMPS)

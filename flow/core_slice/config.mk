@@ -45,6 +45,12 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# spare groups, fixed after the tap cells; the pitch keeps every cell within
+# 14 um of a group (Specification, section Spare cells)
+export POST_TAPCELL_TCL = $(SLICE_DIR)/spares.tcl
+export SPARE_CELLS_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
+export SLICE_SPARE_PITCH = 20
+
 # power grid and layers
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2

@@ -84,10 +84,11 @@ foreach path [synchronizer_paths $::env(RESULTS_DIR)/1_2_yosys.v $::env(DESIGN_N
   }
 }
 
-# scan flops by clock port
+# scan flops by clock port; spare flops stay out of the chains until a
+# change takes them
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict lappend flops [clock_root $inst] $inst
   }
 }
