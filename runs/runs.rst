@@ -688,3 +688,12 @@ partitions aside). Each run that decided something has a record of its own.
      - 0
      -
      - ``release-4``
+   * - ``spares-1``
+     - base partition with twelve spare groups, routed views (flow timing)
+     - +180.0 ps
+     - 0
+     - +12.4 ps
+     -
+     - not judged
+     - 8,182,
+     - ``spares-1``

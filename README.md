@@ -16,6 +16,57 @@ The pictures are drawn from the final DEF files by `flow/save_image.tcl`.
 
 ## Status
 
+### Release 1.3: open, work in progress
+
+Release 1.3 adds spare cells to both levels' base layouts and a third
+revision, stepping B1, made as a metal-only ECO on B0's routed partition. It
+is not signed off. The signed-off state is release 1.2 below, built from
+commit `c2cc15d`; the later commits change the base partition's floorplan
+stage, so a build of the present commit no longer reproduces release 1.2's
+partition (build release 1.2 from its commit).
+
+Landed so far (commits `b08775e` to the present):
+
+- The B1 change order in the interface document (section Stepping B1): a
+  wildcard entry never hits a packet of the hub's own cluster; everything
+  else is as in B0. The RTL change is a patch over B0's patched sources
+  (`eco/b1/rtl.patch`, applied by `make b1-sources`), with the design files
+  `designs/core_slice-b1.json` and `designs/spike_hub-b1.json`.
+- Partition spare cells, placed and fixed at the floorplan stage after the
+  tap cells (`flow/spare_cells.tcl`, `flow/core_slice/spares.tcl`): twelve
+  groups of 20 cells (a tie cell, 18 gates of a fixed mix and one scan flop
+  clocked by `spike_clk`), 240 cells and 29.4 um2. Two low-threshold groups
+  stand at the tag macros' read pins, where the filter's compare and hit
+  select sit, and ten lie on a 20 um grid over the free rows. Spare flops
+  stay off the scan chains (so an unused spare loads nothing), and the
+  floorplan checks count them apart and require their inputs tied.
+- The sign-off configurations `core_slice-b1` and `spike_hub-b1`. Their
+  layouts are not built yet.
+
+Measured on the present commit (partition only, run record `spares-1`): the
+base partition with spares routes with setup +180.0 ps at SS and hold
++12.4 ps at FF in the flow's own final timing (release 1.2: +212.9 ps and
++11.9 ps in sign-off). The setup loss of about 33 ps is not analysed yet.
+
+Open for release 1.3 (not done in this step):
+
+- the spare plan of the top, and the spare inventory target for base, B0
+  and B1;
+- B1's bench patch, tests, fault checks and mutants (in progress, not
+  landed unless listed above), the design review rows of the change, and
+  the specification's sections on the spare plan and on B1;
+- the B1 metal-only ECO script and its layouts, equivalence and sign-off;
+- the base top with spares, B0 on the new base, and one `make signoff` from
+  a clean checkout of all six configurations with the `--release` runs and
+  `make handoff` for three revisions;
+- the wire-length split of the top by net class for releases 1.2 and 1.3,
+  and hand-off manifests that take their run names from the runs' records
+  (they still name release 1.0's runs);
+- the check that spare flops are off the chains with tied inputs has not
+  yet been seen failing on a bad input.
+
+### Release 1.2
+
 Release 1.2, from the layouts that the flow of commit `c2cc15d` builds.
 Figures come from run record `release-4`: one
 `make signoff SIGNOFF_ARGS=--record` in a clean checkout with an empty
