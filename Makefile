@@ -24,7 +24,7 @@ SIGNOFF_THREADS ?= $(shell nproc)
 LEVELS = core_slice spike_hub
 CI_OUT = build/ci
 
-.PHONY: help ci lock bench early early-core_slice early-spike_hub check-core_slice-placed scan-core_slice-placed threshold-core_slice-placed threshold-core_slice-fault mesh-pair signoff signoff-own-checks threshold-final model model-checker
+.PHONY: help ci lock bench early early-core_slice early-spike_hub check-core_slice-placed check-core_slice-spare-fault scan-core_slice-placed threshold-core_slice-placed threshold-core_slice-fault mesh-pair signoff signoff-own-checks threshold-final model model-checker
 
 help:
 	@echo "make ci        checks run on every change (see README)"
@@ -112,6 +112,16 @@ threshold-core_slice-fault: global-place-core_slice
 	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(CORE_SLICE_BUILD)/global_placed.def > $(CORE_SLICE_BUILD)/all_slvt.def
 	if $(call threshold_check,$(CORE_SLICE_BUILD)/all_slvt.def); then echo "slvt check passed a design of slvt cells alone"; exit 1; fi
 
+# the spare flops' check seen failing on a copy whose west tag group has its
+# tie net renamed, as if its inputs were taken by a change
+check-core_slice-spare-fault: global-place-core_slice
+	sed 's/spare_tag_west_low/spare_tag_west_open/' $(CORE_SLICE_BUILD)/global_placed.def > $(CORE_SLICE_BUILD)/spare_fault.def
+	! cmp -s $(CORE_SLICE_BUILD)/global_placed.def $(CORE_SLICE_BUILD)/spare_fault.def
+	if DEF_FILE=$(CORE_SLICE_BUILD)/spare_fault.def LEF_FILES="$(CORE_SLICE_LEFS)" CONFIG_FILE=$(CORE_SLICE_CONFIG) \
+		$(OPENROAD) -no_splash -exit flow/check_floorplan.tcl > $(CORE_SLICE_BUILD)/spare_fault.txt 2>&1; then \
+		echo "the floorplan check passed a spare flop with open inputs"; exit 1; fi
+	grep '^FAIL: 12 spare flops off the chains with tied inputs spare_tag_west_flop_0/' $(CORE_SLICE_BUILD)/spare_fault.txt
+
 # the same checks on stepping B0, with its layouts, netlists and sources, each
 # into a folder of its own so that the base results stay
 B0_CHECKS = build/b0/checks
@@ -170,7 +180,7 @@ threshold-final-b0:
 # shared work below, early first as the longest of them
 CI_STEPS = bench-b0 bench equiv-spike_hub mesh-pair xprop xprop-core_slice-fault lock \
 	early equiv-core_slice equiv-core_slice-fault scan-core_slice-placed check-core_slice-placed \
-	threshold-core_slice-placed threshold-core_slice-fault
+	threshold-core_slice-placed threshold-core_slice-fault check-core_slice-spare-fault
 
 # CI runs the steps side by side, each in a make of its own with its own log
 # in build/ci/steps. Every tool is given CI_THREADS threads, so the CI_JOBS

@@ -39,7 +39,9 @@ Landed so far (commits `b08775e` to the present):
   stand at the tag macros' read pins, where the filter's compare and hit
   select sit, and ten lie on a 20 um grid over the free rows. Spare flops
   stay off the scan chains (so an unused spare loads nothing), and the
-  floorplan checks count them apart and require their inputs tied.
+  floorplan checks count them apart and require their inputs tied; that
+  check is seen failing on a copy with one group's tie net renamed
+  (`make check-core_slice-spare-fault`, in CI).
 - The sign-off configurations `core_slice-b1` and `spike_hub-b1`. Their
   layouts are not built yet.
 
@@ -62,8 +64,6 @@ Open for release 1.3 (not done in this step):
 - the wire-length split of the top by net class for releases 1.2 and 1.3,
   and hand-off manifests that take their run names from the runs' records
   (they still name release 1.0's runs);
-- the check that spare flops are off the chains with tied inputs has not
-  yet been seen failing on a bad input.
 
 ### Release 1.2
 
