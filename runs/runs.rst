@@ -689,11 +689,12 @@ partitions aside). Each run that decided something has a record of its own.
      -
      - ``release-4``
    * - ``spares-1``
-     - base partition with twelve spare groups, routed views (flow timing)
-     - +180.0 ps
+     - base partition with twelve spare groups; whole sign-off: FAIL (record
+       only, 28 passed)
+     - +184.9 ps
      - 0
-     - +12.4 ps
+     - +14.3 ps
      -
-     - not judged
-     - 8,182,
+     - 0
+     - 8,182, 1,435
      - ``spares-1``

@@ -36,7 +36,23 @@ abstract and timing views.
      - 589 to 590 flops, 12 spare flops off the chains
 
 The release 1.2 figures are sign-off's, those of this run the flow's final
-timing (``build/core_slice/final_timing_*.txt``). The setup loss of about
-33 ps was not analysed: the path, and whether the groups at the tag macros
-displaced logic of the compare, were not read. The partition's sign-off on
-this layout was started but its result is not part of this record.
+timing (``build/core_slice/final_timing_*.txt``).
+
+The whole sign-off of this layout (``signoff run signoff/core_slice.toml``,
+eight threads, without ``--record``) passed 28 checks, among them
+equivalence, RTL, structure, crossings, placement, DRC, LVS, IR, gate-level
+simulation and mutants, with the spare cells in and no entry for them. It
+failed only the record check, since two figures moved against release 1.2::
+
+    fail cell_area_um2: 1434.7, recorded as 1377.7 (within 27.6)
+    fail setup_slack_ns: 0.18494, recorded as 0.21285 (within 0.0235)
+    SIGNOFF FAIL core_slice (not signed off): 28 passed; failed: record
+
+The cell area grows by 57.0 um2, of which the spares are 29.4 um2; the rest
+was not split. The worst setup path in sign-off is not the filter's compare
+but the input ``core_axon_ready`` (0.65 ns budget) into
+``u_axon_queue/storage[1][10]``, with +184.9 ps. It runs through five
+gates of the axon queue, none a spare, so the loss is taken to come from a
+different placement and clock tree of the queue; this was not confirmed by
+comparing with release 1.2's path, whose layout is not built on this
+machine. The record was not written again.

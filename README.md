@@ -45,10 +45,14 @@ Landed so far (commits `b08775e` to the present):
 - The sign-off configurations `core_slice-b1` and `spike_hub-b1`. Their
   layouts are not built yet.
 
-Measured on the present commit (partition only, run record `spares-1`): the
-base partition with spares routes with setup +180.0 ps at SS and hold
-+12.4 ps at FF in the flow's own final timing (release 1.2: +212.9 ps and
-+11.9 ps in sign-off). The setup loss of about 33 ps is not analysed yet.
+Measured on the present commit (partition only, run record `spares-1`):
+the base partition with spares passes 28 checks of its sign-off with the
+spares in (equivalence, structure, crossings, DRC, LVS, IR among them) and
+fails only the record check, since setup fell from +212.9 to +184.9 ps (the
+worst path runs from the input `core_axon_ready` into the axon queue, not
+through the compare) and cell area rose from 1,377.7 to 1,434.7 um2 (spares
+29.4 um2). The record was not written again, so the partition is not
+signed off in this release.
 
 Open for release 1.3 (not done in this step):
 
