@@ -252,7 +252,8 @@ def main():
             findings.append(f"chain {chain}: starts at {start}")
         for flop in flops:
             placed[flop].append(chain)
-    every = scan_flops(args.top)
+    # spare flops stay off the chains until a change takes them
+    every = [flop for flop in scan_flops(args.top) if not flop.split("/")[-1].startswith("spare_")]
     missing = [flop for flop in every if flop not in placed]
     shared = [flop for flop, owners in placed.items() if len(owners) > 1]
     if missing:
