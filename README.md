@@ -41,7 +41,10 @@ Landed so far (commits `b08775e` to the present):
   stay off the scan chains (so an unused spare loads nothing), and the
   floorplan checks count them apart and require their inputs tied; that
   check is seen failing on a copy with one group's tie net renamed
-  (`make check-core_slice-spare-fault`, in CI).
+  (`make check-core_slice-spare-fault`, in CI). The scan chain trace leaves
+  spare flops out of its count of flops that must lie on a chain; the scan
+  shift of the placed partition passes with them (4 chains, 589 to 590
+  flops). CI was not run on these commits in this session.
 - The sign-off configurations `core_slice-b1` and `spike_hub-b1`. Their
   layouts are not built yet.
 
