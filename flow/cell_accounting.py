@@ -322,12 +322,214 @@ def power_split(path, summary_path, final, rows):
     return lines
 
 
+NET_CLASSES = [
+    ("clock", "clock nets", None),
+    ("scan_enable", "scan_en tree", [""]),
+    ("reset", "reset tree", [""]),
+    ("hold", "hold buffer outputs", [""]),
+    ("scan_chain", "scan chains (SI, SO)", [""]),
+    ("mesh_port", "mesh ports", ["inputs", "outputs"]),
+    ("partition", "partition pins", ["up", "down", "core", "cfg", "other"]),
+    ("port", "other top ports", [""]),
+    ("row_queue", "row queues and arbiters", ["inside a queue", "queue outputs to the row", "credit returns",
+                                             "arbiter and row registers"]),
+    ("logic", "other logic, by module", None),
+]
+NET_HEADER = ["net", "class", "detail"]
+ROUTE_KINDS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+
+
+def def_wires(path):
+    """Centre-line length of each net's routes in the NETS section, by layer,
+    in database units; the total is summed apart from the nets."""
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    with open(path) as file:
+        text = file.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not units or not section:
+        fail(f"{path} has no UNITS or NETS section")
+    wires = {}
+    total = 0
+    for statement in section.group(1).split(";"):
+        tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if not tokens:
+            continue
+        if tokens[0] != "-" or len(tokens) < 2:
+            fail(f"{path}: a statement of NETS does not start with a net: {statement.strip()[:120]}")
+        name = tokens[1]
+        if name in wires:
+            fail(f"{path} holds the net {name} twice")
+        layers = wires[name] = {}
+        routing = False
+        layer = None
+        previous = None
+        index = 2
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "+":
+                routing = index + 1 < len(tokens) and tokens[index + 1] in ROUTE_KINDS
+                if routing:
+                    layer, previous = tokens[index + 2], None
+                    index += 3
+                else:
+                    index += 2
+                continue
+            if not routing:
+                index += 1
+                continue
+            if token == "NEW":
+                layer, previous = tokens[index + 1], None
+                index += 2
+                continue
+            if token in ("RECT", "VIRTUAL"):
+                close = tokens.index(")", index)
+                if token == "VIRTUAL":
+                    previous = (int(tokens[index + 2]), int(tokens[index + 3]))
+                index = close + 1
+                continue
+            if token == "(":
+                close = tokens.index(")", index)
+                fields = tokens[index + 1:close]
+                try:
+                    x = previous[0] if fields[0] == "*" else int(fields[0])
+                    y = previous[1] if fields[1] == "*" else int(fields[1])
+                except (IndexError, TypeError, ValueError):
+                    fail(f"{path}: net {name} has the point ( {' '.join(fields)} ) on {layer}")
+                if previous is not None:
+                    length = abs(x - previous[0]) + abs(y - previous[1])
+                    layers[layer] = layers.get(layer, 0) + length
+                    total += length
+                previous = (x, y)
+                index = close + 1
+                continue
+            index += 1
+    if not wires:
+        fail(f"{path} holds no net")
+    return wires, total, int(units.group(1))
+
+
+def router_total(path):
+    """The last total wire length that the router's log gives, in um."""
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    with open(path) as file:
+        totals = re.findall(r"^Total wire length = (\d+) um", file.read(), re.M)
+    if not totals:
+        fail(f"{path} gives no total wire length")
+    return int(totals[-1])
+
+
+def read_nets(path):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    known = {name: rows for name, _, rows in NET_CLASSES}
+    with open(path) as file:
+        lines = file.read().splitlines()
+    if not lines or lines[0].split("\t") != NET_HEADER:
+        fail(f"{path} does not start with the header {' '.join(NET_HEADER)}")
+    nets = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(NET_HEADER):
+            fail(f"{path} line {number} is not parsed ({len(fields)} fields): {line[:120]}")
+        name, net_class, detail = fields
+        if net_class not in known:
+            fail(f"{path} line {number} has the unknown class {net_class}")
+        if known[net_class] is not None and detail not in known[net_class]:
+            fail(f"{path} line {number} has the unknown {net_class} kind '{detail}'")
+        if name in nets:
+            fail(f"{path} puts {name} in a class twice (lines {nets[name][2]} and {number})")
+        nets[name] = (net_class, detail, number)
+    if not nets:
+        fail(f"{path} holds no net")
+    return nets
+
+
+def layer_key(layer):
+    match = re.fullmatch(r"M(\d+)", layer)
+    return (0, int(match.group(1)), "") if match else (1, 0, layer)
+
+
+def wire_split(nets_path, def_path, log_path):
+    nets = read_nets(nets_path)
+    wires, total, units = def_wires(def_path)
+    reported = router_total(log_path)
+
+    # every routed net in exactly one class
+    unclassed = [name for name in wires if name not in nets]
+    if unclassed:
+        fail(f"{len(unclassed)} nets of {def_path} have no class in {nets_path}, such as {unclassed[0]}")
+    stray = [name for name in nets if name not in wires]
+    if stray:
+        fail(f"{len(stray)} nets of {nets_path} are not in {def_path}, such as {stray[0]}")
+
+    rows = []
+    for name, label, fixed in NET_CLASSES:
+        rows.append((label, name, None))
+        subs = fixed
+        if subs is None:
+            found = {}
+            for net, (net_class, detail, _) in nets.items():
+                if net_class == name:
+                    found[detail] = found.get(detail, 0) + sum(wires[net].values())
+            subs = sorted(found, key=lambda detail: -found[detail])
+        if subs != [""]:
+            rows.extend(("  " + (sub or "(none)"), name, sub) for sub in subs)
+    layers = sorted({layer for layer_lengths in wires.values() for layer in layer_lengths}, key=layer_key)
+
+    sums = {}
+    for net, (net_class, detail, _) in nets.items():
+        for key in ((net_class, None), (net_class, detail)):
+            count, lengths = sums.setdefault(key, [0, {}])
+            sums[key][0] = count + 1
+            for layer, length in wires[net].items():
+                lengths[layer] = lengths.get(layer, 0) + length
+
+    width = 34
+    lines = [f"routed wire length of the top by net class (um), from {def_path}"]
+    lines.append(f"{'':<{width}}{'nets':>7}{'um':>11}{'share':>8}" + "".join(f"{layer:>9}" for layer in layers))
+    class_total = 0
+    for label, net_class, sub in rows:
+        count, lengths = sums.get((net_class, sub), [0, {}])
+        length = sum(lengths.values())
+        if sub is None:
+            class_total += length
+        lines.append(f"{label:<{width}}{count:>7}{length / units:>11.1f}{100 * length / total:>7.1f}%"
+                     + "".join(f"{lengths.get(layer, 0) / units:>9.0f}" for layer in layers))
+    lines.append(f"{'total':<{width}}{len(nets):>7}{total / units:>11.1f}{100.0:>7.1f}%"
+                 + "".join(f"{sum(lengths.get(layer, 0) for lengths in wires.values()) / units:>9.0f}"
+                           for layer in layers))
+    lines.append(f"the router's log gives {reported} um ({log_path})")
+
+    # the classes must add up to the DEF's wire and to the router's own figure
+    if class_total != total:
+        fail(f"the classes sum to {class_total / units:.3f} um and the nets of {def_path} to {total / units:.3f} um")
+    if abs(class_total / units - reported) > 1:
+        fail(f"the classes sum to {class_total / units:.1f} um and the router's log gives {reported} um")
+    lines.append(f"classes sum to the total: {len(nets)} nets, each in one class, {class_total / units:.1f} um")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--power", required=True)
-    parser.add_argument("--signoff-report", required=True)
-    parser.add_argument("stages", nargs="+", metavar="STAGE=TSV")
+    parser.add_argument("--power")
+    parser.add_argument("--signoff-report")
+    parser.add_argument("--nets", help="class of each net of the routed database")
+    parser.add_argument("--def", dest="def_file", help="final DEF, whose routes give each net's length")
+    parser.add_argument("--route-log", help="the router's log, with its total wire length")
+    parser.add_argument("stages", nargs="*", metavar="STAGE=TSV")
     arguments = parser.parse_args()
+
+    if arguments.nets:
+        if not arguments.def_file or not arguments.route_log:
+            fail("--nets needs --def and --route-log")
+        print("\n".join(wire_split(arguments.nets, arguments.def_file, arguments.route_log)))
+        if not arguments.stages:
+            return
+    if not arguments.stages or not arguments.power or not arguments.signoff_report:
+        fail("the cell accounting needs --power, --signoff-report and the stages' files")
 
     stages = {}
     for item in arguments.stages:

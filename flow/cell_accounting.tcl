@@ -1,14 +1,17 @@
 # synthesized masters by name
-read_db $::env(SYNTH_ODB_FILE)
-set synthesized [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set synthesized [$inst getName] [[$inst getMaster] getName]
+set cells [info exists ::env(REPORT_FILE)]
+if {$cells} {
+  read_db $::env(SYNTH_ODB_FILE)
+  set synthesized [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set synthesized [$inst getName] [[$inst getMaster] getName]
+  }
+  if {![dict size $synthesized]} {
+    puts "FAIL: no instance in $::env(SYNTH_ODB_FILE)"
+    exit 1
+  }
+  ord::clear
 }
-if {![dict size $synthesized]} {
-  puts "FAIL: no instance in $::env(SYNTH_ODB_FILE)"
-  exit 1
-}
-ord::clear
 
 read_db $::env(ODB_FILE)
 set db [ord::get_db]
@@ -302,20 +305,267 @@ proc classify {inst} {
 }
 
 # one line an instance
-set file [open $::env(REPORT_FILE) w]
-puts $file "instance\tmaster\tarea_um2\tvt\tclass\tdetail"
-set count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  lassign [classify $inst] class detail
-  puts $file [format "%s\t%s\t%.6f\t%s\t%s\t%s" [$inst getName] [$master getName] [area_of $master] \
-    [vt_of $master] $class $detail]
-  incr count
-}
-close $file
+if {$cells} {
+  set file [open $::env(REPORT_FILE) w]
+  puts $file "instance\tmaster\tarea_um2\tvt\tclass\tdetail"
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    lassign [classify $inst] class detail
+    puts $file [format "%s\t%s\t%.6f\t%s\t%s\t%s" [$inst getName] [$master getName] [area_of $master] \
+      [vt_of $master] $class $detail]
+    incr count
+  }
+  close $file
 
-if {!$count} {
-  puts "FAIL: no instance in $::env(ODB_FILE)"
-  exit 1
+  if {!$count} {
+    puts "FAIL: no instance in $::env(ODB_FILE)"
+    exit 1
+  }
+  puts "cell accounting: $count instances of $::env(ODB_FILE)"
 }
-puts "cell accounting: $count instances of $::env(ODB_FILE)"
+
+# nets by class, for the wire length; the pins at the far side of buffers,
+# inverters and hold buffers count as a net's ends, as in a hold chain
+proc pin_kind {term} {
+  if {[is_bterm $term]} {
+    set name [$term getName]
+    if {[regexp {^scan_out} $name]} {
+      return "scan in"
+    }
+    if {[regexp {^(north|south|east|west)_} $name]} {
+      return "mesh port"
+    }
+    return port
+  }
+  set inst [$term getInst]
+  set mterm [$term getMTerm]
+  set pin [$mterm getName]
+  if {[$mterm getSigType] eq "CLOCK"} {
+    return clock
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return [partition_kind $pin]
+  }
+  if {[regexp {DFF|SDF|ICG} [[$inst getMaster] getName]]} {
+    if {$pin eq "SE"} {
+      return "scan enable"
+    }
+    if {$pin eq "SI"} {
+      return "scan in"
+    }
+  }
+  return logic
+}
+
+proc partition_kind {pin} {
+  switch -regexp -matchvar match -- $pin {
+    {^scan_en} { return "scan enable" }
+    {^scan_in} { return "scan in" }
+    {^spike_rst_n} { return reset }
+    {^(up|down|core|cfg)_} { return "partition [lindex $match 1]" }
+  }
+  return "partition other"
+}
+
+# kinds of the ends that a net reaches
+proc load_kinds {net} {
+  if {[dict exists $::load_memo $net]} {
+    return [dict get $::load_memo $net]
+  }
+  dict set ::load_memo $net {}
+  set kinds [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repeater $inst] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      set next [hold_output_net $inst]
+      if {$next ne ""} {
+        foreach kind [load_kinds $next] {
+          dict set kinds $kind 1
+        }
+        continue
+      }
+    }
+    dict set kinds [pin_kind $iterm] 1
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      dict set kinds [pin_kind $bterm] 1
+    }
+  }
+  set kinds [lsort [dict keys $kinds]]
+  dict set ::load_memo $net $kinds
+  return $kinds
+}
+
+# the driver that a net comes from, back through buffers and inverters
+proc origin_of {net} {
+  set depth 0
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "" || [is_bterm $driver] || ![is_repeater [$driver getInst]]} {
+      return $driver
+    }
+    set net [hold_input_net [$driver getInst]]
+    if {$net eq "" || [incr depth] > 1000} {
+      return $driver
+    }
+  }
+}
+
+proc module_of {inst} {
+  set name [$inst getName]
+  set top [lindex [split $name /] 0]
+  if {$top eq $name} {
+    return "(top level)"
+  }
+  regsub {[0-9]+$} $top {*} top
+  return $top
+}
+
+proc only {kinds pattern} {
+  if {![llength $kinds]} {
+    return 0
+  }
+  foreach kind $kinds {
+    if {![string match $pattern $kind]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the part of a row that holds a cell: one of its queues, their credit
+# returns, or the arbiter and the row's own registers and select
+proc row_part {inst} {
+  set path [split [$inst getName] /]
+  if {[llength $path] > 2 && [regexp {u_(queue|credit)$} [lindex $path 1] -> part]} {
+    return "[lindex $path 0]/[lindex $path 1]"
+  }
+  return "[lindex $path 0] row"
+}
+
+proc load_insts {net} {
+  set insts {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set next [hold_output_net $inst]
+    if {[is_repeater $inst] && $next ne ""} {
+      lappend insts {*}[load_insts $next]
+    } else {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc row_detail {net origin} {
+  set from [row_part $origin]
+  if {[string match *u_credit $from]} {
+    return "credit returns"
+  }
+  if {![string match *u_queue $from]} {
+    return "arbiter and row registers"
+  }
+  foreach inst [load_insts $net] {
+    if {[row_part $inst] ne $from} {
+      return "queue outputs to the row"
+    }
+  }
+  return "inside a queue"
+}
+
+proc classify_net {net} {
+  set loads [load_kinds $net]
+  set origin [origin_of $net]
+  set driver [driver_of $net]
+
+  set origin_kind logic
+  set origin_name ""
+  if {$origin ne ""} {
+    if {[is_bterm $origin]} {
+      set origin_name [$origin getName]
+      set origin_kind [pin_kind $origin]
+      if {[regexp {(rst_n|resetn)$} $origin_name]} {
+        set origin_kind reset
+      }
+    } elseif {[[[$origin getInst] getMaster] isBlock]} {
+      set origin_kind [partition_kind [[$origin getMTerm] getName]]
+    } elseif {[regexp {reset_sync} [[$origin getInst] getName]]} {
+      set origin_kind reset
+    } elseif {[regexp {^TIE} [[[$origin getInst] getMaster] getName]]} {
+      set origin_kind tie
+    }
+  }
+  regsub {\[[0-9]+\]$} $origin_name {} origin_port
+
+  if {[$net getSigType] eq "CLOCK" || "clock" in $loads} {
+    if {$origin_port ne ""} {
+      return [list clock $origin_port]
+    }
+    if {$origin ne "" && [regexp {^ICG} [[[$origin getInst] getMaster] getName]]} {
+      return [list clock "gated"]
+    }
+    return [list clock "other"]
+  }
+  if {[only $loads "scan enable"]} {
+    return [list scan_enable ""]
+  }
+  if {$origin_kind eq "reset" || [only $loads reset]} {
+    return [list reset ""]
+  }
+  if {$driver ne "" && ![is_bterm $driver] && [regexp {(^|/)hold[0-9]+$} [[$driver getInst] getName]]} {
+    return [list hold ""]
+  }
+  if {[only $loads "scan in"]} {
+    return [list scan_chain ""]
+  }
+  if {$origin_kind eq "mesh port"} {
+    return [list mesh_port inputs]
+  }
+  if {[only $loads "mesh port"]} {
+    return [list mesh_port outputs]
+  }
+  if {[string match "partition *" $origin_kind]} {
+    return [list partition [lindex $origin_kind 1]]
+  }
+  if {[only $loads "partition *"]} {
+    return [list partition [lindex [lindex $loads 0] 1]]
+  }
+  if {$origin_kind eq "port" || [only $loads port]} {
+    return [list port ""]
+  }
+  if {$origin_kind eq "tie"} {
+    return [list logic "tie cells"]
+  }
+  if {$origin eq ""} {
+    return [list logic "(no driver)"]
+  }
+  set module [module_of [$origin getInst]]
+  if {[string match u_row* $module]} {
+    return [list row_queue [row_detail $net [$origin getInst]]]
+  }
+  return [list logic $module]
+}
+
+if {[info exists ::env(NET_REPORT_FILE)]} {
+  set load_memo [dict create]
+  set file [open $::env(NET_REPORT_FILE) w]
+  puts $file "net\tclass\tdetail"
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    lassign [classify_net $net] class detail
+    puts $file "[$net getName]\t$class\t$detail"
+    incr count
+  }
+  close $file
+
+  if {!$count} {
+    puts "FAIL: no signal net in $::env(ODB_FILE)"
+    exit 1
+  }
+  puts "net accounting: $count nets of $::env(ODB_FILE)"
+}
