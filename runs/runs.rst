@@ -698,3 +698,13 @@ partitions aside). Each run that decided something has a record of its own.
      - 0
      - 8,182, 1,435
      - ``spares-1``
+   * - ``top-wire-1``
+     - the top's routed wire length by net class, releases 1.1 and 1.2
+       rebuilt in clean clones; the row queues' wiring grew by 160,070 um
+     - (+44.6 ps, sign-off slack check of the release 1.2 clone)
+     - 0
+     - (+13.7 ps)
+     -
+     -
+     - 92,475, 4,841
+     - ``top-wire-1``
