@@ -706,5 +706,5 @@ partitions aside). Each run that decided something has a record of its own.
      - (+13.7 ps)
      -
      -
-     - 92,475, 4,841
+     - 92,475, 4,848
      - ``top-wire-1``
