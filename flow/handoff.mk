@@ -26,6 +26,17 @@ HANDOFF_B0_SPIKE_HUB_RUN ?= eco-b0-2
 HANDOFF_B0_SPIKE_HUB_SIGNOFF ?= build/signoff/spike_hub-b0
 HANDOFF_B0_SPIKE_HUB_SIGNOFF_RUN ?= b0-top-signoff-1
 
+# stepping B1: the B0 partition changed by spares alone, and the base top
+# with the B1 partition merged into its GDS
+HANDOFF_B1_CORE_SLICE_FINAL ?= build/b1/final
+HANDOFF_B1_CORE_SLICE_RUN ?=
+HANDOFF_B1_CORE_SLICE_SIGNOFF ?= build/signoff/core_slice-b1
+HANDOFF_B1_CORE_SLICE_SIGNOFF_RUN ?=
+HANDOFF_B1_SPIKE_HUB_FINAL ?= build/b1/spike_hub/final
+HANDOFF_B1_SPIKE_HUB_RUN ?=
+HANDOFF_B1_SPIKE_HUB_SIGNOFF ?= build/signoff/spike_hub-b1
+HANDOFF_B1_SPIKE_HUB_SIGNOFF_RUN ?=
+
 # the files of each layout
 HANDOFF_BASE_CORE_SLICE_GDS ?= $(HANDOFF_BASE_CORE_SLICE_FINAL)/core_slice.gds
 HANDOFF_BASE_CORE_SLICE_DEF ?= $(HANDOFF_BASE_CORE_SLICE_FINAL)/core_slice.def
@@ -43,6 +54,14 @@ HANDOFF_B0_SPIKE_HUB_GDS ?= $(HANDOFF_B0_SPIKE_HUB_FINAL)/spike_hub.gds
 HANDOFF_B0_SPIKE_HUB_DEF ?= $(HANDOFF_B0_SPIKE_HUB_FINAL)/spike_hub.def
 HANDOFF_B0_SPIKE_HUB_NETLIST ?= $(HANDOFF_B0_SPIKE_HUB_FINAL)/spike_hub.v
 HANDOFF_B0_SPIKE_HUB_SPEF ?= $(HANDOFF_B0_SPIKE_HUB_FINAL)/spike_hub.spef
+HANDOFF_B1_CORE_SLICE_GDS ?= $(HANDOFF_B1_CORE_SLICE_FINAL)/core_slice.gds
+HANDOFF_B1_CORE_SLICE_DEF ?= $(HANDOFF_B1_CORE_SLICE_FINAL)/core_slice.def
+HANDOFF_B1_CORE_SLICE_NETLIST ?= $(HANDOFF_B1_CORE_SLICE_FINAL)/core_slice.v
+HANDOFF_B1_CORE_SLICE_SPEF ?= $(HANDOFF_B1_CORE_SLICE_FINAL)/core_slice.spef
+HANDOFF_B1_SPIKE_HUB_GDS ?= $(HANDOFF_B1_SPIKE_HUB_FINAL)/spike_hub.gds
+HANDOFF_B1_SPIKE_HUB_DEF ?= $(HANDOFF_B1_SPIKE_HUB_FINAL)/spike_hub.def
+HANDOFF_B1_SPIKE_HUB_NETLIST ?= $(HANDOFF_B1_SPIKE_HUB_FINAL)/spike_hub.v
+HANDOFF_B1_SPIKE_HUB_SPEF ?= $(HANDOFF_B1_SPIKE_HUB_FINAL)/spike_hub.spef
 
 # the partition views that the top was laid out with; both revisions share the
 # top's layout, so each revision's partition must match them
@@ -53,6 +72,7 @@ HANDOFF_SDC_DIR ?= constraints
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_PREFIX_base = HANDOFF_BASE
 HANDOFF_PREFIX_b0 = HANDOFF_B0
+HANDOFF_PREFIX_b1 = HANDOFF_B1
 
 # the top's cells at one corner, from the same releases of the platform's
 # Liberty as the partition's, since FF has two releases of the SIMPLE group
@@ -60,13 +80,15 @@ handoff_hub_cells = $(foreach vt,$(SPIKE_HUB_VT),$(foreach group,$(CORE_SLICE_LI
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(vt)_$(1)_nldm_$(word 2,$(subst :, ,$(group))).lib*)))
 HANDOFF_HUB_CELL_LEFS = $(filter-out %/core_slice.lef,$(SPIKE_HUB_LEFS))
 
-.PHONY: handoff handoff-base handoff-b0
+.PHONY: handoff handoff-base handoff-b0 handoff-b1
 
 handoff: handoff-base handoff-b0
 
 handoff-base: handoff-base-core_slice handoff-base-spike_hub
 
 handoff-b0: handoff-b0-core_slice handoff-b0-spike_hub
+
+handoff-b1: handoff-b1-core_slice handoff-b1-spike_hub
 
 # every input must be there, and each missing one is named
 handoff_need = missing=0; for file in $(2); do \
@@ -132,7 +154,7 @@ handoff_spef = $$(case $$corner in slow) echo $(word 1,$(SPEF_FILES));; typical)
 # the partition: layout, abstract, pin order, a timing view per corner, each in
 # a session of its own, then timing and port budgets by mode and corner
 handoff-%-core_slice:
-	@test -n "$(HANDOFF_PREFIX_$*)" || { echo "handoff: no revision $*, only base and b0"; exit 1; }
+	@test -n "$(HANDOFF_PREFIX_$*)" || { echo "handoff: no revision $*, only base, b0 and b1"; exit 1; }
 	@$(call handoff_need,$* core_slice,$($(INPUT)_GDS) $($(INPUT)_DEF) $($(INPUT)_NETLIST) $(sort $(SPEF_FILES)) \
 		$($(INPUT)_SIGNOFF)/report.json $($(INPUT)_SIGNOFF)/ir/VDD.log $($(INPUT)_SIGNOFF)/ir/VSS.log \
 		$($(INPUT)_SIGNOFF)/ir/VDD.voltage.csv $($(INPUT)_SIGNOFF)/ir/VSS.voltage.csv \
