@@ -68,9 +68,12 @@ Open for release 1.3 (not done in this step):
 - the base top with spares, B0 on the new base, and one `make signoff` from
   a clean checkout of all six configurations with the `--release` runs and
   `make handoff` for three revisions;
-- the wire-length split of the top by net class for releases 1.2 and 1.3,
-  and hand-off manifests that take their run names from the runs' records
-  (they still name release 1.0's runs);
+- the wire-length split of release 1.3 (`make wire-accounting` splits the
+  top's wire by net class; run record `top-wire-1` puts release 1.2's
+  growth of 122,274 um in the row queues' wiring over the partitions), and
+  hand-off manifests that take their run names from the runs' records (they
+  still name release 1.0's runs; `handoff-b1` targets exist, with run names
+  unset);
 
 ### Release 1.2
 
