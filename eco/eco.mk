@@ -142,35 +142,48 @@ b0-frozen-except-fault:
 		> $(B0_FROZEN_FAULT)/check.txt; then echo "the except check passed a list with a name left out"; exit 1; fi
 	grep '^FAIL: .*1 removed cells not listed' $(B0_FROZEN_FAULT)/check.txt
 
-# routed abstract, pin order and a timing view per corner, each in its own session
-abstract-core_slice-b0: eco-core_slice-b0
-	mkdir -p $(B0_ABSTRACT)
-	ODB_FILE=$(B0_RESULTS)/6_final.odb LEF_FILE=$(B0_ABSTRACT)/core_slice.lef \
-		PINS_FILE=$(B0_ABSTRACT)/core_slice_pins.txt $(PNR) flow/write_abstract.tcl
-	for corner in slow typical fast; do \
-		ODB_FILE=$(B0_RESULTS)/6_final.odb SDC_FILE=$(CORE_SLICE_VIEWS_SDC) SPEF_FILE=$(B0_FINAL)/core_slice.spef \
-		LIB_FILES="$$(case $$corner in slow) echo $(CORE_SLICE_SLOW_LIBS);; typical) echo $(CORE_SLICE_TYPICAL_LIBS);; \
-			fast) echo $(CORE_SLICE_FAST_LIBS);; esac)" \
-		LIBRARY_NAME=core_slice_$$corner LIB_FILE=$(B0_ABSTRACT)/core_slice_$$corner.lib \
-		$(PNR) flow/write_timing_view.tcl || exit 1; done
+# routed abstract, pin order and a timing view per corner, each in its own
+# session: $(call routed_abstract,DATABASE,SPEF,FOLDER)
+define routed_abstract
+mkdir -p $(3)
+ODB_FILE=$(1) LEF_FILE=$(3)/core_slice.lef \
+	PINS_FILE=$(3)/core_slice_pins.txt $(PNR) flow/write_abstract.tcl
+for corner in slow typical fast; do \
+	ODB_FILE=$(1) SDC_FILE=$(CORE_SLICE_VIEWS_SDC) SPEF_FILE=$(2) \
+	LIB_FILES="$$(case $$corner in slow) echo $(CORE_SLICE_SLOW_LIBS);; typical) echo $(CORE_SLICE_TYPICAL_LIBS);; \
+		fast) echo $(CORE_SLICE_FAST_LIBS);; esac)" \
+	LIBRARY_NAME=core_slice_$$corner LIB_FILE=$(3)/core_slice_$$corner.lib \
+	$(PNR) flow/write_timing_view.tcl || exit 1; done
+endef
 
-# the routed top finished again with the B0 partition's views and GDS; its
-# own layout is the base's, written out once more as the start of [frozen]
+abstract-core_slice-b0: eco-core_slice-b0
+	$(call routed_abstract,$(B0_RESULTS)/6_final.odb,$(B0_FINAL)/core_slice.spef,$(B0_ABSTRACT))
+
+# a routed top finished again as a stepping with its partition's views and
+# GDS, and copied out with a record of the partition files it was built on;
+# the database it started from is written out once more as the start of
+# [frozen]: $(call finish_top,REVISION,DATABASE,FOLDER,VIEWS,PARTITION,START)
+# make -n prints the flow's call without going into it
+define finish_top
+mkdir -p $(3)/results/asap7/spike_hub/$(1) $(3)/final
+cp $(dir $(2))6_1_fill.odb $(dir $(2))6_1_fill.sdc $(dir $(2))6_final.sdc \
+	$(3)/results/asap7/spike_hub/$(1)/
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SPIKE_HUB_CONFIG)) \
+	WORK_HOME=$(abspath $(3)) FLOW_VARIANT=$(1) CORE_SLICE_VIEWS=$(abspath $(4)) \
+	ADDITIONAL_GDS=$(abspath $(5)/core_slice.gds) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_report do-gds
+for kind in def v spef sdc gds; do cp $(3)/results/asap7/spike_hub/$(1)/6_final.$$kind $(3)/final/spike_hub.$$kind || exit 1; done
+sha256sum $(addprefix $(4)/core_slice,.lef _slow.lib _fast.lib) $(addprefix $(5)/core_slice.,v spef gds) > $(3)/results/asap7/spike_hub/$(1)/6_final_core_slice.sha256
+ODB_FILE=$(2) DEF_FILE=$(3)/$(6).def $(PNR) flow/write_def.tcl > $(3)/$(6).txt 2>&1
+endef
+
+# the routed base top finished again with the B0 partition
 SPIKE_HUB_B0 = $(B0_BUILD)/spike_hub
 SPIKE_HUB_B0_RESULTS = $(SPIKE_HUB_B0)/results/asap7/spike_hub/b0
 SPIKE_HUB_B0_FINAL = $(SPIKE_HUB_B0)/final
 SPIKE_HUB_BASE ?= $(SPIKE_HUB_RESULTS)/6_final.odb
 
 final-spike_hub-b0: abstract-core_slice-b0
-	mkdir -p $(SPIKE_HUB_B0_RESULTS) $(SPIKE_HUB_B0_FINAL)
-	cp $(dir $(SPIKE_HUB_BASE))6_1_fill.odb $(dir $(SPIKE_HUB_BASE))6_1_fill.sdc $(dir $(SPIKE_HUB_BASE))6_final.sdc \
-		$(SPIKE_HUB_B0_RESULTS)/
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SPIKE_HUB_CONFIG)) \
-		WORK_HOME=$(abspath $(SPIKE_HUB_B0)) FLOW_VARIANT=b0 CORE_SLICE_VIEWS=$(abspath $(B0_ABSTRACT)) \
-		ADDITIONAL_GDS=$(abspath $(B0_FINAL)/core_slice.gds) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
-		DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_report do-gds
-	for kind in def v spef sdc gds; do cp $(SPIKE_HUB_B0_RESULTS)/6_final.$$kind $(SPIKE_HUB_B0_FINAL)/spike_hub.$$kind || exit 1; done
-	sha256sum $(addprefix $(B0_ABSTRACT)/core_slice,.lef _slow.lib _fast.lib) $(addprefix $(B0_FINAL)/core_slice.,v spef gds) > $(SPIKE_HUB_B0_RESULTS)/6_final_core_slice.sha256
-	ODB_FILE=$(SPIKE_HUB_BASE) DEF_FILE=$(SPIKE_HUB_B0)/base_routed.def $(PNR) flow/write_def.tcl > $(SPIKE_HUB_B0)/base_routed.txt 2>&1
+	$(call finish_top,b0,$(SPIKE_HUB_BASE),$(SPIKE_HUB_B0),$(B0_ABSTRACT),$(B0_FINAL),base_routed)
 
 endif
