@@ -193,13 +193,16 @@ boundary-output-fault:
 # stepping B0: the base top finished with the B0 partition, each partition
 # read from the B0 netlist and parasitics and paired with the record that
 # final-spike_hub-b0 writes. The B0 top's first database is a copy of the
-# base's, so it is compared with the base route.
-FLAT_B0_BUILD = build/flat-b0
-FLAT_B0 = FLAT_BUILD=$(FLAT_B0_BUILD) FLAT_EXTRACTED=$(FLAT_B0_BUILD)/extracted \
-	FLAT_TOP_RESULTS=$(SPIKE_HUB_B0_RESULTS) FLAT_TOP_FINAL=$(SPIKE_HUB_B0_FINAL) \
+# base's, so it is compared with the base route. So is B1's, a copy of B0's.
+# $(call flat_stepping,FOLDER,TOP_RESULTS,TOP_FINAL,PARTITION_FINAL,PARTITION_VIEWS)
+flat_stepping = FLAT_BUILD=$(1) FLAT_EXTRACTED=$(1)/extracted \
+	FLAT_TOP_RESULTS=$(2) FLAT_TOP_FINAL=$(3) \
 	FLAT_TOP_ROUTED=$(dir $(SPIKE_HUB_BASE))5_route.odb \
-	FLAT_PARTITION_DIR=$(B0_FINAL) FLAT_PARTITION_VIEWS=$(B0_ABSTRACT) \
-	FLAT_PARTITION_RECORD=$(SPIKE_HUB_B0_RESULTS)/6_final_core_slice.sha256
+	FLAT_PARTITION_DIR=$(4) FLAT_PARTITION_VIEWS=$(5) \
+	FLAT_PARTITION_RECORD=$(2)/6_final_core_slice.sha256
+
+FLAT_B0_BUILD = build/flat-b0
+FLAT_B0 = $(call flat_stepping,$(FLAT_B0_BUILD),$(SPIKE_HUB_B0_RESULTS),$(SPIKE_HUB_B0_FINAL),$(B0_FINAL),$(B0_ABSTRACT))
 
 flat-timing-b0:
 	$(MAKE) --no-print-directory flat-timing $(FLAT_B0)
