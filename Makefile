@@ -11,6 +11,7 @@ include model/model.mk
 include eco/eco.mk
 include eco/bench.mk
 include eco/b1/sources.mk
+include eco/b1/eco.mk
 include eco/b1/finish.mk
 include flow/handoff.mk
 

@@ -56,4 +56,50 @@ top-unchanged-b1-fault:
 		echo "the top check passed a top with a moved cell"; exit 1; fi
 	grep -A2 '^FAIL: COMPONENTS differs' $(TOP_UNCHANGED_FAULT)/check.txt
 
+# the own checks of B0 on B1's layouts, netlists and sources, each into a
+# folder of B1's own
+.PHONY: signoff-own-checks-b1 scan-core_slice-b1 scan-spike_hub-b1 xprop-b1 flat-timing-b1 clock-skew-b1 boundary-b1 \
+	check-core_slice-b1 threshold-final-b1
+
+signoff-own-checks-b1: scan-core_slice-b1 scan-spike_hub-b1 xprop-b1 flat-timing-b1 clock-skew-b1 boundary-b1 \
+	check-core_slice-b1 threshold-final-b1 top-unchanged-b1
+
+scan-core_slice-b1:
+	$(MAKE) --no-print-directory scan-core_slice SCAN_BUILD=$(B1_CHECKS)/scan CORE_SLICE_SCAN_NETLIST=$(B1_FINAL)/core_slice.v
+
+scan-spike_hub-b1:
+	$(MAKE) --no-print-directory scan-spike_hub SCAN_BUILD=$(B1_CHECKS)/scan CORE_SLICE_SCAN_NETLIST=$(B1_FINAL)/core_slice.v \
+		SPIKE_HUB_SCAN_NETLIST=$(SPIKE_HUB_B1_FINAL)/spike_hub.v
+
+xprop-b1: $(B1_SOURCES)/stamp
+	$(MAKE) --no-print-directory xprop XPROP_BUILD=$(B1_CHECKS)/xprop \
+		CORE_SLICE_SOURCES="$(B1_SOURCE_FILES)" SPIKE_HUB_SOURCES="$(B1_HUB_SOURCE_FILES)"
+
+# flat timing, clock skew and boundary read the B1 top with the B1 partition
+# at every instance, paired with the record that final-spike_hub-b1 writes
+FLAT_B1 = $(call flat_stepping,$(B1_CHECKS)/flat,$(SPIKE_HUB_B1_RESULTS),$(SPIKE_HUB_B1_FINAL),$(B1_FINAL),$(B1_ABSTRACT))
+
+flat-timing-b1 clock-skew-b1 boundary-b1: %-b1:
+	$(MAKE) --no-print-directory $* $(FLAT_B1)
+
+# B1 exists only as routed, as B0 does: the floorplan check reads a copy of
+# the final DEF without fill cells and signal wiring
+check-core_slice-b1:
+	mkdir -p $(B1_CHECKS)
+	$(call placed_copy,$(B1_FINAL)/core_slice.def,$(B1_CHECKS)/core_slice_cells.def)
+	set -o pipefail; DEF_FILE=$(B1_CHECKS)/core_slice_cells.def LEF_FILES="$(CORE_SLICE_LEFS)" CONFIG_FILE=$(CORE_SLICE_CONFIG) \
+		$(OPENROAD) -no_splash -exit flow/check_floorplan.tcl 2>&1 | tee $(B1_CHECKS)/check_core_slice.txt
+	sed -n '/^NETS /,/^END NETS/p' $(B1_FINAL)/core_slice.def > $(B1_CHECKS)/core_slice_nets.def
+	test -s $(B1_CHECKS)/core_slice_nets.def
+	if grep -E '^ *(\+ ROUTED|NEW) M[6-9] |VIA(56|67|78|89)' $(B1_CHECKS)/core_slice_nets.def | head -5 | grep .; then \
+		echo "FAIL: signal wiring above M5 in $(B1_FINAL)/core_slice.def"; exit 1; fi
+	@echo "pass: signal wiring of $(B1_FINAL)/core_slice.def up to M5"
+
+threshold-final-b1:
+	mkdir -p $(B1_CHECKS)
+	set -o pipefail; $(call threshold_check,$(B1_FINAL)/core_slice.def) 2>&1 | tee $(B1_CHECKS)/threshold_core_slice.txt
+	set -o pipefail; DEF_FILE=$(SPIKE_HUB_B1_FINAL)/spike_hub.def \
+		LEF_FILES="$(filter-out %/core_slice.lef,$(SPIKE_HUB_LEFS)) $(B1_ABSTRACT)/core_slice.lef" \
+		$(OPENROAD) -no_splash -exit flow/check_threshold.tcl 2>&1 | tee $(B1_CHECKS)/threshold_spike_hub.txt
+
 endif

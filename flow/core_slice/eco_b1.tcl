@@ -1,0 +1,269 @@
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ECO_BASE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# every cell as it stands in B0, fill included
+proc cell_state {block} {
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+set base_cells [cell_state $block]
+
+proc special_shapes {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      incr count [llength [$swire getWires]]
+    }
+  }
+  return $count
+}
+set base_special [special_shapes $block]
+
+proc pin_net {block inst_name pin} {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco b1: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco b1: $inst_name/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+# a spare of group GROUP, type TYPE and index K, still on its tie net
+proc spare {block group type k} {
+  set name spare_${group}_${type}_$k
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco b1: no spare $name"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} continue
+    if {[$iterm isInputSignal] && [[$iterm getNet] getName] ne "spare_${group}_low"} {
+      error "eco b1: spare $name is already taken"
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      error "eco b1: spare $name already drives a net"
+    }
+  }
+  return $inst
+}
+
+# routing opened for changes before any edit, as in the B0 change
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+set touched {}
+set used {}
+proc touch {net} {
+  dict set ::touched [$net getName] $net
+}
+
+# INST's pin PIN off its tie net and onto NET
+proc wire_input {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+  dict set ::used [$inst getName] [[$inst getMaster] getName]
+}
+
+proc wire_output {block inst name} {
+  set net [odb::dbNet_create $block u_ingress_filter/eco_b1_$name]
+  [$inst findITerm Y] connect $net
+  touch $net
+  dict set ::used [$inst getName] [[$inst getMaster] getName]
+  return $net
+}
+
+# the packet's cluster against cluster_id, one cycle ahead on the probe
+# registers' inputs: an XNOR2 of each bit, then the AND of the four, taken
+# into the spare flop of each tag group, so that the registered flag starts
+# the compare with the probe and the port's budget stays off it
+set equal {}
+foreach bit {0 1 2 3} group {tag_west tag_west tag_east tag_east} k {0 1 0 1} {
+  set next [pin_net $block "u_ingress_filter/probe_source\[[expr {11 + $bit}]\]\$_DFF_P_" D]
+  set port [$block findBTerm "cluster_id\[$bit\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "eco b1: no port cluster_id\[$bit\]"
+  }
+  set gate [spare $block $group xnor2x1 $k]
+  wire_input $gate A $next
+  wire_input $gate B [$port getNet]
+  dict set equal $bit [wire_output $block $gate equal_$bit]
+}
+set unequal {}
+foreach group {tag_west tag_east} pair {{0 1} {2 3}} {
+  set gate [spare $block $group nand2x1 0]
+  wire_input $gate A [dict get $equal [lindex $pair 0]]
+  wire_input $gate B [dict get $equal [lindex $pair 1]]
+  lappend unequal [wire_output $block $gate unequal_[join $pair _]]
+}
+
+# the flag, one copy in each tag group for its two ways; the flops give its
+# complement on QN
+set own {}
+foreach group {tag_west tag_east} {
+  set gate [spare $block $group nor2x1 0]
+  wire_input $gate A [lindex $unequal 0]
+  wire_input $gate B [lindex $unequal 1]
+  set own_next [wire_output $block $gate own_next_$group]
+  set flop [spare $block $group flop 0]
+  wire_input $flop D $own_next
+  set not_own [odb::dbNet_create $block u_ingress_filter/eco_b1_not_own_$group]
+  [$flop findITerm QN] connect $not_own
+  touch $not_own
+  set gate [spare $block $group invx4 0]
+  wire_input $gate A $not_own
+  dict set own $group [wire_output $block $gate own_$group]
+}
+
+# the ways' valid bits: ways 0 and 1 are bits 31 and 63 of the first tag
+# macro, ways 2 and 3 of the second; bits 30 and 62 are their wildcard bits.
+# Each valid bit is gated for the filter's loads alone, so that the table
+# port still reads the stored entry.
+set ways {
+  0 u_ingress_filter/u_tag_sram0/u_macro 31 30
+  1 u_ingress_filter/u_tag_sram0/u_macro 63 62
+  2 u_ingress_filter/u_tag_sram1/u_macro 31 30
+  3 u_ingress_filter/u_tag_sram1/u_macro 63 62
+}
+
+# sinks of a net behind buffers, as pairs of iterm and the net it sits on
+proc sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend sinks {*}[sinks_of $out]
+      }
+      continue
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+# a macro's group: the tag group on the macro's side of the channel
+proc group_of {block macro_name} {
+  set macro [$block findInst $macro_name]
+  set x [[$macro getBBox] xCenter]
+  set west [[[$block findInst spare_tag_west_tie] getBBox] xCenter]
+  set east [[[$block findInst spare_tag_east_tie] getBBox] xCenter]
+  expr {abs($x - $west) <= abs($x - $east) ? "tag_west" : "tag_east"}
+}
+
+set taken {}
+set moved_sinks 0
+foreach {way macro valid_bit wildcard_bit} $ways {
+  set valid [pin_net $block $macro "rd_out\[$valid_bit\]"]
+  set wildcard [pin_net $block $macro "rd_out\[$wildcard_bit\]"]
+  set group [group_of $block $macro]
+  set k [expr {[dict exists $taken $group] ? [dict get $taken $group] : 0}]
+  dict set taken $group [expr {$k + 1}]
+
+  set filter_sinks {}
+  foreach iterm [sinks_of $valid] {
+    set name [[$iterm getInst] getName]
+    if {[string match u_ingress_filter/* $name]} {
+      lappend filter_sinks $iterm
+    } elseif {![string match u_table_port/* $name]} {
+      error "eco b1: way $way valid reaches $name, neither filter nor table port"
+    }
+  }
+  if {![llength $filter_sinks]} {
+    error "eco b1: way $way valid has no load in the filter"
+  }
+
+  # valid and not (wildcard and own), an AOI21 of the inverted valid
+  set gate [spare $block $group invx2 $k]
+  wire_input $gate A $valid
+  set invalid [wire_output $block $gate invalid_$way]
+  set gate [spare $block $group aoi21x1 $k]
+  wire_input $gate A1 $wildcard
+  wire_input $gate A2 [dict get $own $group]
+  wire_input $gate B $invalid
+  set gated [wire_output $block $gate valid_$way]
+
+  foreach iterm $filter_sinks {
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $gated
+    incr moved_sinks
+  }
+  puts "eco b1: way $way, valid [$valid getName] gated in $group for [llength $filter_sinks] filter loads"
+}
+
+# supplies of the cells are unchanged; the tie nets keep their remaining loads
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/congestion.rpt
+
+foreach hook $::env(PRE_DETAIL_ROUTE_TCL) {
+  source $hook
+}
+detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
+foreach hook $::env(POST_DETAIL_ROUTE_TCL) {
+  source $hook
+}
+
+# a metal-only change: every cell as in B0, and the grid untouched
+set changed 0
+set after [cell_state $block]
+dict for {name state} $base_cells {
+  if {![dict exists $after $name]} {
+    puts "eco b1: removed $name"
+    incr changed
+  } elseif {[dict get $after $name] ne $state} {
+    puts "eco b1: changed $name from $state to [dict get $after $name]"
+    incr changed
+  }
+}
+foreach name [dict keys $after] {
+  if {![dict exists $base_cells $name]} {
+    puts "eco b1: added $name"
+    incr changed
+  }
+}
+if {$changed} {
+  error "eco b1: $changed cells differ from B0"
+}
+if {[special_shapes $block] != $base_special} {
+  error "eco b1: the power grid changed from $base_special to [special_shapes $block] shapes"
+}
+
+set file [open $::env(ECO_REPORTS)/spares_used.txt w]
+dict for {name master} $used {
+  puts $file "$name $master"
+}
+close $file
+set file [open $::env(ECO_REPORTS)/nets_touched.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $file $name
+}
+close $file
+puts "eco b1: [dict size $used] spares used, $moved_sinks filter loads moved, [dict size $touched] nets rerouted"
+
+write_db $::env(ECO_ODB)
