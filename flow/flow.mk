@@ -1,6 +1,7 @@
 ifndef TOOLS_MK
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 endif
+include flow/provenance.mk
 
 OPENROAD ?= openroad
 
@@ -167,6 +168,7 @@ final-core_slice: route-core_slice $(CORE_SLICE_STAMPS)/6_1_fill
 	$(call core_slice_timing,$(CORE_SLICE_RESULTS)/6_final.odb,SPEF_FILE=$(CORE_SLICE_FINAL)/core_slice.spef,final)
 	DEF_FILE=$(CORE_SLICE_FINAL)/core_slice.def LEF_FILES="$(CORE_SLICE_LEFS)" IMAGE_FILE=$(CORE_SLICE_FINAL)/core_slice.png \
 		IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/save_image.tcl
+	$(call provenance,$(CORE_SLICE_FINAL),$(addprefix $(CORE_SLICE_FINAL)/core_slice.,def v spef sdc gds png))
 
 # routed abstract, pin order and a timing view per corner, each in its own session
 CORE_SLICE_ABSTRACT = $(CORE_SLICE_BUILD)/abstract
@@ -180,6 +182,7 @@ abstract-core_slice: final-core_slice
 			fast) echo $(CORE_SLICE_FAST_LIBS);; esac)" \
 		LIBRARY_NAME=core_slice_$$corner LIB_FILE=$(CORE_SLICE_ABSTRACT)/core_slice_$$corner.lib \
 		$(PNR) flow/write_timing_view.tcl || exit 1; done
+	$(call provenance,$(CORE_SLICE_ABSTRACT),$(CORE_SLICE_ABSTRACT))
 
 core_slice_corner_libs = $(if $(filter slow,$(1)),$(CORE_SLICE_SLOW_LIBS),$(if $(filter fast,$(1)),$(CORE_SLICE_FAST_LIBS),$(CORE_SLICE_TYPICAL_LIBS)))
 

@@ -140,6 +140,7 @@ final-spike_hub: route-spike_hub $(SPIKE_HUB_STAMPS)/6_1_fill
 	$(call spike_hub_timing,$(SPIKE_HUB_RESULTS)/6_final.odb,final,SPEF_FILE=$(SPIKE_HUB_FINAL)/spike_hub.spef)
 	DEF_FILE=$(SPIKE_HUB_FINAL)/spike_hub.def LEF_FILES="$(SPIKE_HUB_LEFS)" IMAGE_FILE=$(SPIKE_HUB_FINAL)/spike_hub.png \
 		IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/save_image.tcl
+	$(call provenance,$(SPIKE_HUB_FINAL),$(addprefix $(SPIKE_HUB_FINAL)/spike_hub.,def v spef sdc gds png))
 
 # The top's worst register path as sign-off reads it, beside the flow's timer on
 # the flow's extraction and on sign-off's, stage by stage, and the two
