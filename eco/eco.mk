@@ -92,11 +92,13 @@ $(B0_FINAL)/core_slice.def: $(B0_RESULTS)/6_1_fill.odb
 	$(B0_FLOW) do-6_report do-gds
 	mkdir -p $(B0_FINAL)
 	for kind in def v spef sdc gds; do cp $(B0_RESULTS)/6_final.$$kind $(B0_FINAL)/core_slice.$$kind || exit 1; done
+	$(call provenance,$(B0_FINAL),$(addprefix $(B0_FINAL)/core_slice.,def v spef sdc gds))
 
 # one file a corner, although the platform has a single set of extraction rules
 $(B0_FINAL)/core_slice_slow.spef $(B0_FINAL)/core_slice_fast.spef: $(B0_FINAL)/core_slice.def
 	$(foreach corner,slow fast,ODB_FILE=$(B0_RESULTS)/6_final.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		SPEF_FILE=$(B0_FINAL)/core_slice_$(corner).spef $(PNR) flow/write_spef.tcl > $(B0_ECO)/spef_$(corner).txt 2>&1 &&) true
+	$(call provenance,$(B0_FINAL),$(B0_FINAL)/core_slice_slow.spef $(B0_FINAL)/core_slice_fast.spef)
 
 # the tag compare before and after, and the whole partition after, in a
 # session a corner: setup at the slow corner and hold at the fast one
@@ -158,6 +160,7 @@ endef
 
 abstract-core_slice-b0: eco-core_slice-b0
 	$(call routed_abstract,$(B0_RESULTS)/6_final.odb,$(B0_FINAL)/core_slice.spef,$(B0_ABSTRACT))
+	$(call provenance,$(B0_ABSTRACT),$(B0_ABSTRACT))
 
 # a routed top finished again as a stepping with its partition's views and
 # GDS, and copied out with a record of the partition files it was built on;
@@ -185,5 +188,6 @@ SPIKE_HUB_BASE ?= $(SPIKE_HUB_RESULTS)/6_final.odb
 
 final-spike_hub-b0: abstract-core_slice-b0
 	$(call finish_top,b0,$(SPIKE_HUB_BASE),$(SPIKE_HUB_B0),$(B0_ABSTRACT),$(B0_FINAL),base_routed)
+	$(call provenance,$(SPIKE_HUB_B0_FINAL),$(addprefix $(SPIKE_HUB_B0_FINAL)/spike_hub.,def v spef sdc gds))
 
 endif
