@@ -73,8 +73,9 @@ scan-core_slice-placed: global-place-core_slice
 # every level from RTL to GDS, the whole sign-off of each, then the project's
 # own checks on the final layouts; the partition comes first, since the top
 # reads its abstract, views and sign-off report. Stepping B0 follows, made
-# from the base layouts. From the top on, every step runs even where one
-# before it failed, and a step that fails is listed in build/signoff/failed.
+# from the base layouts, then stepping B1, made from B0's. From the top on,
+# every step runs even where one before it failed, and a step that fails is
+# listed in build/signoff/failed.
 # No line holds both a sign-off run and $(MAKE), so make -n runs nothing.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FAILED = build/signoff/failed
@@ -94,6 +95,10 @@ signoff:
 	set -o pipefail; $(call signoff_step,core_slice-b0)
 	set -o pipefail; $(call signoff_step,spike_hub-b0)
 	$(MAKE) --no-print-directory -k signoff-own-checks-b0 || echo "own checks b0" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory final-spike_hub-b1 || echo "layout b1" >> $(SIGNOFF_FAILED)
+	set -o pipefail; $(call signoff_step,core_slice-b1)
+	set -o pipefail; $(call signoff_step,spike_hub-b1)
+	$(MAKE) --no-print-directory -k signoff-own-checks-b1 || echo "own checks b1" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
 
