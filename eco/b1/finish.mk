@@ -15,6 +15,7 @@ B1_ABSTRACT = $(B1_BUILD)/abstract
 
 abstract-core_slice-b1: eco-core_slice-b1
 	$(call routed_abstract,$(B1_RESULTS)/6_final.odb,$(B1_FINAL)/core_slice.spef,$(B1_ABSTRACT))
+	$(call provenance,$(B1_ABSTRACT),$(B1_ABSTRACT))
 
 # B0's routed top finished again with the B1 partition's views and GDS; B0's
 # top is written out once more as the start of [frozen]
@@ -25,6 +26,7 @@ SPIKE_HUB_B1_START ?= $(SPIKE_HUB_B0_RESULTS)/6_final.odb
 
 final-spike_hub-b1: abstract-core_slice-b1
 	$(call finish_top,b1,$(SPIKE_HUB_B1_START),$(SPIKE_HUB_B1),$(B1_ABSTRACT),$(B1_FINAL),b0_routed)
+	$(call provenance,$(SPIKE_HUB_B1_FINAL),$(addprefix $(SPIKE_HUB_B1_FINAL)/spike_hub.,def v spef sdc gds))
 
 # the top's own cells and wires are B0's. Every section of the two final DEFs
 # is compared line by line with the spacing made even, and the netlists by
