@@ -24,7 +24,9 @@ SPIKE_HUB_B1_RESULTS = $(SPIKE_HUB_B1)/results/asap7/spike_hub/b1
 SPIKE_HUB_B1_FINAL = $(SPIKE_HUB_B1)/final
 SPIKE_HUB_B1_START ?= $(SPIKE_HUB_B0_RESULTS)/6_final.odb
 
-final-spike_hub-b1: abstract-core_slice-b1
+# the B1 partition's sign-off compares it with B1's synthesized netlist,
+# which the metal-only ECO does not read, so it is made with the layouts
+final-spike_hub-b1: abstract-core_slice-b1 $(B1_SYNTH)/core_slice.v
 	$(call finish_top,b1,$(SPIKE_HUB_B1_START),$(SPIKE_HUB_B1),$(B1_ABSTRACT),$(B1_FINAL),b0_routed)
 	$(call provenance,$(SPIKE_HUB_B1_FINAL),$(addprefix $(SPIKE_HUB_B1_FINAL)/spike_hub.,def v spef sdc gds))
 
