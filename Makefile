@@ -80,14 +80,18 @@ scan-core_slice-placed: global-place-core_slice
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FAILED = build/signoff/failed
 SIGNOFF_ARGS ?=
+# each sign-off run leaves a provenance record of its folder under the run
+# name that RUN=NAME gives, the name of the run's record in runs/
+signoff_provenance = $(call provenance,build/signoff/$(1),build/signoff/$(1),signoff $(1))
 signoff_step = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_ARGS) --out build/signoff/$(1) 2>&1 | tee build/signoff/$(1).log \
-	|| echo "sign-off $(1)" >> $(SIGNOFF_FAILED)
+	|| echo "sign-off $(1)" >> $(SIGNOFF_FAILED); $(call signoff_provenance,$(1)) || echo "provenance $(1)" >> $(SIGNOFF_FAILED)
 
 signoff:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory abstract-core_slice
-	set -o pipefail; $(SIGNOFF) run signoff/core_slice.toml $(SIGNOFF_ARGS) --out build/signoff/core_slice 2>&1 | tee build/signoff/core_slice.log
+	set -o pipefail; $(SIGNOFF) run signoff/core_slice.toml $(SIGNOFF_ARGS) --out build/signoff/core_slice 2>&1 | tee build/signoff/core_slice.log \
+		&& $(call signoff_provenance,core_slice)
 	$(MAKE) --no-print-directory final-spike_hub
 	set -o pipefail; $(call signoff_step,spike_hub)
 	$(MAKE) --no-print-directory -k signoff-own-checks || echo "own checks" >> $(SIGNOFF_FAILED)
