@@ -5,37 +5,26 @@ endif
 HANDOFF ?= build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 
-# base layouts as the flow copies them out, their runs and their sign-off runs
+# base layouts as the flow copies them out, and their sign-off runs' folders;
+# the run that made each file is read from the provenance record beside it
 HANDOFF_BASE_CORE_SLICE_FINAL ?= $(CORE_SLICE_FINAL)
-HANDOFF_BASE_CORE_SLICE_RUN ?= route-4
 HANDOFF_BASE_CORE_SLICE_SIGNOFF ?= build/signoff/core_slice
-HANDOFF_BASE_CORE_SLICE_SIGNOFF_RUN ?= signoff-7
 HANDOFF_BASE_SPIKE_HUB_FINAL ?= $(SPIKE_HUB_FINAL)
-HANDOFF_BASE_SPIKE_HUB_RUN ?= top-route-3
 HANDOFF_BASE_SPIKE_HUB_SIGNOFF ?= build/signoff/spike_hub
-HANDOFF_BASE_SPIKE_HUB_SIGNOFF_RUN ?= top-signoff-4
 
 # stepping B0: the partition after the ECO, and the base top with the B0
 # partition merged into its GDS
 HANDOFF_B0_CORE_SLICE_FINAL ?= $(B0_FINAL)
-HANDOFF_B0_CORE_SLICE_RUN ?= eco-b0-2
 HANDOFF_B0_CORE_SLICE_SIGNOFF ?= build/signoff/core_slice-b0
-HANDOFF_B0_CORE_SLICE_SIGNOFF_RUN ?= b0-signoff-1
 HANDOFF_B0_SPIKE_HUB_FINAL ?= $(SPIKE_HUB_B0_FINAL)
-HANDOFF_B0_SPIKE_HUB_RUN ?= eco-b0-2
 HANDOFF_B0_SPIKE_HUB_SIGNOFF ?= build/signoff/spike_hub-b0
-HANDOFF_B0_SPIKE_HUB_SIGNOFF_RUN ?= b0-top-signoff-1
 
 # stepping B1: the B0 partition changed by spares alone, and the base top
 # with the B1 partition merged into its GDS
 HANDOFF_B1_CORE_SLICE_FINAL ?= build/b1/final
-HANDOFF_B1_CORE_SLICE_RUN ?=
 HANDOFF_B1_CORE_SLICE_SIGNOFF ?= build/signoff/core_slice-b1
-HANDOFF_B1_CORE_SLICE_SIGNOFF_RUN ?=
 HANDOFF_B1_SPIKE_HUB_FINAL ?= build/b1/spike_hub/final
-HANDOFF_B1_SPIKE_HUB_RUN ?=
 HANDOFF_B1_SPIKE_HUB_SIGNOFF ?= build/signoff/spike_hub-b1
-HANDOFF_B1_SPIKE_HUB_SIGNOFF_RUN ?=
 
 # the files of each layout
 HANDOFF_BASE_CORE_SLICE_GDS ?= $(HANDOFF_BASE_CORE_SLICE_FINAL)/core_slice.gds
@@ -99,13 +88,21 @@ handoff_need = missing=0; for file in $(2); do \
 handoff_same_layout = grep -q $$(sha256sum $(2) | cut -c1-64) $(1)/report.json \
 	|| { echo "handoff $(3): FAIL, the sign-off run in $(1) did not read $(2)"; exit 1; }
 
-# origin of a copied file: its run, its date and the last commit before it
-handoff_origin = printf '%s\t%s, copy of %s written %s (last commit then %s)\n' $(1) "$(or $(3),run not named)" $(2) \
-	"$$(date -u -r $(2) '+%Y-%m-%d %H:%M')" "$$(git log -1 --format=%h --before=@$$(stat -c %Y $(2)))"
-handoff_commit = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- flow constraints),+uncommitted)
-handoff_made = printf '%s\tmake handoff at commit %s, %s\n' $(1) "$(handoff_commit)" "$(2)"
+# this run, and the runs of the layout and of its sign-off from their records
+handoff_runs = python3 flow/provenance.py now --run $(RUN) --step $@ > $(WORK)/run.txt \
+	&& python3 flow/provenance.py origin $($(INPUT)_DEF) > $(WORK)/layout_run.txt \
+	&& python3 flow/provenance.py origin $($(INPUT)_SIGNOFF)/report.json > $(WORK)/signoff_run.txt
 
-handoff_copy = cp $(2) $(OUT)/$(1) && $(call handoff_origin,$(1),$(2),$(3)) >> $(WORK)/origins
+# a copy is named after the run that made its source, as the source's
+# provenance record gives it, and must have the digest that the record holds;
+# a file the hand-off makes is named after this run
+handoff_copy = cp $(2) $(OUT)/$(1) && origin=$$(python3 flow/provenance.py origin $(2) $(OUT)/$(1)) \
+	&& printf '%s\t%s, copy of %s\n' $(1) "$$origin" $(2) >> $(WORK)/origins
+handoff_made = printf '%s\t%s, %s\n' $(1) "$$(cat $(WORK)/run.txt)" "$(2)"
+
+# static IR drop of the whole sign-off run
+handoff_ir = for file in VDD.log VSS.log VDD.voltage.csv VSS.voltage.csv; do \
+	$(call handoff_copy,ir/$$file,$($(INPUT)_SIGNOFF)/ir/$$file) || exit 1; done
 
 # sign-off verdict and its IR figures, for the manifest
 handoff_verdict = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); ir = report["checks"].get("ir", {}); \
@@ -123,9 +120,9 @@ handoff_judge = awk '/^handoff timing / { sub(":", ""); corner = $$5; \
 # manifest: sha256, size and origin of every file in the folder
 handoff_manifest = ( \
 	echo "hand-off of $(2), revision $(1)"; \
-	echo "written $$(date -u '+%Y-%m-%d %H:%M') UTC by make handoff at commit $(handoff_commit)"; \
-	echo "layout: run $(or $($(INPUT)_RUN),not named), from $($(INPUT)_DEF)"; \
-	echo "sign-off: run $(or $($(INPUT)_SIGNOFF_RUN),not named), $($(INPUT)_SIGNOFF), $$($(call handoff_verdict,$($(INPUT)_SIGNOFF)))"; \
+	echo "written by run $$(cat $(WORK)/run.txt)"; \
+	echo "layout: run $$(cat $(WORK)/layout_run.txt), from $($(INPUT)_DEF)"; \
+	echo "sign-off: run $$(cat $(WORK)/signoff_run.txt), $($(INPUT)_SIGNOFF), $$($(call handoff_verdict,$($(INPUT)_SIGNOFF)))"; \
 	echo "timing of the hand-off views:"; sed 's/^/  /' $(WORK)/timing.txt; echo; \
 	printf '%-64s  %10s  %-34s  %s\n' sha256 bytes file "made by"; \
 	cd $(OUT) && find . -type f ! -name MANIFEST.txt | sed 's|^\./||' | sort | while read -r file; do \
@@ -162,16 +159,18 @@ handoff-%-core_slice:
 	@$(call handoff_same_layout,$($(INPUT)_SIGNOFF),$($(INPUT)_DEF),$* core_slice)
 	rm -rf $(OUT) $(WORK)
 	mkdir -p $(OUT)/ir $(WORK)
+	$(handoff_runs)
 
 	LEF_FILES="$(CORE_SLICE_LEFS)" DEF_FILE=$($(INPUT)_DEF) ODB_FILE=$(WORK)/core_slice.odb \
 		$(PNR) flow/handoff_database.tcl > $(WORK)/database.log 2>&1 \
 		|| { tail -20 $(WORK)/database.log; echo "handoff $* core_slice: FAIL, see $(WORK)/database.log"; exit 1; }
 
-	# layout, netlist and parasitics
-	$(call handoff_copy,core_slice.gds,$($(INPUT)_GDS),$($(INPUT)_RUN))
-	$(call handoff_copy,core_slice.v,$($(INPUT)_NETLIST),$($(INPUT)_RUN))
+	# layout, netlist and parasitics, and the static IR drop of the whole sign-off run
+	$(call handoff_copy,core_slice.gds,$($(INPUT)_GDS))
+	$(call handoff_copy,core_slice.v,$($(INPUT)_NETLIST))
 	for corner in $(HANDOFF_CORNERS); do spef=$(handoff_spef); \
-		$(call handoff_copy,core_slice_$$corner.spef,$$spef,$($(INPUT)_RUN)) || exit 1; done
+		$(call handoff_copy,core_slice_$$corner.spef,$$spef) || exit 1; done
+	$(handoff_ir)
 
 	# abstract and pin order, which must be those the top was laid out with
 	ODB_FILE=$(WORK)/core_slice.odb LEF_FILE=$(OUT)/core_slice.lef PINS_FILE=$(OUT)/core_slice_pins.txt \
@@ -215,10 +214,6 @@ handoff-%-core_slice:
 			$(call handoff_made,$$file,flow/handoff_timing.tcl under $(HANDOFF_SDC_DIR)/core_slice_$$mode.sdc) >> $(WORK)/origins; done; \
 	done; done
 
-	# static IR drop of the whole sign-off run
-	for file in VDD.log VSS.log VDD.voltage.csv VSS.voltage.csv; do \
-		$(call handoff_copy,ir/$$file,$($(INPUT)_SIGNOFF)/ir/$$file,$($(INPUT)_SIGNOFF_RUN)) || exit 1; done
-
 	status=0; $(call handoff_judge,$(WORK)/sessions.txt) > $(WORK)/timing.txt || status=1; \
 	$(call handoff_manifest,$*,core_slice) || exit 1; \
 	cat $(WORK)/timing.txt; echo "handoff $* core_slice: $$([ $$status = 0 ] && echo PASS || echo FAIL, timing missed), $(OUT)"; \
@@ -234,16 +229,19 @@ handoff-%-spike_hub: handoff-%-core_slice
 	@$(call handoff_same_layout,$($(INPUT)_SIGNOFF),$($(INPUT)_DEF),$* spike_hub)
 	rm -rf $(OUT) $(WORK)
 	mkdir -p $(OUT)/ir $(WORK)
+	$(handoff_runs)
 
 	LEF_FILES="$(HANDOFF_HUB_CELL_LEFS) $(PARTITION)/core_slice.lef" DEF_FILE=$($(INPUT)_DEF) ODB_FILE=$(WORK)/spike_hub.odb \
 		$(PNR) flow/handoff_database.tcl > $(WORK)/database.log 2>&1 \
 		|| { tail -20 $(WORK)/database.log; echo "handoff $* spike_hub: FAIL, see $(WORK)/database.log"; exit 1; }
 
-	# layout with the partitions merged, netlist and parasitics
-	$(call handoff_copy,spike_hub.gds,$($(INPUT)_GDS),$($(INPUT)_RUN))
-	$(call handoff_copy,spike_hub.v,$($(INPUT)_NETLIST),$($(INPUT)_RUN))
+	# layout with the partitions merged, netlist and parasitics, and the static
+	# IR drop of the whole sign-off run
+	$(call handoff_copy,spike_hub.gds,$($(INPUT)_GDS))
+	$(call handoff_copy,spike_hub.v,$($(INPUT)_NETLIST))
 	for corner in $(HANDOFF_CORNERS); do spef=$(handoff_spef); \
-		$(call handoff_copy,spike_hub_$$corner.spef,$$spef,$($(INPUT)_RUN)) || exit 1; done
+		$(call handoff_copy,spike_hub_$$corner.spef,$$spef) || exit 1; done
+	$(handoff_ir)
 
 	# timing and port budgets through the partition's views
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do spef=$(handoff_spef); \
@@ -261,11 +259,33 @@ handoff-%-spike_hub: handoff-%-core_slice
 			$(call handoff_made,$$file,flow/handoff_timing.tcl under $(HANDOFF_SDC_DIR)/spike_hub_$$mode.sdc) >> $(WORK)/origins; done; \
 	done; done
 
-	# static IR drop of the whole sign-off run
-	for file in VDD.log VSS.log VDD.voltage.csv VSS.voltage.csv; do \
-		$(call handoff_copy,ir/$$file,$($(INPUT)_SIGNOFF)/ir/$$file,$($(INPUT)_SIGNOFF_RUN)) || exit 1; done
-
 	status=0; $(call handoff_judge,$(WORK)/sessions.txt) > $(WORK)/timing.txt || status=1; \
 	$(call handoff_manifest,$*,spike_hub) || exit 1; \
 	cat $(WORK)/timing.txt; echo "handoff $* spike_hub: $$([ $$status = 0 ] && echo PASS || echo FAIL, timing missed), $(OUT)"; \
 	exit $$status
+
+# the provenance check seen failing on a copy of a file changed after its
+# record was written, and on a file without a record
+HANDOFF_FAULT = $(HANDOFF_WORK)/fault
+
+.PHONY: handoff-fault
+
+handoff-fault: OUT = $(HANDOFF_FAULT)/out
+handoff-fault: WORK = $(HANDOFF_FAULT)
+handoff-fault:
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)/final $(OUT)
+	echo "layout" > $(HANDOFF_FAULT)/final/core_slice.gds
+	$(call provenance,$(HANDOFF_FAULT)/final,$(HANDOFF_FAULT)/final/core_slice.gds)
+	$(call handoff_copy,core_slice.gds,$(HANDOFF_FAULT)/final/core_slice.gds)
+	grep -F "$(RUN) (handoff-fault, commit " $(WORK)/origins
+
+	echo "changed" >> $(HANDOFF_FAULT)/final/core_slice.gds
+	if { $(call handoff_copy,core_slice.gds,$(HANDOFF_FAULT)/final/core_slice.gds); } 2> $(WORK)/changed.txt; then \
+		echo "handoff-fault: the provenance check passed a file changed after its record"; exit 1; fi
+	grep 'it changed after the record was written' $(WORK)/changed.txt
+
+	rm $(HANDOFF_FAULT)/final/handoff-fault.provenance.json
+	if { $(call handoff_copy,core_slice.gds,$(HANDOFF_FAULT)/final/core_slice.gds); } 2> $(WORK)/unrecorded.txt; then \
+		echo "handoff-fault: the provenance check passed a file without a record"; exit 1; fi
+	grep 'no provenance record names' $(WORK)/unrecorded.txt
