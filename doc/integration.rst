@@ -585,7 +585,8 @@ written from the final layouts that the flow copies out (the DEF, netlist,
 parasitics and GDS of each level), and the IR reports are those of the level's
 whole sign-off run. The folder names of each input are make variables
 (``HANDOFF_BASE_CORE_SLICE_FINAL``, ``HANDOFF_B0_SPIKE_HUB_SIGNOFF`` and so
-on), as are the run names that the manifest records.
+on). The run that made each file is not named by a variable but read from
+the file's provenance record (section Provenance records).
 
 .. list-table::
    :header-rows: 1
@@ -629,8 +630,9 @@ on), as are the run names that the manifest records.
        and node voltages
    * - ``MANIFEST.txt``
      - both
-     - sha256 and size of every file, the run or commit that made it, the
-       sign-off verdict and the timing summary
+     - sha256 and size of every file and the run that made it, the runs of
+       the layout and of its sign-off, the sign-off verdict and the timing
+       summary
 
 Each timing view is written in a session of its own, from the partition's
 view constraints, which have no ``set_driving_cell`` lines: a driving cell
@@ -644,6 +646,8 @@ named (for example ``HANDOFF_B0_CORE_SLICE_FAST_SPEF``).
 A level fails, with ``FAIL`` and the reason on its last line, when:
 
 - an input is missing or empty, each missing file being named,
+- a copied file, the DEF or the sign-off report has no provenance record, or
+  differs from the digest that its record holds,
 - the sign-off run whose IR reports are taken did not read the same DEF (its
   report lists the digest of every input),
 - the partition's pin order or abstract differs from the views that the top
@@ -662,7 +666,78 @@ Each check was seen to fail on a bad input: the placed views as the top's
 views (pin order), a copy of the abstract with one ``VDD`` rectangle widened
 (abstract), the partition's sign-off run given to the top (layout), the
 functional period set to 500 ps (setup -419.2 ps at SS), and the B0 inputs
-before the ECO (missing files).
+before the ECO (missing files). ``make handoff-fault`` shows the provenance
+check failing on a file changed after its record was written and on a file
+without a record.
+
+Provenance records
+~~~~~~~~~~~~~~~~~~
+
+Every step that makes a file of the hand-off leaves a provenance record
+beside its outputs when it runs, and the manifest names, for each file, the
+run in that record. The run's name is given once to the whole run, as
+``make signoff RUN=NAME`` and ``make handoff RUN=NAME``, and is the name of
+the run's record in ``runs/``, so that the manifest and the run record name
+the same run. Without ``RUN``, the name is the short commit and the UTC time
+(``<commit>-<yyyymmdd>-<hhmm>``). The makes that a run starts take the same
+name.
+
+A record is the file ``<step>.provenance.json`` in the folder of the
+outputs, where ``<step>`` is the make target or the sign-off run
+(``signoff-spike_hub-b0``). It holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - contents
+   * - ``run``
+     - the run's name
+   * - ``step``
+     - the make target, or ``signoff <configuration>``
+   * - ``commit``
+     - the commit the run was made from
+   * - ``uncommitted``
+     - true when the checkout had changes that were not committed
+   * - ``date``
+     - the time the record was written, UTC
+   * - ``files``
+     - the sha256 of each output, by its path below the record's folder
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - record's folder
+     - outputs
+   * - ``final-core_slice``, ``final-spike_hub``
+     - ``build/<level>/final``
+     - DEF, netlist, parasitics, constraints, GDS and picture
+   * - ``abstract-core_slice``, ``abstract-core_slice-b0``
+     - ``build/core_slice/abstract``, ``build/b0/abstract``
+     - every file of the folder
+   * - ``build/b0/final/core_slice.def``
+     - ``build/b0/final``
+     - the B0 partition's DEF, netlist, parasitics, constraints and GDS
+   * - ``build/b0/final/core_slice_slow.spef``
+     - ``build/b0/final``
+     - the B0 partition's parasitics of each corner
+   * - ``final-spike_hub-b0``
+     - ``build/b0/spike_hub/final``
+     - the B0 top's DEF, netlist, parasitics, constraints and GDS
+   * - each sign-off run of ``make signoff``
+     - ``build/signoff/<configuration>``
+     - every file of the folder, passed or failed
+
+A make target records its outputs with
+``$(call provenance,FOLDER,FILES)`` as the last line of its recipe, a folder
+among ``FILES`` standing for every file below it. The hand-off copies each
+file and then looks for the newest record that names it, in the file's
+folder or the nearest folder above it, and the copy must have the digest
+that the record holds. A file that the hand-off makes itself (abstract, pin
+order, timing views, constraints and reports) is named after the hand-off's
+own run. The layouts built before these records existed have none, so
+``make handoff`` fails on them until they are built again.
 
 The base revision
 ~~~~~~~~~~~~~~~~~

@@ -14,7 +14,9 @@ of one commit builds. Each sign-off configuration is run whole once with
 ``--record``, which writes its figures to ``runs/signoff.csv``, and once with
 ``--release``, which compares its figures with that record and allows
 nothing open. ``make handoff`` then writes the hand-off views (Integration,
-section Hand-off views). Every figure below names the run that gave it, and
+section Hand-off views). Both runs and the hand-off are given the name of
+the release's run record (``RUN=NAME``), which the hand-off manifests name
+for every file. Every figure below names the run that gave it, and
 each run is listed in the run table with the record that describes it.
 
 .. list-table::
@@ -85,7 +87,13 @@ What has landed
   class and holds the sum to the router's total. ``make cell-accounting``
   runs it first.
 - ``handoff-b1`` targets for B1's partition and top layouts and its two
-  sign-off runs, with the run names left unset.
+  sign-off runs.
+- Provenance records. The layout steps of the base and of B0 and every
+  sign-off run of ``make signoff`` leave beside their outputs the run's
+  name (``RUN=NAME``), the commit and the sha256 of each file, and the
+  hand-off manifests name each file's run from them. ``make handoff-fault``
+  shows the hand-off failing on a file changed after its record was
+  written. No layout has been built with records yet.
 
 CI has not been run on the release 1.3 commits.
 
@@ -129,8 +137,8 @@ Open
   runs and ``make handoff`` for three revisions.
 - The wire-length split of release 1.3, which ``make wire-accounting`` gives
   on the new build.
-- Hand-off manifests that take their run names from the runs' records
-  (section Open points of release 1.2).
+- Hand-off manifests written from layouts and sign-off runs that carry
+  provenance records, and records from B1's layout steps.
 
 Release 1.2
 -----------

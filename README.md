@@ -81,11 +81,13 @@ views.
 - The wire-length split of release 1.3. Run record
   [top-wire-1](runs/top-wire-1.rst) puts release 1.2's growth of
   122,274 um in the row queues' wiring over the partitions.
-- The hand-off manifests still name the runs of release 1.0 (`route-4`,
-  `top-route-3`, `signoff-7` and so on), the defaults of
-  `flow/handoff.mk`'s run-name variables, though the files are those of
-  `release-4`, whose digests the manifests list. The `handoff-b1` targets
-  exist with their run names unset.
+- The hand-off manifests of release 1.2 name the runs of release 1.0
+  (`route-4`, `top-route-3`, `signoff-7` and so on), which the hand-off
+  then took as defaults, though the files are those of `release-4`. The
+  hand-off now names each file's run from the provenance record that its
+  step leaves beside it (`make signoff RUN=NAME`). The present layouts were
+  built before these records, so `make handoff` fails on them until they
+  are built again, and B1's layout steps write no record yet.
 - CI has not been run on the release 1.3 commits.
 - Known weaknesses of release 1.2 that no sign-off check fails: 2,094 hold
   buffers at the top against an aim of 1,400, 19.3 ps of the top's setup
@@ -116,7 +118,7 @@ placed partition and the synthesized top equal to the RTL. It took 12.4 minutes 
 | `make bench` | benches, coverage and mutants of both levels |
 | `make early` | constraints of both levels on the placed partition and the synthesized top |
 | `make signoff` | every level from RTL to GDS, both whole sign-off runs and the own checks, then B0 by ECO and the same for it, with `SIGNOFF_ARGS=--record` or `--release` for a release |
-| `make handoff` | hand-off views of the base and B0 in `build/handoff` |
+| `make handoff` | hand-off views of the base and B0 in `build/handoff`, each file named after the run in its provenance record, which `make signoff RUN=NAME` names |
 | `make cell-accounting` | the top's cells by origin at each stage, sign-off's power by the same classes, and the wire split of `make wire-accounting` |
 | `make b1-sources` | B1's patched RTL |
 | `make model` | the protocol models (outside CI) |
