@@ -713,8 +713,10 @@ outputs, where ``<step>`` is the make target or the sign-off run
    * - ``final-core_slice``, ``final-spike_hub``
      - ``build/<level>/final``
      - DEF, netlist, parasitics, constraints, GDS and picture
-   * - ``abstract-core_slice``, ``abstract-core_slice-b0``
-     - ``build/core_slice/abstract``, ``build/b0/abstract``
+   * - ``abstract-core_slice``, ``abstract-core_slice-b0``,
+       ``abstract-core_slice-b1``
+     - ``build/core_slice/abstract``, ``build/b0/abstract``,
+       ``build/b1/abstract``
      - every file of the folder
    * - ``build/b0/final/core_slice.def``
      - ``build/b0/final``
@@ -722,12 +724,13 @@ outputs, where ``<step>`` is the make target or the sign-off run
    * - ``build/b0/final/core_slice_slow.spef``
      - ``build/b0/final``
      - the B0 partition's parasitics of each corner
-   * - ``final-spike_hub-b0``
-     - ``build/b0/spike_hub/final``
-     - the B0 top's DEF, netlist, parasitics, constraints and GDS
+   * - ``final-spike_hub-b0``, ``final-spike_hub-b1``
+     - ``build/b0/spike_hub/final``, ``build/b1/spike_hub/final``
+     - the stepping top's DEF, netlist, parasitics, constraints and GDS
    * - each sign-off run of ``make signoff``
      - ``build/signoff/<configuration>``
-     - every file of the folder, passed or failed
+     - every file of the folder, passed or failed (the base partition's
+       only when it passes, since ``make signoff`` stops on its failure)
 
 A make target records its outputs with
 ``$(call provenance,FOLDER,FILES)`` as the last line of its recipe, a folder
@@ -737,7 +740,8 @@ folder or the nearest folder above it, and the copy must have the digest
 that the record holds. A file that the hand-off makes itself (abstract, pin
 order, timing views, constraints and reports) is named after the hand-off's
 own run. The layouts built before these records existed have none, so
-``make handoff`` fails on them until they are built again.
+``make handoff`` fails on them until they are built again. B1's partition
+ECO leaves no record yet, so ``make handoff-b1`` fails until it does.
 
 The base revision
 ~~~~~~~~~~~~~~~~~

@@ -88,8 +88,8 @@ What has landed
   runs it first.
 - ``handoff-b1`` targets for B1's partition and top layouts and its two
   sign-off runs.
-- Provenance records. The layout steps of the base and of B0 and every
-  sign-off run of ``make signoff`` leave beside their outputs the run's
+- Provenance records. The layout steps of the base, of B0 and of B1's
+  abstract and top, and every sign-off run of ``make signoff`` leave beside their outputs the run's
   name (``RUN=NAME``), the commit and the sha256 of each file, and the
   hand-off manifests name each file's run from them. ``make handoff-fault``
   shows the hand-off failing on a file changed after its record was
@@ -138,7 +138,7 @@ Open
 - The wire-length split of release 1.3, which ``make wire-accounting`` gives
   on the new build.
 - Hand-off manifests written from layouts and sign-off runs that carry
-  provenance records, and records from B1's layout steps.
+  provenance records, and records from B1's partition ECO.
 
 Release 1.2
 -----------

@@ -87,7 +87,7 @@ views.
   hand-off now names each file's run from the provenance record that its
   step leaves beside it (`make signoff RUN=NAME`). The present layouts were
   built before these records, so `make handoff` fails on them until they
-  are built again, and B1's layout steps write no record yet.
+  are built again, and B1's partition ECO writes no record yet.
 - CI has not been run on the release 1.3 commits.
 - Known weaknesses of release 1.2 that no sign-off check fails: 2,094 hold
   buffers at the top against an aim of 1,400, 19.3 ps of the top's setup
