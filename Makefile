@@ -131,7 +131,7 @@ check-core_slice-spare-fault: global-place-core_slice
 	if DEF_FILE=$(CORE_SLICE_BUILD)/spare_fault.def LEF_FILES="$(CORE_SLICE_LEFS)" CONFIG_FILE=$(CORE_SLICE_CONFIG) \
 		$(OPENROAD) -no_splash -exit flow/check_floorplan.tcl > $(CORE_SLICE_BUILD)/spare_fault.txt 2>&1; then \
 		echo "the floorplan check passed a spare flop with open inputs"; exit 1; fi
-	grep '^FAIL: 12 spare flops off the chains with tied inputs spare_tag_west_flop_0/' $(CORE_SLICE_BUILD)/spare_fault.txt
+	grep '^FAIL: 12 spare flops off the chains with tied scan inputs, [0-9]* taken by a change spare_tag_west_flop_0/S' $(CORE_SLICE_BUILD)/spare_fault.txt
 
 # the same checks on stepping B0, with its layouts, netlists and sources, each
 # into a folder of its own so that the base results stay

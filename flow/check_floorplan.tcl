@@ -209,18 +209,24 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $plain]}] "every flop is a scan flop [lrange $plain 0 5]"
 
-# spare flops stay off the chains, every input but the clock tied low
+# spare flops stay off the chains with their scan pins tied low; D is tied
+# too until a stepping takes the flop
 set loose {}
+set taken 0
 foreach inst $spare_flops {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+    set tied [expr {$net ne "NULL" && [string match spare_*_low [$net getName]]}]
+    if {[[$iterm getMTerm] getName] eq "D" && !$tied && $net ne "NULL"} {
+      incr taken
+    } elseif {!$tied} {
       lappend loose [$inst getName]/[[$iterm getMTerm] getName]
     }
   }
 }
-verdict [expr {![llength $loose]}] "[llength $spare_flops] spare flops off the chains with tied inputs [lrange $loose 0 5]"
+verdict [expr {![llength $loose]}] \
+  "[llength $spare_flops] spare flops off the chains with tied scan inputs, $taken taken by a change [lrange $loose 0 5]"
 
 # buffers and inverters: one input, one output and no state
 proc repeater_output {inst} {

@@ -88,6 +88,17 @@ proc wire_output {block inst name} {
   return $net
 }
 
+# the net behind a port's input buffer: logic never meets a port directly
+proc port_buffered {port} {
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  error "eco b1: port [$port getName] has no input buffer"
+}
+
 # the packet's cluster against cluster_id, one cycle ahead on the probe
 # registers' inputs: an XNOR2 of each bit, then the AND of the four, taken
 # into the spare flop of each tag group, so that the registered flag starts
@@ -101,7 +112,7 @@ foreach bit {0 1 2 3} group {tag_west tag_west tag_east tag_east} k {0 1 0 1} {
   }
   set gate [spare $block $group xnor2x1 $k]
   wire_input $gate A $next
-  wire_input $gate B [$port getNet]
+  wire_input $gate B [port_buffered $port]
   dict set equal $bit [wire_output $block $gate equal_$bit]
 }
 set unequal {}
