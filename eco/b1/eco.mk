@@ -42,10 +42,12 @@ $(B1_FINAL)/core_slice.def: $(B1_RESULTS)/6_1_fill.odb
 	$(B1_FLOW) do-6_report do-gds
 	mkdir -p $(B1_FINAL)
 	for kind in def v spef sdc gds; do cp $(B1_RESULTS)/6_final.$$kind $(B1_FINAL)/core_slice.$$kind || exit 1; done
+	$(call provenance,$(B1_FINAL),$(addprefix $(B1_FINAL)/core_slice.,def v spef sdc gds))
 
 $(B1_FINAL)/core_slice_slow.spef $(B1_FINAL)/core_slice_fast.spef: $(B1_FINAL)/core_slice.def
 	$(foreach corner,slow fast,ODB_FILE=$(B1_RESULTS)/6_final.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		SPEF_FILE=$(B1_FINAL)/core_slice_$(corner).spef $(PNR) flow/write_spef.tcl > $(B1_ECO)/spef_$(corner).txt 2>&1 &&) true
+	$(call provenance,$(B1_FINAL),$(B1_FINAL)/core_slice_slow.spef $(B1_FINAL)/core_slice_fast.spef)
 
 # the tag compare in B0 and B1, and the whole partition in B1, a session a
 # corner: setup at the slow corner and hold at the fast one
