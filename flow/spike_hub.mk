@@ -41,7 +41,7 @@ synth-spike_hub: $(SPIKE_HUB_RESULTS)/1_synth.odb
 $(SPIKE_HUB_STAMPS)/2_1_floorplan: $(SPIKE_HUB_CONFIG) flow/spike_hub/plan.tcl flow/spike_hub/outline.tcl \
 	flow/spike_hub/pins.tcl flow/core_slice/scan_swap.tcl $(CORE_SLICE_VIEW_FILES) $(CORE_SLICE_BUDGET_VIEW_FILES)
 $(SPIKE_HUB_STAMPS)/2_2_floorplan_macro: flow/spike_hub/partitions.tcl
-$(SPIKE_HUB_STAMPS)/2_3_floorplan_tapcell: flow/spike_hub/keepout.tcl
+$(SPIKE_HUB_STAMPS)/2_3_floorplan_tapcell: flow/spike_hub/keepout.tcl flow/spike_hub/spares.tcl flow/spare_cells.tcl
 $(SPIKE_HUB_STAMPS)/2_4_floorplan_pdn: flow/spike_hub/pdn.tcl
 $(SPIKE_HUB_STAMPS)/3_1_place_gp_skip_io: flow/spike_hub/router.tcl flow/spike_hub/boundary.tcl flow/spike_hub/channel_sites.tcl \
 	flow/spike_hub/pin_buffers.tcl flow/spike_hub/broadcast_plan.tcl flow/spike_hub/reset_tree.tcl flow/spike_hub/queue_regions.tcl \

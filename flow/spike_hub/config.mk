@@ -41,6 +41,13 @@ export MACRO_ROWS_HALO_X = 0.432
 export MACRO_ROWS_HALO_Y = 0.54
 export PRE_TAPCELL_TCL = $(HUB_DIR)/keepout.tcl
 
+# spare groups, fixed after the tap cells; along a channel no two are further
+# apart than the pitch (um), which keeps a change on a path within its reach
+# of a group (Specification, section Spare cells)
+export POST_TAPCELL_TCL = $(HUB_DIR)/spares.tcl
+export SPARE_CELLS_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
+export HUB_SPARE_PITCH = 30
+
 # power grid and layers
 export PDN_TCL = $(HUB_DIR)/pdn.tcl
 export HUB_FEED_PAIRS = 5
