@@ -14,6 +14,7 @@ include eco/b1/sources.mk
 include eco/b1/eco.mk
 include eco/b1/finish.mk
 include flow/handoff.mk
+include flow/spares.mk
 
 # the model checker comes from a Debian package
 $(MODEL_RUNS): | model-checker

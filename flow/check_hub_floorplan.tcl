@@ -476,6 +476,42 @@ foreach inst $spare_flops {
 }
 verdict [expr {![llength $loose]}] "[llength $spare_flops] spare flops off the chains with tied inputs [lrange $loose 0 5]"
 
+# spare cells fixed on the rows, clear of the partitions' halos
+lassign [setting MACRO_PLACE_HALO] halo_x halo_y
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set spare_cells 0
+set misplaced {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  incr spare_cells
+  set box [$inst getBBox]
+  set ok [expr {[$inst getPlacementStatus] in {FIRM LOCKED} && [dict exists $row_spans [$box yMin]]}]
+  if {$ok} {
+    set ok 0
+    foreach span [dict get $row_spans [$box yMin]] {
+      if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+        set ok 1
+      }
+    }
+  }
+  foreach partition $partitions {
+    set other [$partition getBBox]
+    if {[$box xMax] > [$other xMin] - $halo_x * $dbu && [$box xMin] < [$other xMax] + $halo_x * $dbu
+        && [$box yMax] > [$other yMin] - $halo_y * $dbu && [$box yMin] < [$other yMax] + $halo_y * $dbu} {
+      set ok 0
+    }
+  }
+  if {!$ok} {
+    lappend misplaced [$inst getName]
+  }
+}
+verdict [expr {$spare_cells > 0 && ![llength $misplaced]}] \
+  "$spare_cells spare cells fixed on rows, clear of the partitions' halos [lrange $misplaced 0 3]"
+
 # a chain from a net through scan flops to a port; marks its flops as taken
 proc walk_chain {net port} {
   upvar #0 scan_flops scan_flops
