@@ -46,7 +46,7 @@ export PRE_TAPCELL_TCL = $(HUB_DIR)/keepout.tcl
 # of a group (Specification, section Spare cells)
 export POST_TAPCELL_TCL = $(HUB_DIR)/spares.tcl
 export SPARE_CELLS_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
-export HUB_SPARE_PITCH = 30
+export HUB_SPARE_PITCH = 28
 
 # power grid and layers
 export PDN_TCL = $(HUB_DIR)/pdn.tcl
