@@ -18,6 +18,8 @@ $(B1_SOURCES)/stamp: $(B0_SOURCES)/stamp $(B1_PATCHES) $(wildcard eco/b1/*.svh e
 	mkdir -p $(B1_SOURCES)
 	cp -r $(B0_SOURCES)/rtl $(B0_SOURCES)/sim $(B0_SOURCES)/tb $(B0_SOURCES)/tests $(B1_SOURCES)/
 	for patch in $(B1_PATCHES); do patch -d $(B1_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	mkdir -p $(B1_SOURCES)/tb/b1
+	cp $(wildcard eco/b1/*.svh) $(B1_SOURCES)/tb/b1/
 	touch $@
 
 b1-sources: $(B1_SOURCES)/stamp
