@@ -13,6 +13,7 @@ include eco/bench.mk
 include eco/b1/sources.mk
 include eco/b1/eco.mk
 include eco/b1/finish.mk
+include eco/b1/bench.mk
 include flow/handoff.mk
 include flow/spares.mk
 
