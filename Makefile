@@ -188,10 +188,10 @@ threshold-final-b0:
 		LEF_FILES="$(filter-out %/core_slice.lef,$(SPIKE_HUB_LEFS)) $(B0_ABSTRACT)/core_slice.lef" \
 		$(OPENROAD) -no_splash -exit flow/check_threshold.tcl 2>&1 | tee $(B0_CHECKS)/threshold_spike_hub.txt
 
-# make starts the goals in this order as jobs come free: the two bench steps,
-# which take longest, then the short ones, then those that wait for the
+# make starts the goals in this order as jobs come free: the three bench
+# steps, which take longest, then the short ones, then those that wait for the
 # shared work below, early first as the longest of them
-CI_STEPS = bench-b0 bench equiv-spike_hub mesh-pair xprop xprop-core_slice-fault lock \
+CI_STEPS = bench-b0 bench-b1 bench equiv-spike_hub mesh-pair xprop xprop-core_slice-fault lock bench-b1-fault \
 	early equiv-core_slice equiv-core_slice-fault scan-core_slice-placed check-core_slice-placed \
 	threshold-core_slice-placed threshold-core_slice-fault check-core_slice-spare-fault
 
@@ -214,9 +214,16 @@ CI_SHARED = global-place-core_slice $(CORE_SLICE_EQUIV)/in/reference.v
 CI_PLACED_STEPS = early equiv-core_slice equiv-core_slice-fault scan-core_slice-placed check-core_slice-placed \
 	threshold-core_slice-placed threshold-core_slice-fault
 
-.PHONY: ci-shared $(addprefix ci-,$(CI_STEPS))
+# the patched sources of B0 and B1 are read by every stepping bench step, and
+# B1's copy starts from B0's, so they are made once ahead of those steps and
+# taken as made, like the shared work
+CI_SOURCES = $(B0_SOURCES)/stamp $(B1_SOURCES)/stamp
+CI_SOURCE_STEPS = bench-b0 bench-b1 bench-b1-fault
+
+.PHONY: ci-shared ci-sources $(addprefix ci-,$(CI_STEPS))
 
 $(addprefix ci-,$(CI_PLACED_STEPS)): ci-shared
+$(addprefix ci-,$(CI_SOURCE_STEPS)): ci-sources
 
 # $(call ci_step,NAME,TARGETS,OPTIONS) makes TARGETS with their output in
 # NAME.log and leaves the exit and the times in NAME.status. Within a step
@@ -236,8 +243,12 @@ ci-shared:
 	+@$(call ci_step,shared,$(CI_SHARED))
 	@$(call ci_report,shared)
 
+ci-sources:
+	+@$(call ci_step,sources,$(CI_SOURCES))
+	@$(call ci_report,sources)
+
 $(addprefix ci-,$(CI_STEPS)): ci-%:
-	+@$(call ci_step,$*,$*,$(addprefix -o ,$(CI_SHARED)))
+	+@$(call ci_step,$*,$*,$(addprefix -o ,$(CI_SHARED) $(CI_SOURCES)))
 	@$(call ci_report,$*)
 
 # every step must pass; the last line counts them for the CI log
