@@ -698,6 +698,16 @@ partitions aside). Each run that decided something has a record of its own.
      - 0
      - 8,182, 1,435
      - ``spares-1``
+   * - ``top-spares-1``
+     - the top's floorplan and global placement with fifteen spare groups;
+       floorplan check and scan shift pass
+     -
+     -
+     -
+     -
+     -
+     - (cells 4,637, global placement)
+     - ``top-spares-1``
    * - ``top-wire-1``
      - the top's routed wire length by net class, releases 1.1 and 1.2
        rebuilt in clean clones; the row queues' wiring grew by 160,070 um
