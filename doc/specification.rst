@@ -450,6 +450,264 @@ to the one before is shifted out. A pattern therefore takes 726 shift cycles
 and one capture cycle. N patterns take (N + 1) x 726 + N cycles, 7.27 us a
 pattern at the 10 ns shift period.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a later stepping can be
+made by a change of the metal layers alone. A group is one run of 20 cells
+on one row, 9.072 um long and 2.45 um2: a tie cell, 18 gates and a scan
+flop. The groups are placed and fixed after the tap cells, before global
+placement, so the placement, the clock tree and the repairs work around
+them. Every input of a group, the flop's D, SI and SE included, is tied low
+by the group's own TIELOx1 through the net ``spare_<group>_low``, and every
+output is left open, so an unused spare never switches and loads no net.
+The flop's clock pin is on the tree. Cells are named
+``spare_<group>_<type>_<k>``, and all but the flop are kept from the repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - in a group
+     - use in a change
+   * - TIELOx1
+     - 1
+     - holds the group's inputs low, and gives a changed input a constant 0
+   * - INVx2, INVx4
+     - 2, 1
+     - polarity, and an inverted copy of a net
+   * - BUFx2, BUFx4, BUFx6f
+     - 1 each
+     - drive for a net that a change lengthens
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - any function of two inputs
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 2, 1, 1, 1
+     - a term added to or taken from an AND-OR or OR-AND in one stage
+   * - XOR2x1, XNOR2x1
+     - 1, 2
+     - comparison and parity (tag compare, hash, flit parity)
+   * - SDFHx1
+     - 1
+     - a register stage or a state bit, on ``spike_clk``
+
+The mix is sized for a change of about twenty gates, which one group can
+build alone: a compare of two or three bits and its reduction, a qualifying
+term in an AND-OR, a state bit with its next-state logic, and buffers for
+the nets that the change lengthens. A larger change takes cells from the
+next group as well.
+
+A spare counts as used once an input has left its tie net or an output
+drives a load. ``make spare-inventory`` lists the groups of every revision
+at both levels, their places and their used cells
+(``build/spares/inventory.rst``). It fails when a group lacks a cell of the
+mix, when a stepping's spare has moved or changed type against the base, or
+when a layout of an expected revision is absent.
+
+Reach and pitch
+^^^^^^^^^^^^^^^
+
+A change on a critical path adds at least one gate, and the path must run
+from its old place to the group and back. The partition's worst path in B0
+is the tag compare, with +79.1 ps of setup slack at SS (run
+``b0-signoff-4``). The wire that this slack still pays for sets the reach of
+a group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - setup slack of the tag compare in B0, SS
+     - +79.1 ps
+   * - one spare gate in the path (LVT NAND2x1 or XNOR2x1 at SS, 40 ps
+       input slew, 4 fF load)
+     - 40 ps
+   * - kept in hand
+     - 10 ps
+   * - left for wire
+     - 29 ps
+   * - delay of an M2 and M3 net driven by a BUFx4, SS
+     - 0.6 ps/um
+   * - wire that fits, to the group and back
+     - 48 um
+   * - reach of a group
+     - 24 um
+
+The platform's RC gives M2 46.2 ohm/um and 0.185 fF/um and M3 36.3 ohm/um
+and 0.154 fF/um, on average 41.3 ohm/um and 0.169 fF/um. The delay of a
+BUFx4 (RVT, SS) grows by about 2.0 ps per fF at light load, so the wire's
+capacitance costs 0.34 ps/um. The wire's own resistance adds 0.10 ps/um at
+30 um (half its RC per um of length) and 0.04 ps/um into a pin of 0.9 fF,
+and the slower edge at the far end adds about 0.17 ps/um to the next gate.
+That is about 0.6 ps/um up to 30 um of wire (0.45 ps/um with the LVT
+BUFx4).
+
+In the partition the groups stand on a square grid. Along the wires, a cell
+lies at most one pitch from the middle of the nearest group (half a pitch
+in each direction), and the cell of the type that it needs may stand up to
+4.5 um further along the run, so the pitch must not exceed about 20 um
+(``SLICE_SPARE_PITCH``). The grid divides the core into whole steps no
+shorter than the pitch (21.3 um by 21.4 um) and drops every point within
+3 um of an SRAM. In the routed partition every standard cell lies within
+19.5 um of a group and 98.6% of them within 24 um of its far end (run
+``spares-2``).
+
+The top's groups stand in lines along its channels, each across the 10.85 um
+of a channel's rows, so a point is at most half a pitch along the channel
+and 10 um across from every cell of the nearest group. Half the pitch and
+10 um must not exceed the reach, which gives the top's pitch of 28 um
+(``HUB_SPARE_PITCH``). The top's own worst paths have +44.6 ps (run
+``top-signoff-7``), less than one spare gate and the margin, so a change on
+those paths cannot be built from spares. The top's groups serve paths with
+at least the partition's slack.
+
+Groups of the partition
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Two LVT groups (``tag_west``, ``tag_east``) stand between the tag SRAMs'
+pin edges, 10 um above the SRAMs' lower edge, where the read data leave the
+SRAMs and the compare and hit select sit. Half of the ingress filter's cells
+lie within 4.9 um of one of them. Ten RVT groups (``grid_<line>_<column>``)
+stand on the grid.
+
+Groups of the top
+^^^^^^^^^^^^^^^^^
+
+The top's logic lies in its channels. The router is held to its cross on the
+two centre channels, the row queues fill the central channel beside their
+partitions, and the placer spreads the rest along the middle vertical
+channel north and south of the cross and into the side channels (run
+``top-spares-1``). The groups follow it: two LVT groups in the cross's
+vertical arms, halfway out, beside the allocator and the output ports, a
+line of RVT groups on the middle channel from the ends of the arms to the
+die's edges, evenly spaced at no more than the pitch, and one RVT group in
+each side channel where it crosses the central channel. No group stands in
+the central channel beside a partition (the row queues' regions, and the
+lane of the router's links 2 um either side of the channel's middle),
+within 2 um of a partition's pin edge, where the pin buffers stand, in a
+partition's halo or in the keep-out. The hook finds these from the placed
+partitions, the outline plan and the router's cells, and puts each group in
+the nearest free run of its channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - threshold
+     - run and row (um)
+     - logic within the reach at global placement
+   * - ``cross_south``
+     - LVT
+     - 143.802 to 152.874, 155.250
+     - output ports, allocator
+   * - ``cross_north``
+     - LVT
+     - 143.802 to 152.874, 175.230
+     - output ports, down tree
+   * - ``middle_south_1``
+     - RVT
+     - 143.802 to 152.874, 133.110
+     - south row arbiter, configuration registers
+   * - ``middle_south_2``
+     - RVT
+     - 143.802 to 152.874, 108.810
+     - both row arbiters, configuration registers (event counters)
+   * - ``middle_south_3``
+     - RVT
+     - 143.802 to 152.874, 84.510
+     - configuration registers, local input
+   * - ``middle_south_4``
+     - RVT
+     - 143.802 to 152.874, 60.480
+     - local input
+   * - ``middle_south_5``
+     - RVT
+     - 143.802 to 152.874, 36.180
+     - local input, south input, root arbiter
+   * - ``middle_south_6``
+     - RVT
+     - 143.802 to 152.874, 11.880
+     - south input, local input, root arbiter
+   * - ``middle_north_1``
+     - RVT
+     - 143.802 to 152.874, 197.370
+     - north row arbiter, down tree, configuration registers
+   * - ``middle_north_2``
+     - RVT
+     - 143.802 to 152.874, 221.400
+     - down tree
+   * - ``middle_north_3``
+     - RVT
+     - 143.802 to 152.874, 245.430
+     - down tree, north input
+   * - ``middle_north_4``
+     - RVT
+     - 143.802 to 152.874, 269.460
+     - north input
+   * - ``middle_north_5``
+     - RVT
+     - 143.802 to 152.874, 293.490
+     - north input
+   * - ``channel_1``
+     - RVT
+     - 68.202 to 77.274, 162.810
+     - row queues, row arbiters, configuration read data, the bridge's
+       request registers
+   * - ``channel_3``
+     - RVT
+     - 219.402 to 228.474, 162.810
+     - row queues, row arbiters, east input
+
+Every spare flop is clocked by ``spike_clk``. The configuration registers
+run on ``spike_clk``, and their registers stand by the groups (read data at
+``channel_1``, event counters at ``middle_south_2`` and ``middle_south_3``).
+The fabric domain, the AHB slave at the west edge and the bridge's fabric
+registers between that edge and ``channel_1`` (110 flops), has no spare
+flop. Its gates can come from ``channel_1`` where they lie within the reach,
+but a change that needs a new ``fabric_clk`` register cannot be built from
+spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area
+     - share of the placed standard cells
+     - run
+   * - partition
+     - 12 (2 LVT, 10 RVT)
+     - 240
+     - 29.4 um2
+     - 3.2% of 7,423 cells, 2.0% of 1,434.7 um2
+     - ``spares-2``
+   * - top
+     - 15 (2 LVT, 13 RVT)
+     - 300
+     - 36.7 um2
+     - 1.2% of 25,612 cells, 0.8% of 4,636.9 um2 (global placement)
+     - ``top-spares-1``
+
+The shares count every standard cell but the tap, fill and decap cells.
+
+Spare flops and scan
+^^^^^^^^^^^^^^^^^^^^
+
+Spare flops stay off the scan chains in the base. On a chain, a spare flop's
+SI and QN would be wired into the chain, so its output would carry a load,
+and a change that takes it would have to cut the chain, join its two ends
+and leave that chain one flop shorter than the others. Off the chains an
+unused spare flop loads nothing, and a change takes it with two metal
+edits. The chains keep their planned lengths (589 and 590 flops in the
+partition, 724 to 726 on the top's ``spike_clk`` chains and 110 on chain
+36), so they stay balanced, and the scan shift simulation passes every
+chain with the spares in place (run ``top-spares-1``). A
+spare flop that a change takes stays off the chains, so scan does not test
+it.
+
 Power
 ~~~~~
 
