@@ -831,6 +831,45 @@ are, and the specification allows at most 300 cells added or moved. The
 tag compare must close in the SRAM read cycle with the adder in it. The B0
 top is the base top's layout with the B0 partition's views and GDS.
 
+Stepping B1
+-----------
+
+Stepping B1 keeps wildcard entries off packets of the hub's own cluster
+(Interface, section Stepping B1). In the ingress filter, a wildcard way's
+cluster match becomes "the packet is remote", where B0 forced it high. The
+flag ``probe_own`` (source cluster equal to ``cluster_id``) is registered
+beside ``probe_source``, from the same ``lookup_source`` and in the same
+cycle, so that the compare starts from a register and ``cluster_id``'s 440 ps
+input budget stays off the SRAM read path. Because ``cluster_id`` is static,
+the registered flag equals the combinational compare for every packet. The
+change is a patch over B0's patched sources (``eco/b1/rtl.patch``).
+
+B1 is a metal-only change of B0's routed partition (``make
+eco-core_slice-b1``). Every cell of B0, fill included, keeps its master,
+place and orientation, and only wires and vias change. The change is built
+from the spares of the two tag groups (section Spare cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells, in each tag group
+   * - bit compare of ``lookup_source[14:11]`` with ``cluster_id``
+     - two XNOR2x1
+   * - all four bits equal
+     - one NAND2x1 (its own pair), one NOR2x1 (both pairs)
+   * - ``probe_own``, one copy for the group's two ways
+     - the SDFHx1 on ``spike_clk``, its scan pins tied, and an INVx4 on QN
+   * - valid bit of each way gated for the filter's load:
+       ``valid and not (wildcard and probe_own)``
+     - per way, an INVx2 and an AOI21x1
+
+The table port still reads the stored valid bit. The ``[frozen]`` table of
+``core_slice-b1`` keeps B0's base layers, placement, clock tree, pins, pin
+order and outline, and the goal allows no cell added, moved or resized. The
+B1 top is B0's top, whose own cells and wires are unchanged, finished again
+with the B1 partition's views and GDS.
+
 RTL freeze
 ----------
 
