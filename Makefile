@@ -105,6 +105,7 @@ signoff:
 	set -o pipefail; $(call signoff_step,core_slice-b1)
 	set -o pipefail; $(call signoff_step,spike_hub-b1)
 	$(MAKE) --no-print-directory -k signoff-own-checks-b1 || echo "own checks b1" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory spare-inventory || echo "spare inventory" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
 

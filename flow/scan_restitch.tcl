@@ -236,13 +236,14 @@ foreach chain [lsort -integer [dict keys $orders]] {
 close $chain_file
 lappend summary "$split leaves split between chains"
 
-# buffers and inverters left driving nothing
+# buffers and inverters left driving nothing; spare cells drive nothing on
+# purpose and are kept
 set removed 1
 set buffers 0
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![repeater $inst]} continue
+    if {![repeater $inst] || [$inst isDoNotTouch]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {

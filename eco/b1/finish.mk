@@ -66,7 +66,7 @@ top-unchanged-b1-fault:
 	check-core_slice-b1 threshold-final-b1
 
 signoff-own-checks-b1: scan-core_slice-b1 scan-spike_hub-b1 xprop-b1 flat-timing-b1 clock-skew-b1 boundary-b1 \
-	check-core_slice-b1 threshold-final-b1 top-unchanged-b1
+	check-core_slice-b1 threshold-final-b1 top-unchanged-b1 equiv-core_slice-b1
 
 scan-core_slice-b1:
 	$(MAKE) --no-print-directory scan-core_slice SCAN_BUILD=$(B1_CHECKS)/scan CORE_SLICE_SCAN_NETLIST=$(B1_FINAL)/core_slice.v
