@@ -635,3 +635,238 @@ Not checked
 - Gate-level simulation of the B0 netlists is left to the whole sign-off run
   of each level.
 - The mesh pair test runs on the base RTL only.
+
+Stepping B1
+-----------
+
+Stepping B1 changes the wildcard compare once more (Interface, section
+Stepping B1). A wildcard entry no longer hits a packet whose source cluster
+equals the hub's ``cluster_id``, whatever its stored cluster field holds, and
+such a packet then hits only an exact entry. The filter compares the
+packet's cluster with ``cluster_id`` in the lookup cycle and registers the
+result (the own-cluster flag) beside the probe, off the tag compare. The
+benches of B0 are patched again, over B0's patched copy, and the reference
+models take ``+revision=b1``. At B1 the models and the B0 tests' own reading
+of a set pass over a wildcard way for a packet of the own cluster, so that a
+lower wildcard way takes no part in the choice of the hitting way.
+
+The B1 design files (``core_slice-b1``, ``spike_hub-b1``) run every B0 run
+with the model at B1. A bench has at most 12 runs, so the B1 tests follow the
+B0 wildcard tests in the same runs at B1. Each B1 test computes its expected
+hits and indices from the interface without the model, stops at the first
+difference from the model's prediction, and counts the axon events that the
+design delivers, as the B0 tests do. ``make bench-b1`` runs the benches,
+coverage and mutants of both levels on the B1 copy, and CI runs it together
+with ``bench-b1-fault``. ``make bench-b1-figures`` runs the B0 benches and
+compares their workload figures with those of the B1 runs. It took 204 s in
+run ``bench-b1-1`` and stays out of CI, because the workload runs fail by
+themselves: the partition's below one packet or one event per cycle, the
+hub's below one flit per cycle on a mesh output or at a mesh latency other
+than 4 cycles.
+
+B1 tests
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - what it checks
+   * - ``core_slice``
+     - ``test=wildcard``, then ``own_cluster``
+     - 16 tags in their own sets, each from all 16 source clusters in random
+       order at full rate, beside spikes, flits for other slices and axon
+       stalls: a set of wildcard entries alone, one storing the own cluster;
+       a wildcard and an exact entry of the own cluster in each of the 12
+       ordered pairs of ways, the wildcard storing the own cluster in every
+       other pair; a wildcard storing the own cluster alone; an exact entry
+       of another cluster below a wildcard; and a wildcard above an exact
+       entry of the own cluster that is not valid. This runs with
+       ``cluster_id`` 0, then 15. After each, the cluster id changes in the
+       last cycle of a reset (12 cycles, then one cycle) to 15, then to a
+       cluster from 1 to 14, and all lookups are offered again in the first
+       cycle after the reset, against the same tables
+   * - ``spike_hub``
+     - ``test=local +then=wildcard``, then ``own_cluster``
+     - the hub at cluster 0, then moved to cluster 15 under a spike reset of
+       21 cycles whose ``cluster_id`` changes one cycle before the pin rises.
+       One set in all eight slices, with no exact entry of the tag in slices
+       0 and 4 (wildcards storing cluster 0 and cluster 15 in each), and in
+       the other slices a wildcard above, between or below exact entries of
+       both positions. At each position, 24 spikes of core 3 to its own cluster
+       (a descriptor without hops and a full mask), the tag from the 15 other
+       clusters twice through the mesh inputs and through traffic, all
+       offered in one cycle, the first after the move; then the tag of the
+       own cluster through the mesh inputs
+
+The partition's test runs alone as ``+test=own_cluster`` and the hub's as
+``+test=own_cluster`` or ``+then=own_cluster``. The hub's own cores' events
+are kept by the bench under the north input, so the hub's test offers its
+mesh flits on the other inputs that have a neighbour. The flits offered in
+the first cycle after a reset reach the filter only when credits are handed
+out again, more than 32 cycles later, so these phases show that the flag
+follows a ``cluster_id`` changed in the last cycle of the reset.
+
+B0 runs at B1
+~~~~~~~~~~~~~
+
+Every B0 run passes at B1 with the model at B1. The change alters what the
+runs below deliver, because they offer flits of the own cluster against
+wildcard entries. Every other run delivers as many events as at B0, the
+workload runs among them, whose figures are unchanged. The counts at B0 are
+those of the B0 benches run by ``make bench-b1-figures``, those at B1 of
+``make bench-b1``, both in run ``bench-b1-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - axon events at B0
+     - axon events at B1
+     - change to the bench
+   * - partition ``wildcard``, 192 lookups of the tags
+     - 99
+     - 93
+     - the test's reading of a set
+   * - partition ``wildcard``, 160 lookups at the top of the range
+     - 130
+     - 122
+     - the test's reading of a set
+   * - partition ``wildcard_tables``
+     - 307
+     - 293
+     - none
+   * - partition ``tables``, ``reset``, ``drops``, ``retention``
+     - 257, 359, 189, 209
+     - 256, 358, 180, 203
+     - none
+   * - partition ``random``, seeds 2 and 3
+     - 394 and 414
+     - 353 and 412
+     - none
+   * - hub ``wildcard``, per core
+     - 32 in every core
+     - 30 in every core
+     - the test's reading of a set
+   * - hub ``stalls``, events of core 0 in the run
+     - 50
+     - 50
+     - the entry of the own cluster for stalled core 0 is written exact, as
+       B1's mapping software writes it. B0's bench draws its wildcard bit at
+       random, and a drawn 1 would leave the stalled core without the
+       packets that hold up its row
+
+The hub's random entries stand 16 axon bases apart at B1 as at B0.
+
+Runs outside sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+These targets run the B1 tests in the simulator on the RTL of each revision
+and on damaged copies. Each passes only when every run ends as stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - design
+     - model
+     - must
+   * - ``bench-b1-sim``
+     - B1 RTL
+     - B1
+     - pass, in ``own_cluster``, ``wildcard``, ``wrap`` and ``ways`` of the
+       partition and in the hub's ``own_cluster``
+   * - ``bench-b1-sim``
+     - B0 RTL
+     - B0
+     - pass, in the same runs
+   * - ``bench-b1-fault``
+     - B0 RTL
+     - B1
+     - fail, in ``own_cluster``, ``wildcard`` and ``wrap`` of the partition
+       and in the hub's ``own_cluster``
+   * - ``bench-b1-fault``
+     - B1 RTL
+     - B0
+     - fail, in the same runs
+   * - ``bench-b1-fault``
+     - B1 RTL, 15 copies of the filter with one fault each
+     - B1
+     - fail in the partition's ``own_cluster``, with an unexpected or
+       missing axon event, a wrong count or an unknown ``core_axon_valid``
+
+The 15 faults of ``bench-b1-fault`` lie in the own-cluster flag and its use:
+the flag's compare inverted, the flag stuck at 1 and at 0, each bit of
+``cluster_id`` stuck at 0 and at 1 in the compare, the flag taken from the
+probe's source (a cycle late) or from the ingress queue's head (a cycle
+early), the wildcard way comparing the packet's cluster with its stored field
+instead of taking the flag, and the wildcard select inverted. Each bit stuck
+at 1 fails at cluster 0, in the first phase, and each bit stuck at 0 at
+cluster 15, after the first reset. The late flag fails on an unknown
+``core_axon_valid``, because the probe's source is unknown before the first
+lookup. Every other fault fails on an axon event that the model does not
+expect. ``bench-b1-fault`` took 18 s and ``bench-b1-sim`` 10 s.
+
+``ways`` is not among the failing runs. Its draw gives the slice cluster 6
+and looks up from clusters 1, 3 and 4, none of them the own, so it delivers
+the same 655 events at B0 and B1.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``core_slice-b1``
+     - ``spike_hub-b1``
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - line and branch coverage
+     - 221 of 221 lines, 126 of 126 branches
+     - 467 of 467 lines, 250 of 250 branches
+   * - mutants caught (all / control)
+     - 29 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+   * - workload figures, B0 and B1
+     - ``egress_rate`` 1.000 and 1.000, ``filter_rate`` 1.000 and 1.000
+     - ``mesh_rate`` 1.000 and 1.000, ``mesh_latency`` 4 and 4
+
+The figures are those of run ``bench-b1-1``: one ``make bench-b1`` on the
+committed benches, then ``make bench-b1-figures`` (2 figures equal at each
+level). ``make bench-b1`` took 540 s at 8 threads, beside layout work on the
+machine.
+
+The surviving mutants are those of B0: ``u_table_port.write`` inverted in
+the partition, and in the hub the reset constant of ``table_port.v``,
+``u_bridge.accept`` stuck at 1 and the axon output register's reset, each
+argued for the base revision. No mutant of the standard draws falls on the
+own-cluster flag or the wildcard select. Five further draws of the
+partition (``--seed 2`` to ``--seed 6``) caught 30, 30, 30, 30 and 29 of 30,
+and 20 of 20 control mutants but for one of ``--seed 4``. Of these, only
+``--seed 6`` fell on the changed compare, on the exact arm
+(``entry_cluster == probe_source[14:11]`` stuck at 1 in way 1), which the
+``drops`` run caught. None fell on the flag, whose faults are left to
+``bench-b1-fault``. The control survivor of ``--seed 4`` is the start
+condition of ``write_upper`` in ``table_port.v`` inverted, so that the
+register follows ``cfg_addr[0]`` in every cycle without a start and holds
+it in the start cycle. The access holds ``cfg_addr`` from ``cfg_valid``
+until ``cfg_done``, and the register is read only in the write-back cycle,
+by which time it has followed the held address, so no legal input sequence
+tells the mutant apart. The survivor of ``--seed 6`` lies in the egress
+expander: ``~|remaining`` stuck at 0 in ``head_pop``, so that a spike whose
+neuron has no valid descriptor leaves only while the egress queue has room.
+It changes only when such a spike is taken under back pressure from the up
+tree, for which the interface gives no bound, and is not tested.
+
+Not checked
+~~~~~~~~~~~
+
+- The hub test runs at clusters 0 and 15 only, and at those corners its
+  mesh flits use the inputs that have a neighbour (east at 0, south and west
+  at 15).
+- A change of ``cluster_id`` in the first cycle after a reset ends, or
+  while the hub runs, is outside the interface and is not tested.
+- No draw of sign-off's mutants has fallen on the own-cluster flag register.
