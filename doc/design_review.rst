@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it
 and were given only the requirements and the plan. Each finding below came
 with a concrete failing case. A second round worked further cases through the
-plan (S1 to S4). The column "covered by" names the bench run or own test that
-shows the fix. Bench runs are named by their plusargs (``test=resets`` is the
-run ``+test=resets``).
+plan (S1 to S4). Rows B1a to B1e are the failing cases of stepping B1
+(Interface, section Stepping B1). The column "covered by" names the bench run
+or own test that shows the fix. Bench runs are named by their plusargs
+(``test=resets`` is the run ``+test=resets``).
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +135,55 @@ run ``+test=resets``).
      - medium
      - The cluster id is a static input of ``spike_hub``, tied at chip level.
      - hub ``test=resets``
+   * - B1a
+     - A packet of the own cluster hits a wildcard entry in a lower way than
+       its exact entry, and is delivered at the wildcard's axon base plus its
+       cluster instead of the exact entry's base.
+     - high
+     - A wildcard entry takes no part in the lookup of a packet whose source
+       cluster equals ``cluster_id``, so the exact entry of the own cluster
+       wins in whichever way it is.
+     - slice ``test=wildcard`` (its B1 part, all 12 ordered pairs of a
+       wildcard and an exact way), hub ``test=local +then=wildcard`` (slices
+       1 to 3 and 5 to 7)
+   * - B1b
+     - A wildcard entry whose stored cluster field equals the own cluster is
+       read as an entry of that cluster, and hits the own cluster's packets.
+     - high
+     - The stored field takes no part in a wildcard compare. The packet's
+       source cluster is compared with ``cluster_id`` alone, and the
+       entry misses.
+     - slice ``test=wildcard`` (a wildcard storing the own cluster alone, in a
+       set of wildcards and in every other pair), hub ``test=local
+       +then=wildcard`` (slices 0, 1, 4 and 6 at cluster 0, slices 0, 2, 4,
+       5 and 7 at cluster 15), ``bench-b1-fault`` (a filter that reads the
+       stored field)
+   * - B1c
+     - A set that holds wildcard entries alone delivers an event for a packet
+       of the own cluster.
+     - high
+     - With no exact entry of the own cluster in the set, the packet misses.
+     - slice ``test=wildcard`` (a set of four wildcards), hub ``test=local
+       +then=wildcard`` (slices 0 and 4, spikes of the own cores and flits of
+       the own cluster from the mesh)
+   * - B1d
+     - After a hub is moved under a reset, its first packets are compared
+       with the cluster id from before the reset.
+     - medium
+     - ``cluster_id`` is static: it does not change while the hub runs nor in
+       the first cycle after a reset ends. The own-cluster flag is formed
+       from it for every lookup, so the first lookup after a reset sees the
+       id that the reset ended with.
+     - slice ``test=wildcard`` (the id changed in the last cycle of resets of
+       12 cycles and one cycle, lookups offered in the first cycle after),
+       hub ``test=local +then=wildcard`` (moved from cluster 0 to 15, traffic
+       offered in the first cycle after the reset)
+   * - B1e
+     - One bit of the cluster compare is lost or stuck, so a remote cluster
+       that differs from the own one in that bit is taken as the own one.
+     - medium
+     - All four bits of the packet's source cluster are compared with all
+       four bits of ``cluster_id``.
+     - slice ``test=wildcard`` (clusters 0 and 15 with sources 0 to 15), hub
+       ``test=local +then=wildcard`` (clusters 0 and 15), ``bench-b1-fault``
+       (each bit of ``cluster_id`` stuck at 0 and at 1)
