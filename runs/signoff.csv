@@ -1,18 +1,18 @@
 name,figure,value
 core_slice,bench_egress_rate,1
 core_slice,bench_filter_rate,1
-core_slice,cell_area_um2,1377.65
+core_slice,cell_area_um2,1434.72
 core_slice,core_area_um2,8182.35
 core_slice,die_area_um2,8210.11
 core_slice,excepted_endpoints,0
 core_slice,exceptions,2
-core_slice,hold_slack_ns,0.011926
+core_slice,hold_slack_ns,0.014314
 core_slice,period_ns,1.176
-core_slice,power_mw,24.025
-core_slice,setup_slack_ns,0.212853
+core_slice,power_mw,24.1076
+core_slice,setup_slack_ns,0.184941
 core_slice,synth_cells,5415
 core_slice,timed_endpoints,10298
-core_slice,wire_length_um,70242.4
+core_slice,wire_length_um,70907.6
 core_slice-b0,bench_egress_rate,1
 core_slice-b0,bench_filter_rate,1
 core_slice-b0,cell_area_um2,1382.67
