@@ -156,3 +156,40 @@ equiv-core_slice-base-routed: $(B0_EQUIV)/base/in/reference.v
 	cp -r $(CORE_SLICE_BUILD)/synth/stages $(B0_EQUIV)/base/in/stages
 	$(call equiv_job,$(B0_EQUIV)/base,core_slice,spike_clk,$(CORE_SLICE_EQUIV_CONSTANTS),$(CORE_SLICE_SLOW_LIBS))
 	$(call equiv_run,$(B0_EQUIV)/base,0)
+
+# stepping B1: the metal-only ECO's netlist against B1's patched RTL, and a
+# damaged copy of it
+ifndef B1_ECO_MK
+include $(dir $(EQUIV_MK))../eco/b1/eco.mk
+endif
+
+.PHONY: equiv-core_slice-b1 equiv-core_slice-b1-fault
+
+B1_EQUIV = $(B1_BUILD)/equiv
+
+# B1's own-cluster flag sits in a spare flop of another name, which the
+# checker pairs by behaviour only from a named reset (two cycles); with two
+# copies of the flag it found no relation in 900 s
+B1_EQUIV_RESET = "reset: {spike_rst_n: 0}" "reset_cycles: 2"
+
+$(B1_EQUIV)/b1/in/reference.v: $(B1_SOURCES)/stamp $(B1_DESIGN) $(EQUIV_MK)
+	mkdir -p $(@D)
+	$(EQUIV_REF) --top core_slice $(addprefix --lib ,$(CORE_SLICE_SLOW_LIBS)) --remove-port scan_out \
+		--findings $(@D)/findings.txt -o $@ $(B1_SOURCE_FILES) > $(@D)/reference.txt 2>&1 \
+		|| (cat $(@D)/reference.txt; exit 1)
+
+equiv-core_slice-b1: $(B1_FINAL)/core_slice.def $(B1_EQUIV)/b1/in/reference.v $(B1_SYNTH)/core_slice.v
+	$(call b0_equiv_netlist,$(B1_RESULTS)/6_final.odb,$(B1_EQUIV)/b1)
+	rm -rf $(B1_EQUIV)/b1/in/stages
+	cp -r $(B1_SYNTH)/stages $(B1_EQUIV)/b1/in/stages
+	$(call equiv_job,$(B1_EQUIV)/b1,core_slice,spike_clk,$(CORE_SLICE_EQUIV_CONSTANTS),$(CORE_SLICE_SLOW_LIBS),$(B1_EQUIV_RESET))
+	$(call equiv_run,$(B1_EQUIV)/b1,0)
+
+equiv-core_slice-b1-fault: $(B1_FINAL)/core_slice.def $(B1_EQUIV)/b1/in/reference.v $(B1_SYNTH)/core_slice.v
+	$(call b0_equiv_netlist,$(B1_RESULTS)/6_final.odb,$(B1_EQUIV)/b1_fault,FAULT_UNIT=u_ingress_filter)
+	grep -h '^write netlist:' $(B1_EQUIV)/b1_fault/netlist.txt
+	cp $(B1_EQUIV)/b1/in/reference.v $(B1_EQUIV)/b1/in/reference.v.boxes $(B1_EQUIV)/b1_fault/in/
+	rm -rf $(B1_EQUIV)/b1_fault/in/stages
+	cp -r $(B1_SYNTH)/stages $(B1_EQUIV)/b1_fault/in/stages
+	$(call equiv_job,$(B1_EQUIV)/b1_fault,core_slice,spike_clk,$(CORE_SLICE_EQUIV_CONSTANTS),$(CORE_SLICE_SLOW_LIBS),$(B1_EQUIV_RESET))
+	$(call equiv_run,$(B1_EQUIV)/b1_fault,1)
