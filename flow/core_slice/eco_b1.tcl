@@ -123,19 +123,20 @@ foreach group {tag_west tag_east} pair {{0 1} {2 3}} {
   lappend unequal [wire_output $block $gate unequal_[join $pair _]]
 }
 
-# the flag, one copy in each tag group for its two ways; the flops give its
-# complement on QN
+# the flag in one register, as in the RTL, in the west group, whose QN gives
+# its complement; each group inverts it for its own two ways
+set gate [spare $block tag_west nor2x1 0]
+wire_input $gate A [lindex $unequal 0]
+wire_input $gate B [lindex $unequal 1]
+set own_next [wire_output $block $gate own_next]
+set flop [spare $block tag_west flop 0]
+wire_input $flop D $own_next
+set not_own [odb::dbNet_create $block u_ingress_filter/eco_b1_not_own]
+[$flop findITerm QN] connect $not_own
+touch $not_own
+
 set own {}
 foreach group {tag_west tag_east} {
-  set gate [spare $block $group nor2x1 0]
-  wire_input $gate A [lindex $unequal 0]
-  wire_input $gate B [lindex $unequal 1]
-  set own_next [wire_output $block $gate own_next_$group]
-  set flop [spare $block $group flop 0]
-  wire_input $flop D $own_next
-  set not_own [odb::dbNet_create $block u_ingress_filter/eco_b1_not_own_$group]
-  [$flop findITerm QN] connect $not_own
-  touch $not_own
   set gate [spare $block $group invx4 0]
   wire_input $gate A $not_own
   dict set own $group [wire_output $block $gate own_$group]
