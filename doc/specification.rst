@@ -853,16 +853,18 @@ from the spares of the two tag groups (section Spare cells):
    :header-rows: 1
 
    * - function
-     - cells, in each tag group
+     - cells
    * - bit compare of ``lookup_source[14:11]`` with ``cluster_id``
-     - two XNOR2x1
+     - two XNOR2x1 in each tag group
    * - all four bits equal
-     - one NAND2x1 (its own pair), one NOR2x1 (both pairs)
-   * - ``probe_own``, one copy for the group's two ways
-     - the SDFHx1 on ``spike_clk``, its scan pins tied, and an INVx4 on QN
+     - a NAND2x1 in each tag group for its pair, the NOR2x1 of the west
+       group for both
+   * - ``probe_own``
+     - the SDFHx1 of the west group on ``spike_clk``, its scan pins tied,
+       and an INVx4 on its QN in each tag group
    * - valid bit of each way gated for the filter's load:
        ``valid and not (wildcard and probe_own)``
-     - per way, an INVx2 and an AOI21x1
+     - per way, an INVx2 and an AOI21x1 of the way's tag group
 
 The table port still reads the stored valid bit. The ``[frozen]`` table of
 ``core_slice-b1`` keeps B0's base layers, placement, clock tree, pins, pin
