@@ -71,7 +71,7 @@ HANDOFF_HUB_CELL_LEFS = $(filter-out %/core_slice.lef,$(SPIKE_HUB_LEFS))
 
 .PHONY: handoff handoff-base handoff-b0 handoff-b1
 
-handoff: handoff-base handoff-b0
+handoff: handoff-base handoff-b0 handoff-b1
 
 handoff-base: handoff-base-core_slice handoff-base-spike_hub
 

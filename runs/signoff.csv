@@ -30,19 +30,19 @@ core_slice-b0,timed_endpoints,10298
 core_slice-b0,wire_length_um,70906
 spike_hub,bench_mesh_latency,4
 spike_hub,bench_mesh_rate,1
-spike_hub,cell_area_um2,4847.94
+spike_hub,cell_area_um2,4912.22
 spike_hub,core_area_um2,92475
 spike_hub,die_area_um2,92541.1
 spike_hub,excepted_endpoints,340
 spike_hub,exceptions,8
-spike_hub,hold_slack_ns,0.013714
+spike_hub,hold_slack_ns,0.014607
 spike_hub,max_delays_ns,1.176
 spike_hub,period_ns,1.176
-spike_hub,power_mw,199.55
-spike_hub,setup_slack_ns,0.044599
-spike_hub,synth_cells,15567
+spike_hub,power_mw,200.697
+spike_hub,setup_slack_ns,0.034225
+spike_hub,synth_cells,15874
 spike_hub,timed_endpoints,31678
-spike_hub,wire_length_um,562723
+spike_hub,wire_length_um,570530
 spike_hub-b0,bench_mesh_latency,4
 spike_hub-b0,bench_mesh_rate,1
 spike_hub-b0,cell_area_um2,4847.94
