@@ -48,97 +48,59 @@ each run is listed in the run table with the record that describes it.
      - ``release-1``
      - signed off at both levels
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
 
-Release 1.3 adds spare cells to the base layouts of both levels and a third
-revision, stepping B1, made as a metal-only ECO on B0's routed partition. It
-is not signed off, and the signed-off state is release 1.2. The commits
-from ``b08775e`` on change the base partition's floorplan stage, so a build
-of the present commit no longer reproduces release 1.2's partition, and
-release 1.2 is built from its own commit.
+Release 1.3 puts spare cells into the base layouts of both levels, lays out
+the base and B0 again on them, and adds a third revision, stepping B1, made
+as a metal-only ECO on B0's routed partition. Release 1.2 stays buildable
+from its commit (``c2cc15d``), since the commits from ``b08775e`` on change
+the base partition's floorplan stage.
 
-What has landed
-~~~~~~~~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-- The B1 change order (Interface, section Stepping B1). A wildcard entry
-  never hits a packet of the hub's own cluster, and everything else is as in
-  B0. The RTL change is a patch over B0's patched sources
-  (``eco/b1/rtl.patch``, applied by ``make b1-sources``), with the design
-  files ``designs/core_slice-b1.json`` and ``designs/spike_hub-b1.json``.
-- Spare cells in the partition, placed and fixed at the floorplan stage after
-  the tap cells (``flow/spare_cells.tcl``, ``flow/core_slice/spares.tcl``).
-  There are twelve groups of 20 cells, each a tie cell, 18 gates of a fixed
-  mix and one scan flop clocked by ``spike_clk``, 240 cells and 29.4 um2 in
-  all. Two low-threshold groups stand at the tag macros' read pins, where the
-  filter's compare and hit select sit, and ten lie on a 20 um grid over the
-  free rows.
-- Spare flops stay off the scan chains, so an unused spare loads nothing.
-  The floorplan checks count them apart and require their inputs tied. That
-  check was seen failing on a copy with one group's tie net renamed
-  (``make check-core_slice-spare-fault``, run in CI).
-- The scan chain trace leaves spare flops out of its count of flops that
-  must lie on a chain. The scan shift of the placed partition passes with
-  them (4 chains of 589 to 590 flops).
-- The sign-off configurations ``core_slice-b1`` and ``spike_hub-b1``. The
-  partition is frozen on B0's routed layout with no cell added, moved or
-  resized, and the top is frozen on B0's. Their layouts are not built.
-- ``make wire-accounting``, which splits the top's routed wire length by net
-  class and holds the sum to the router's total. ``make cell-accounting``
-  runs it first.
-- ``handoff-b1`` targets for B1's partition and top layouts and its two
-  sign-off runs.
-- Provenance records. The layout steps of the base, of B0 and of B1's
-  abstract and top, and every sign-off run of ``make signoff`` leave beside their outputs the run's
-  name (``RUN=NAME``), the commit and the sha256 of each file, and the
-  hand-off manifests name each file's run from them. ``make handoff-fault``
-  shows the hand-off failing on a file changed after its record was
-  written. No layout has been built with records yet.
+The plan is in the Specification, section Spare cells. The partition holds
+twelve groups of 20 cells (240 cells, 29.4 um2): two low-threshold groups at
+the tag macros' read pins and ten on a 20 um grid. The top holds fifteen
+groups (300 cells, 36.7 um2) in its channels: two in the router's cross,
+eleven along the middle channel where the row arbiters, the configuration
+registers and the down tree lie, and one in each side channel. The groups
+are placed and fixed after the tap cells. Their inputs are tied by a tie
+cell of their own, their outputs are open, and the spare flops stay off the
+scan chains. ``make spare-inventory`` lists every group of every revision at
+both levels with its used cells.
 
-CI has not been run on the release 1.3 commits.
+The spares cost the base partition 28.0 ps of setup slack on a port path and
+57.0 um2 of cells, because the tree builder made a tree two levels deeper
+around the fixed groups and the repair added 108 hold cells (run
+``spares-2``, against release 1.2 rebuilt). They cost the top 10.4 ps of
+setup slack on a row select path and 0.6 points of static drop on VSS,
+where fifteen of the tree's buffers gathered in two rows beside the north
+cross group (run ``top-spares-2``). The top's hold buffers fell from 2,094
+to 1,743 and its wire length grew by 1.4%, spread over every class.
 
-The base partition with spares
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Stepping B0 on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``spares-1`` laid the base partition out again from the release 1.2
-netlist at commit ``64e3503``, with the twelve spare groups. Its whole
-sign-off passed 28 checks with the spares in (equivalence, structure,
-crossings, DRC, LVS and IR among them) and failed only the record check,
-since two figures moved against release 1.2.
+The B0 ECO ran unchanged on the new base (run ``eco-b0-3``): 100 cells
+added, 49 removed, none moved, and no spare taken, so the groups at the tag
+macros stay free. Its ``[frozen]`` except list was written again from the
+ECO's report, since one repair buffer of release 1.2's base is not in the
+new one.
 
-.. list-table::
-   :header-rows: 1
+Stepping B1
+~~~~~~~~~~~
 
-   * - figure
-     - release 1.2 (``signoff-12``)
-     - with spares (``spares-1``)
-   * - setup at SS
-     - +212.9 ps
-     - +184.9 ps
-   * - cell area
-     - 1,377.7 um2
-     - 1,434.7 um2, of which the spares 29.4 um2
-
-The worst path runs from the input ``core_axon_ready`` into the axon queue,
-not through the compare. The record was not written again, so the partition
-is not signed off in this release.
-
-Open
-~~~~
-
-- The spare plan of the top, and the spare inventory target for base, B0
-  and B1.
-- B1's bench patch, tests, fault checks and mutants, the design review rows
-  of the change, and the specification's sections on the spare plan and on
-  B1.
-- The B1 metal-only ECO script, its layouts, equivalence and sign-off.
-- The base top with spares, B0 on the new base, and one ``make signoff``
-  from a clean checkout of all six configurations with the ``--release``
-  runs and ``make handoff`` for three revisions.
-- The wire-length split of release 1.3, which ``make wire-accounting`` gives
-  on the new build.
-- Hand-off manifests written from layouts and sign-off runs that carry
-  provenance records, and records from B1's partition ECO.
+The change order is in the Interface, section Stepping B1, and the design
+in the Specification, section Stepping B1. The RTL patch registers the
+own-cluster flag beside the probe, so that ``cluster_id``'s port budget
+stays off the tag compare. The ECO (``flow/core_slice/eco_b1.tcl``) wires 18
+spares of the two tag groups into B0's routed database, releases their
+tie-offs and routes the touched nets again, with every cell of B0, fill
+included, where it was (run ``eco-b1-1``). The masks that B1 changes are M1
+to M5 and V1 to V4; 18 nets are added and 19 rerouted. The B1 benches, tests
+and fault copies are in run ``bench-b1-1``.
 
 Release 1.2
 -----------

@@ -718,3 +718,54 @@ partitions aside). Each run that decided something has a record of its own.
      -
      - 92,475, 4,848
      - ``top-wire-1``
+   * - ``spares-2``
+     - base partition with spares laid out again beside release 1.2 rebuilt;
+       whole sign-off with ``--record``: PASS, 28 checks
+     - +184.9 ps
+     - 0
+     - +14.3 ps
+     -
+     - 0
+     - 8,182, 1,435
+     - ``spares-2``
+   * - ``eco-b0-3``
+     - B0 ECO on the base with spares, 100 cells added, no spare taken;
+       ``--record`` of the figures that moved (partial run)
+     - +85.2 ps
+     - 0
+     - +14.3 ps
+     -
+     - 0
+     - 8,182, 1,440
+     - ``eco-b0-3``
+   * - ``eco-b1-1``
+     - B1 metal-only ECO on B0, 18 spares wired, four attempts; ``--record``
+       of the main figures (partial run)
+     - +85.8 ps
+     - 0
+     - +14.3 ps
+     -
+     - 0
+     - 8,182, 1,440
+     - ``eco-b1-1``
+   * - ``top-spares-2``
+     - base top with fifteen spare groups, routed; whole sign-off with
+       ``--record``: PASS, 29 checks
+     - +34.2 ps
+     - 0
+     - +14.6 ps
+     -
+     - 0
+     - 92,475, 4,912
+     - ``top-spares-2``
+   * - ``bench-b1-1``
+     - B1 benches, coverage, mutants and fault copies of both levels
+       (``make bench-b1``, ``bench-b1-fault``, ``bench-b1-sim``,
+       ``bench-b1-figures``): all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-b1-1``
