@@ -861,6 +861,73 @@ neuron has no valid descriptor leaves only while the egress queue has room.
 It changes only when such a spike is taken under back pressure from the up
 tree, for which the interface gives no bound, and is not tested.
 
+Own checks on B1
+~~~~~~~~~~~~~~~~
+
+``make signoff-own-checks-b1`` runs the own checks of B0 on the outputs of
+``final-spike_hub-b1``, into ``build/b1/checks``, and adds two. The own
+equivalence proof (``equiv-core_slice-b1``) proves the routed B1 partition
+equal to B1's patched RTL from a reset of two cycles, since the own-cluster
+flag sits in a spare flop of another name, and its damaged copy
+(``equiv-core_slice-b1-fault``) must come out not equal. ``top-unchanged-b1``
+compares the B1 top's DEF with B0's section by section and their netlists
+by SHA-256: the top's own cells, wires, pins and vias are B0's, and only the
+partition's views and GDS change. The sign-off run's ``[frozen]`` table
+compares the same top with B0's routed database by kind; this check reads
+the final files that the sign-off runs and the hand-off use, and fails on
+any difference of text. It was seen failing on a copy with one cell moved by
+a site (``top-unchanged-b1-fault``).
+
+The B1 partition's floorplan check allows a spare flop whose D a stepping
+took, as long as its scan pins stay tied, so B1's flag flop counts as taken
+and stays off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``core_slice-b1``
+     - ``spike_hub-b1``
+   * - scan shift
+     - 4 chains of 589 and 590 flops pass
+     - 37 chains of 110 to 726 flops pass
+   * - four-state reset
+     - 0 outputs and 0 samples with X over 376 cycles
+     - 0 outputs and 0 samples with X over 750 cycles
+   * - floorplan and scan targets
+     - all pass, utilization 52.4%, 12 spare flops off the chains, 1 taken
+     - not run (the top is B0's, compared by ``top-unchanged-b1``)
+   * - SLVT share
+     - 57 of 7,462 logic cells (0.8%)
+     - 505 of 27,956 logic cells (1.8%)
+   * - flat setup at SS
+     -
+     - +40.6 ps (func), +502.4 ps (shift)
+   * - flat hold
+     -
+     - +35.6 ps at SS, +14.4 ps at FF, in both modes
+   * - ``scan_en`` (flat, mode ``transition``)
+     -
+     - setup +8,582.9 ps at SS, hold +219.8 ps at SS and +126.0 ps at FF,
+       26,776 ends
+   * - clock skew of ``spike_clk``
+     -
+     - 26,241 flops (the spare flops included), spread 64.1 ps at SS and
+       48.9 ps at FF
+   * - partition boundary
+     -
+     - 744 inputs and 696 outputs timed at every copy, none over its budget
+   * - equivalence with the patched RTL
+     - equal, exit 0 in 41 s; the damaged copy not equal
+     -
+   * - top against B0
+     -
+     - every DEF section and the netlist the same
+
+The figures are those of the B1 layouts of commit ``47fdfbf``, whose own
+checks ran in the working build before run ``release-5`` ran them again from
+a clean checkout.
+
 Not checked
 ~~~~~~~~~~~
 

@@ -57,7 +57,11 @@ rest is 108 more hold cells and 11 more clock buffers, which follow from the
 deeper tree and its later, wider spread of arrivals at FF, and about 122 more
 buffers in all, less 21 inverters.
 
+The whole sign-off of this layout with ``--record`` passed 28 checks and
+wrote the new figures. Its static drop also rose, from 0.52% to 0.60% on
+VDD and from 0.68% to 0.73% on VSS (limit 1.0%), with the tree's buffers
+placed anew.
+
 Both figures stay well inside the specification's limits (setup must not be
-negative). The record is to be written again with these figures by the
-release's sign-off run; no fix was tried, because the loss follows from the
+negative). The record was written again with these figures; no fix was tried, because the loss follows from the
 placement around fixed cells rather than from one repairable path.
