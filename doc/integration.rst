@@ -724,6 +724,10 @@ outputs, where ``<step>`` is the make target or the sign-off run
    * - ``build/b0/final/core_slice_slow.spef``
      - ``build/b0/final``
      - the B0 partition's parasitics of each corner
+   * - ``build/b1/final/core_slice.def``,
+       ``build/b1/final/core_slice_slow.spef``
+     - ``build/b1/final``
+     - the B1 partition's files, as for B0
    * - ``final-spike_hub-b0``, ``final-spike_hub-b1``
      - ``build/b0/spike_hub/final``, ``build/b1/spike_hub/final``
      - the stepping top's DEF, netlist, parasitics, constraints and GDS
@@ -739,9 +743,9 @@ file and then looks for the newest record that names it, in the file's
 folder or the nearest folder above it, and the copy must have the digest
 that the record holds. A file that the hand-off makes itself (abstract, pin
 order, timing views, constraints and reports) is named after the hand-off's
-own run. The layouts built before these records existed have none, so
-``make handoff`` fails on them until they are built again. B1's partition
-ECO leaves no record yet, so ``make handoff-b1`` fails until it does.
+own run. A layout built before these records existed has none, so
+``make handoff`` fails on it until it is built again. ``make handoff``
+writes the views of all three revisions.
 
 The base revision
 ~~~~~~~~~~~~~~~~~
