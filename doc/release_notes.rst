@@ -80,6 +80,12 @@ where fifteen of the tree's buffers gathered in two rows beside the north
 cross group (run ``top-spares-2``). The top's hold buffers fell from 2,094
 to 1,743 and its wire length grew by 1.4%, spread over every class.
 
+.. image:: images/release-1.3/core_slice.png
+   :width: 160
+   :alt: routed base partition of release 1.3
+
+The routed base partition with its spare groups (run ``release-5``).
+
 Stepping B0 on the new base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
