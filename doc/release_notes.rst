@@ -5,13 +5,14 @@ The hub is released in three revisions of one design. The base revision is
 laid out from the frozen RTL. Stepping B0 adds wildcard subscriptions and is
 made by a scripted ECO on the routed base partition, and the B0 top is the
 base top with the B0 partition merged into its GDS. Stepping B1 keeps
-wildcard entries from hitting packets of the hub's own cluster and is to be
-made as a metal-only ECO on B0's routed partition, with the spare cells that
+wildcard entries from hitting packets of the hub's own cluster and is made
+as a metal-only ECO on B0's routed partition, with the spare cells that
 release 1.3 adds to the base layouts.
 
 A release ships both levels of each revision from the layouts that the flow
-of one commit builds. Each sign-off configuration is run whole once with
-``--record``, which writes its figures to ``runs/signoff.csv``, and once with
+of one commit builds. Each sign-off configuration is run once with
+``--record``, which writes its figures to ``runs/signoff.csv`` (whole, or
+limited to the checks that give the figures), and once whole with
 ``--release``, which compares its figures with that record and allows
 nothing open. ``make handoff`` then writes the hand-off views (Integration,
 section Hand-off views). Both runs and the hand-off are given the name of
@@ -28,10 +29,10 @@ each run is listed in the run table with the record that describes it.
      - run record
      - state
    * - 1.3
-     - the present flow
+     - flow of commit ``47fdfbf``
      - base and B0 with spare cells, B1
-     - ``spares-1``
-     - in progress, not signed off
+     - ``release-5``
+     - signed off at both levels
    * - 1.2
      - flow of commit ``c2cc15d``
      - base, B0
@@ -107,6 +108,22 @@ tie-offs and routes the touched nets again, with every cell of B0, fill
 included, where it was (run ``eco-b1-1``). The masks that B1 changes are M1
 to M5 and V1 to V4; 18 nets are added and 19 rerouted. The B1 benches, tests
 and fault copies are in run ``bench-b1-1``.
+
+.. image:: images/release-1.3/core_slice_b1.png
+   :width: 160
+   :alt: routed B1 partition
+
+The routed B1 partition (run ``release-5``). It differs from B0 only in the
+wires and vias of the 18 spares at the tag macros.
+
+The release run
+~~~~~~~~~~~~~~~
+
+Run ``release-5`` rebuilt every layout of the three revisions from a clean
+checkout of commit ``47fdfbf`` and passed the sign-off of all six
+configurations with the release bars, every own check and the spare
+inventory in one pass, and ``make handoff`` wrote the views of all three
+revisions.
 
 Release 1.2
 -----------

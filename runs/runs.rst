@@ -769,3 +769,14 @@ partitions aside). Each run that decided something has a record of its own.
      -
      -
      - ``bench-b1-1``
+   * - ``release-5``
+     - ``make signoff RUN=release-5 SIGNOFF_ARGS="--release -j 8"`` of the
+       six configurations from a clean checkout of ``47fdfbf``, then ``make
+       handoff``: every step passed in 141.6 minutes
+     - as recorded
+     - 0
+     - as recorded
+     -
+     - 0
+     - as recorded
+     - ``release-5``

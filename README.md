@@ -10,91 +10,81 @@ tables into axon events. The design has two levels, the partition
 `spike_hub`. It comes in three revisions: the base, stepping B0 (wildcard
 subscriptions, a functional ECO on the routed base partition) and stepping
 B1 (no wildcard hit on the hub's own cluster, a metal-only ECO on B0's
-routed partition, in progress).
+routed partition, built from spare cells that both levels carry).
 
-<img src="doc/images/spike_hub.png" width="240" alt="routed spike_hub top with its eight partitions">
+<img src="doc/images/release-1.3/spike_hub.png" width="240" alt="routed spike_hub top with its eight partitions">
 
-The routed base top of release 1.2 with its eight partitions, drawn from the
-final DEF by `flow/save_image.tcl`.
+The routed base top of release 1.3 with its eight partitions, drawn from the
+final DEF by `flow/save_image.tcl` (run `release-5`).
 
 ## Status
 
-Release 1.2 is the signed-off state: the base and B0 at both levels, from
-the layouts that the flow of commit `c2cc15d` builds (run record
-[release-4](runs/release-4.rst)). Release 1.3 (spare cells in the base at
-both levels, B0 on the new base, B1) is open and not signed off. Its commits
-change the base partition's floorplan stage, so a build of the present
-commit no longer reproduces release 1.2's partition, and release 1.2 is
-built from `c2cc15d`.
+Release 1.3 is signed off: all six configurations give SIGNOFF PASS with
+the release bars, and every own check of the three revisions passes, in one
+`make signoff` of commit `47fdfbf` from a clean checkout with an empty
+`build/` ([release-5](runs/release-5.rst)). Its figures are those of the
+record runs of the same layouts, which release-5 matched. The hand-off views
+of all three revisions (`make handoff RUN=release-5`) name run `release-5`
+on every manifest line. Release 1.2 stays buildable from commit `c2cc15d`.
 
-| configuration | state | run | figures from commit |
-|---|---|---|---|
-| `core_slice` | SIGNOFF PASS (28 checks), release run PASS (29) | `signoff-12` ([release-4](runs/release-4.rst)) | `c2cc15d` |
-| `spike_hub` | SIGNOFF PASS (29 checks), release run PASS (30) | `top-signoff-7` ([release-4](runs/release-4.rst)) | `c2cc15d` |
-| `core_slice-b0` | SIGNOFF PASS (29 checks), release run PASS (30) | `b0-signoff-4` ([release-4](runs/release-4.rst)) | `c2cc15d` |
-| `spike_hub-b0` | SIGNOFF PASS (30 checks), release run PASS (31) | `b0-top-signoff-4` ([release-4](runs/release-4.rst)) | `c2cc15d` |
-| `core_slice` with spares (1.3) | SIGNOFF FAIL on the record check alone (28 checks pass), not signed off | `spares-1` ([spares-1](runs/spares-1.rst)) | `64e3503` |
-| `core_slice-b1` | open, configuration only, layout not built and never run | none | none |
-| `spike_hub-b1` | open, configuration only, layout not built and never run | none | none |
+| configuration | state | runs |
+|---|---|---|
+| `core_slice` | SIGNOFF PASS with the release bars, 29 checks | [spares-2](runs/spares-2.rst), [release-5](runs/release-5.rst) |
+| `spike_hub` | SIGNOFF PASS with the release bars, 30 checks | [top-spares-2](runs/top-spares-2.rst), [release-5](runs/release-5.rst) |
+| `core_slice-b0` | SIGNOFF PASS with the release bars, 30 checks | [eco-b0-3](runs/eco-b0-3.rst), [release-5](runs/release-5.rst) |
+| `spike_hub-b0` | SIGNOFF PASS with the release bars, 31 checks | [eco-b0-3](runs/eco-b0-3.rst), [release-5](runs/release-5.rst) |
+| `core_slice-b1` | SIGNOFF PASS with the release bars, 30 checks | [eco-b1-1](runs/eco-b1-1.rst), [release-5](runs/release-5.rst) |
+| `spike_hub-b1` | SIGNOFF PASS with the release bars, 31 checks | [eco-b1-1](runs/eco-b1-1.rst), [release-5](runs/release-5.rst) |
 
 ## Targets
 
 Targets of `signoff/core_slice.limits.toml` and
 `signoff/spike_hub.limits.toml`, and the ECO limits of the B0 and B1
-configurations. Base and B0 figures are release 1.2's, from the record runs
-of [release-4](runs/release-4.rst). The top is timed through the partition's
-views.
+configurations, with the figures of the record runs named in each cell. The
+top is timed through the partition's views.
 
 | target | limit | base | B0 | B1 |
 |---|---|---|---|---|
-| setup at SS, `core_slice` | `spike_clk` 1.176 ns (850 MHz), 35 ps uncertainty | +212.9 ps (`signoff-12`) | +79.1 ps (`b0-signoff-4`) | open |
-| setup at SS, `spike_hub` | as above | +44.6 ps (`top-signoff-7`) | +44.6 ps (`b0-top-signoff-4`) | open |
-| hold at FF, `core_slice` | 8 ps uncertainty | +11.9 ps (`signoff-12`) | +12.0 ps (`b0-signoff-4`) | open |
-| hold at FF, `spike_hub` | 8 ps uncertainty | +13.7 ps (`top-signoff-7`) | +13.7 ps (`b0-top-signoff-4`) | open |
-| `fabric_clk`, scan shift | 2.5 ns (400 MHz), 10 ns (100 MHz) | met in both modes at SS, TT and FF (`top-signoff-7`) | slack check passes (`b0-top-signoff-4`) | open |
-| top port budgets | mesh 640 ps, core 470 ps, AHB 1,250 ps | sdc and slack checks pass (`top-signoff-7`) | sdc and slack checks pass (`b0-top-signoff-4`) | open |
-| egress and filter rate | at least 1.0 a cycle | 1.000, 1.000 (`signoff-12`) | 1.000, 1.000 (`b0-signoff-4`) | open |
-| mesh rate, mesh latency | at least 1.0 a cycle, at most 5 cycles | 1.000, 4 (`top-signoff-7`) | 1.000, 4 (`b0-top-signoff-4`) | open |
-| static IR drop, `core_slice` | 1.0% | 0.52% `VDD`, 0.68% `VSS` (`signoff-12`) | 0.52%, 0.68% (`b0-signoff-4`) | open |
-| static IR drop, `spike_hub` | 2.0% | 1.11% `VDD`, 1.26% `VSS` (`top-signoff-7`) | 1.11%, 1.26% (`b0-top-signoff-4`) | open |
-| die area, `core_slice` | at most 8,300 um2 | 8,210 um2 (`signoff-12`) | 8,210 um2, outline frozen (`b0-signoff-4`) | open |
-| die area, `spike_hub` | at most 93,500 um2 | 92,541 um2 (`top-signoff-7`) | 92,541 um2 (`b0-top-signoff-4`) | open |
-| synthesized cells | 11,000 partition, 34,000 top | 5,415 (`signoff-12`), 15,567 (`top-signoff-7`) | 5,439 (`b0-signoff-4`), 15,567 (`b0-top-signoff-4`) | open |
-| ECO cells, partition | B0 at most 300 added or moved, B1 none added, moved or resized | not applicable | 97 added, 0 moved, 50 removed (`b0-signoff-4`) | open |
+| setup at SS, `core_slice` | `spike_clk` 1.176 ns (850 MHz), 35 ps uncertainty | +184.9 ps (`spares-2`) | +85.2 ps (`eco-b0-3`) | +85.8 ps (`eco-b1-1`) |
+| setup at SS, `spike_hub` | as above | +34.2 ps (`top-spares-2`) | +34.2 ps (`eco-b0-3`) | +34.2 ps (`eco-b1-1`) |
+| hold at FF, `core_slice` | 8 ps uncertainty | +14.3 ps | +14.3 ps | +14.3 ps |
+| hold at FF, `spike_hub` | 8 ps uncertainty | +14.6 ps | +14.6 ps | +14.6 ps |
+| static IR drop, `core_slice` | 1.0% | 0.60% `VDD`, 0.73% `VSS` | 0.60%, 0.73% | 0.60%, 0.73% |
+| static IR drop, `spike_hub` | 2.0% | 1.13% `VDD`, 1.86% `VSS` | 1.13%, 1.86% | 1.13%, 1.86% |
+| egress and filter rate | at least 1.0 a cycle | 1.000, 1.000 | 1.000, 1.000 | 1.000, 1.000 |
+| mesh rate, mesh latency | at least 1.0 a cycle, at most 5 cycles | 1.000, 4 | 1.000, 4 | 1.000, 4 |
+| die area, `core_slice` | at most 8,300 um2 | 8,210 um2 | 8,210 um2, outline frozen | 8,210 um2, outline frozen |
+| die area, `spike_hub` | at most 93,500 um2 | 92,541 um2 | 92,541 um2 | 92,541 um2 |
+| synthesized cells | 11,000 partition, 34,000 top | 5,415, 15,874 | 5,439, 15,874 | 5,473, 15,874 |
+| ECO cells, partition | B0 at most 300 added or moved; B1 none added, moved or resized | not applicable | 100 added, 0 moved | 0 added, moved or resized; 18 spares wired |
+| spare cells | a group of 20 within reach of every cell (Specification, section Spare cells) | 240 in the partition, 300 in the top | 0 used | 18 used, all in the tag groups |
+
+The base and B0 tops share their figures, and so do B0's and B1's, because
+each later top is the earlier one finished again with the new partition's
+views and GDS.
 
 ## Open points
 
-- Release 1.3 is not signed off. The base partition with spares fails only
-  the record check of its sign-off ([spares-1](runs/spares-1.rst)): setup
-  fell from +212.9 to +184.9 ps on a path from the input `core_axon_ready`
-  into the axon queue, and cell area rose from 1,377.7 to 1,434.7 um2
-  (spares 29.4 um2). The record was not written again.
-- The spare plan of the top, and the spare inventory target for base, B0
-  and B1.
-- B1's bench patch, tests, fault checks and mutants (in progress, not
-  landed), the design review rows of the change, and the specification's
-  sections on the spare plan and on B1.
-- The B1 metal-only ECO script, its layouts, equivalence and sign-off.
-- The base top with spares, B0 on the new base, and one `make signoff` from
-  a clean checkout of all six configurations with the `--release` runs and
-  `make handoff` for three revisions.
-- The wire-length split of release 1.3. Run record
-  [top-wire-1](runs/top-wire-1.rst) puts release 1.2's growth of
-  122,274 um in the row queues' wiring over the partitions.
-- The hand-off manifests of release 1.2 name the runs of release 1.0
-  (`route-4`, `top-route-3`, `signoff-7` and so on), which the hand-off
-  then took as defaults, though the files are those of `release-4`. The
-  hand-off now names each file's run from the provenance record that its
-  step leaves beside it (`make signoff RUN=NAME`). The present layouts were
-  built before these records, so `make handoff` fails on them until they
-  are built again, and B1's partition ECO writes no record yet.
-- CI has not been run on the release 1.3 commits.
-- Known weaknesses of release 1.2 that no sign-off check fails: 2,094 hold
-  buffers at the top against an aim of 1,400, 19.3 ps of the top's setup
-  spent by its recovery, `scan_en`'s switch timed by the own flat timing
-  only, and three mutants of the top and one of the partition that survive
-  the benches. The [release notes](doc/release_notes.rst) give the reasons.
+- The spares cost the base partition 28.0 ps of setup slack and 57.0 um2 of
+  cells, and the top 10.4 ps of setup slack and 0.6 points of static drop
+  on `VSS` (1.86% of its 2% limit), against release 1.2. The causes are in
+  [spares-2](runs/spares-2.rst) and [top-spares-2](runs/top-spares-2.rst).
+  Moving the top's two cross groups off the rows where the clock tree's
+  buffers gather has not been tried.
+- The records of B0 and B1 at the top were written by runs of the checks
+  that give the main figures, not by whole runs; the whole runs are those of
+  `release-5`.
+- CI ran last at commit `b4cb3c8`; the later commits changed no CI step.
+- Known weaknesses that no sign-off check fails: 1,743 hold buffers at the
+  top against an aim of 1,400 ([top-spares-2](runs/top-spares-2.rst)), `scan_en`'s switch is timed
+  by the own flat timing only, and mutants of the top and of the partition
+  survive the benches with the reasons in
+  [Verification](doc/verification.rst). The top's fabric domain has no spare
+  flop.
 - `signoff/pending` is empty and no bench item is pending.
+
+The [release notes](doc/release_notes.rst) hold the history of releases 1.0
+to 1.3.
 
 ## Building and testing
 
@@ -105,28 +95,25 @@ The test command is
 `.ci/run` installs `make`, `python3` and `git` where they are missing, stops
 when `signoff`, `verilator`, `openroad`, `yosys` or `klayout` is not on the
 path, and runs it. CI checks the specification's limits, runs the benches of
-both levels with coverage and mutants in the base revision and in B0, the
-mesh pair test and the four-state reset test, takes the partition through
-global placement with its flow, floorplan (spare flops included), scan and
-SLVT checks, runs the early constraint checks of both levels, and proves the
-placed partition and the synthesized top equal to the RTL. It took 12.4 minutes at commit
-`bc5c802` on a quiet machine ([clean-build-1](runs/clean-build-1.rst)).
+both levels with coverage and mutants in the base revision, B0 and B1, the
+B1 fault copies, the mesh pair test and the four-state reset test, takes the
+partition through global placement with its flow, floorplan (spare cells
+included), scan and SLVT checks, runs the early constraint checks of both
+levels, and proves the placed partition and the synthesized top equal to the
+RTL. It took 16.9 minutes at commit `b4cb3c8`, beside a layout run.
 
 | target | what it does |
 |---|---|
-| `make ci` | the checks above, two steps at a time, logs in `build/ci/steps` |
-| `make bench` | benches, coverage and mutants of both levels |
-| `make early` | constraints of both levels on the placed partition and the synthesized top |
-| `make signoff` | every level from RTL to GDS, both whole sign-off runs and the own checks, then B0 by ECO and the same for it, with `SIGNOFF_ARGS=--record` or `--release` for a release |
-| `make handoff` | hand-off views of the base and B0 in `build/handoff`, each file named after the run in its provenance record, which `make signoff RUN=NAME` names |
-| `make cell-accounting` | the top's cells by origin at each stage, sign-off's power by the same classes, and the wire split of `make wire-accounting` |
-| `make b1-sources` | B1's patched RTL |
+| `make ci` | the checks above, logs in `build/ci/steps` |
+| `make signoff RUN=NAME` | every level of the three revisions from RTL to GDS, ECOs included, the six sign-off runs (`SIGNOFF_ARGS=--release` for a release) and the own checks, then the spare inventory |
+| `make handoff RUN=NAME` | hand-off views of the three revisions in `build/handoff`, each file named after the run in its provenance record |
+| `make spare-inventory` | the spare groups of every revision at both levels and the cells each change took |
+| `make bench`, `make bench-b0`, `make bench-b1` | benches, coverage and mutants of both levels in each revision |
+| `make cell-accounting` | the top's cells by origin at each stage, and the wire split of `make wire-accounting` |
 | `make model` | the protocol models (outside CI) |
 
-`make signoff` took 79.4 minutes from a clean checkout of commit `ecde292`
-with an empty `build/` ([clean-build-1](runs/clean-build-1.rst)), and
-70.8 minutes for the second pass of [release-4](runs/release-4.rst) with the
-partition already built.
+`make signoff` of release 1.3 took 141.6 minutes from a clean checkout with
+an empty `build/` ([release-5](runs/release-5.rst)).
 
 ## Tools
 
@@ -142,13 +129,13 @@ package) is needed only for `make model`.
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog of both levels, one module per file |
-| `sim/` | simulation model of the SRAM macro (plain write) |
+| `sim/` | simulation model of the SRAM macro |
 | `tb/` | self-checking testbenches and reference models of both levels |
 | `tests/` | own tests beyond the sign-off benches |
 | `model/` | Murphi models of the credit protocol and the allocation pipeline |
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | floorplan, grid, scan, spares, placement, clock, routing and hand-off scripts |
-| `eco/` | the B0 and B1 RTL patches, B0's bench patch and ECO targets |
+| `eco/` | the B0 and B1 RTL and bench patches and their ECO targets |
 | `tools/` | how each tool is invoked, the synthesis script and tool notes |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `designs/` | design descriptions for the sign-off command |
