@@ -152,7 +152,6 @@ What was not run
 
 The B0 and B1 tops were recorded by runs of the checks that give the main
 figures, not by whole runs with ``--record``; their whole runs are the
-``--release`` runs here. CI ran last at commit ``b4cb3c8`` (17 steps,
-1,016 s, beside a layout run), not at ``47fdfbf``, whose later commits
-changed the B1 ECO, the B1 equivalence job, ``make signoff`` and ``make
-handoff`` but no CI step.
+``--release`` runs here. CI was not run at ``47fdfbf`` itself. It passed at ``b4cb3c8`` (17
+steps, 1,016 s, beside a layout run) and at ``0ec6134``, the commit that
+records this run (17 steps, 1,067 s on a quiet machine).

@@ -74,7 +74,6 @@ views and GDS.
 - The records of B0 and B1 at the top were written by runs of the checks
   that give the main figures, not by whole runs; the whole runs are those of
   `release-5`.
-- CI ran last at commit `b4cb3c8`; the later commits changed no CI step.
 - Known weaknesses that no sign-off check fails: 1,743 hold buffers at the
   top against an aim of 1,400 ([top-spares-2](runs/top-spares-2.rst)), `scan_en`'s switch is timed
   by the own flat timing only, and mutants of the top and of the partition
@@ -100,7 +99,8 @@ B1 fault copies, the mesh pair test and the four-state reset test, takes the
 partition through global placement with its flow, floorplan (spare cells
 included), scan and SLVT checks, runs the early constraint checks of both
 levels, and proves the placed partition and the synthesized top equal to the
-RTL. It took 16.9 minutes at commit `b4cb3c8`, beside a layout run.
+RTL. It took 17.8 minutes at commit `0ec6134` on a quiet machine (17 steps,
+1,067 s), close to its 20-minute aim; the three bench steps take most of it.
 
 | target | what it does |
 |---|---|
