@@ -71,6 +71,7 @@ early-spike_hub: abstract-placed-core_slice
 # scan shift through the chains as stitched at global placement
 scan-core_slice-placed: global-place-core_slice
 	$(MAKE) --no-print-directory scan-core_slice CORE_SLICE_SCAN_ODB=$(CORE_SLICE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory scan-core_slice-spare-fault CORE_SLICE_SCAN_NETLIST=$(SCAN_BUILD)/netlists/core_slice.v
 
 # every level from RTL to GDS, the whole sign-off of each, then the project's
 # own checks on the final layouts; the partition comes first, since the top
@@ -126,15 +127,23 @@ threshold-core_slice-fault: global-place-core_slice
 	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(CORE_SLICE_BUILD)/global_placed.def > $(CORE_SLICE_BUILD)/all_slvt.def
 	if $(call threshold_check,$(CORE_SLICE_BUILD)/all_slvt.def); then echo "slvt check passed a design of slvt cells alone"; exit 1; fi
 
-# the spare flops' check seen failing on a copy whose west tag group has its
-# tie net renamed, as if its inputs were taken by a change
+# the spare flops' check seen failing on two copies: one whose west tag group
+# has its tie net renamed, as if a change had taken its flop without putting
+# it on a chain, and one whose untaken west flop has its SE off the tie net
 check-core_slice-spare-fault: global-place-core_slice
 	sed 's/spare_tag_west_low/spare_tag_west_open/' $(CORE_SLICE_BUILD)/global_placed.def > $(CORE_SLICE_BUILD)/spare_fault.def
 	! cmp -s $(CORE_SLICE_BUILD)/global_placed.def $(CORE_SLICE_BUILD)/spare_fault.def
 	if DEF_FILE=$(CORE_SLICE_BUILD)/spare_fault.def LEF_FILES="$(CORE_SLICE_LEFS)" CONFIG_FILE=$(CORE_SLICE_CONFIG) \
 		$(OPENROAD) -no_splash -exit flow/check_floorplan.tcl > $(CORE_SLICE_BUILD)/spare_fault.txt 2>&1; then \
-		echo "the floorplan check passed a spare flop with open inputs"; exit 1; fi
-	grep '^FAIL: 12 spare flops off the chains with tied scan inputs, [0-9]* taken by a change spare_tag_west_flop_0/S' $(CORE_SLICE_BUILD)/spare_fault.txt
+		echo "the floorplan check passed a taken spare flop on no chain"; exit 1; fi
+	grep '^FAIL: every scan flop lies on a chain (1 outside)' $(CORE_SLICE_BUILD)/spare_fault.txt
+	sed 's/ ( spare_tag_west_flop_0 SE )//' $(CORE_SLICE_BUILD)/global_placed.def > $(CORE_SLICE_BUILD)/spare_fault_se.def
+	! cmp -s $(CORE_SLICE_BUILD)/global_placed.def $(CORE_SLICE_BUILD)/spare_fault_se.def
+	if DEF_FILE=$(CORE_SLICE_BUILD)/spare_fault_se.def LEF_FILES="$(CORE_SLICE_LEFS)" CONFIG_FILE=$(CORE_SLICE_CONFIG) \
+		$(OPENROAD) -no_splash -exit flow/check_floorplan.tcl > $(CORE_SLICE_BUILD)/spare_fault_se.txt 2>&1; then \
+		echo "the floorplan check passed an untaken spare flop with an open scan enable"; exit 1; fi
+	grep '^FAIL: 12 untaken spare flops off the chains with tied inputs, 0 taken by a change and traced as scan flops spare_tag_west_flop_0/SE' \
+		$(CORE_SLICE_BUILD)/spare_fault_se.txt
 
 # the same checks on stepping B0, with its layouts, netlists and sources, each
 # into a folder of its own so that the base results stay

@@ -192,14 +192,23 @@ foreach net [$block getNets] {
 }
 verdict [expr {![llength $above]}] "wiring up to $top_layer [lrange [lsort -unique $above] 0 5]"
 
-# scan: every flop a scan flop on exactly one chain from scan_in to scan_out
+# scan: every flop a scan flop on exactly one chain from scan_in to scan_out;
+# a spare flop stays off the chains only while its D is on its group's tie
+# net, and one that a change takes is a scan flop like any other
+proc on_tie_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  string match spare_*_low [[$iterm getNet] getName]
+}
 set scan_flops {}
 set spare_flops {}
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && [on_tie_net $inst D]} {
     lappend spare_flops $inst
   } elseif {[string match SDF* [$master getName]]} {
     dict set scan_flops [$inst getName] 0
@@ -209,24 +218,19 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $plain]}] "every flop is a scan flop [lrange $plain 0 5]"
 
-# spare flops stay off the chains with their scan pins tied low; D is tied
-# too until a stepping takes the flop
+# untaken spare flops: every input but the clock on the tie net
 set loose {}
-set taken 0
 foreach inst $spare_flops {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
-    set net [$iterm getNet]
-    set tied [expr {$net ne "NULL" && [string match spare_*_low [$net getName]]}]
-    if {[[$iterm getMTerm] getName] eq "D" && !$tied && $net ne "NULL"} {
-      incr taken
-    } elseif {!$tied} {
+    if {![on_tie_net $inst [[$iterm getMTerm] getName]]} {
       lappend loose [$inst getName]/[[$iterm getMTerm] getName]
     }
   }
 }
+set taken [llength [lsearch -all -glob [dict keys $scan_flops] spare_*]]
 verdict [expr {![llength $loose]}] \
-  "[llength $spare_flops] spare flops off the chains with tied scan inputs, $taken taken by a change [lrange $loose 0 5]"
+  "[llength $spare_flops] untaken spare flops off the chains with tied inputs, $taken taken by a change and traced as scan flops [lrange $loose 0 5]"
 
 # buffers and inverters: one input, one output and no state
 proc repeater_output {inst} {
@@ -332,7 +336,7 @@ while {[llength $nets]} {
 }
 set scan_enables 0
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} continue
+  if {[lsearch -exact $spare_flops $inst] >= 0} continue
   if {[$inst findITerm SE] ne "NULL"} {
     incr scan_enables
   }

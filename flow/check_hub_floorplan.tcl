@@ -447,13 +447,22 @@ proc clock_root {inst} {
   return ""
 }
 
+# a spare flop stays off the chains only while its D is on its group's tie
+# net; one that a change takes is a scan flop like any other
+proc on_tie_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  string match spare_*_low [[$iterm getNet] getName]
+}
 set scan_flops {}
 set spare_flops {}
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && [on_tie_net $inst D]} {
     lappend spare_flops $inst
   } elseif {[string match SDF* [$master getName]]} {
     dict set scan_flops [$inst getName] 0
@@ -463,18 +472,19 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $plain]}] "every flop is a scan flop [lrange $plain 0 5]"
 
-# spare flops stay off the chains, every input but the clock tied low
+# untaken spare flops: every input but the clock on the tie net
 set loose {}
 foreach inst $spare_flops {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+    if {![on_tie_net $inst [[$iterm getMTerm] getName]]} {
       lappend loose [$inst getName]/[[$iterm getMTerm] getName]
     }
   }
 }
-verdict [expr {![llength $loose]}] "[llength $spare_flops] spare flops off the chains with tied inputs [lrange $loose 0 5]"
+set taken [llength [lsearch -all -glob [dict keys $scan_flops] spare_*]]
+verdict [expr {![llength $loose]}] \
+  "[llength $spare_flops] untaken spare flops off the chains with tied inputs, $taken taken by a change and traced as scan flops [lrange $loose 0 5]"
 
 # spare cells fixed on the rows, clear of the partitions' halos
 lassign [setting MACRO_PLACE_HALO] halo_x halo_y
@@ -620,7 +630,7 @@ while {[llength $nets]} {
 }
 set scan_enables 0
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} continue
+  if {[lsearch -exact $spare_flops $inst] >= 0} continue
   if {[$inst findITerm SE] ne "NULL" || [$inst findITerm scan_en] ne "NULL"} {
     incr scan_enables
   }

@@ -38,8 +38,10 @@ spare-inventory-fault:
 		echo "the inventory passed an expected layout that is absent"; exit 1; fi
 	grep '^FAIL: core_slice b1: layout $(SPARES_FAULT)/absent.def is absent$$' $(SPARES_FAULT)/absent.txt
 
-# the top's floorplan check seen failing on a copy of its global placement in
-# which one spare cell is no longer fixed
+# the top's floorplan check seen failing on two copies of its global
+# placement: one in which one spare cell is no longer fixed, and one whose
+# south cross group has its tie net renamed, as if a change had taken its
+# flop without putting it on a chain
 check-spike_hub-spare-fault: global-place-spike_hub
 	sed 's/^\( *- spare_cross_south_tie .*+ \)FIXED/\1PLACED/' $(SPIKE_HUB_BUILD)/global_placed.def > $(SPIKE_HUB_BUILD)/spare_fault.def
 	! cmp -s $(SPIKE_HUB_BUILD)/global_placed.def $(SPIKE_HUB_BUILD)/spare_fault.def
@@ -48,3 +50,9 @@ check-spike_hub-spare-fault: global-place-spike_hub
 		echo "the top's floorplan check passed a spare cell that is not fixed"; exit 1; fi
 	grep "^FAIL: [0-9]* spare cells fixed on rows, clear of the partitions' halos spare_cross_south_tie *$$" \
 		$(SPIKE_HUB_BUILD)/spare_fault.txt
+	sed 's/spare_cross_south_low/spare_cross_south_open/' $(SPIKE_HUB_BUILD)/global_placed.def > $(SPIKE_HUB_BUILD)/spare_fault_taken.def
+	! cmp -s $(SPIKE_HUB_BUILD)/global_placed.def $(SPIKE_HUB_BUILD)/spare_fault_taken.def
+	if DEF_FILE=$(SPIKE_HUB_BUILD)/spare_fault_taken.def LEF_FILES="$(SPIKE_HUB_LEFS)" CONFIG_FILE=$(SPIKE_HUB_CONFIG) \
+		$(OPENROAD) -no_splash -exit flow/check_hub_floorplan.tcl > $(SPIKE_HUB_BUILD)/spare_fault_taken.txt 2>&1; then \
+		echo "the top's floorplan check passed a taken spare flop on no chain"; exit 1; fi
+	grep '^FAIL: every scan flop lies on a chain (1 outside)' $(SPIKE_HUB_BUILD)/spare_fault_taken.txt

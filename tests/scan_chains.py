@@ -9,6 +9,7 @@ BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+TIE_CELL = re.compile(r"^TIE(LO|HI)")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|//[^\n]*|/\*.*?\*/|\S",
                    re.S)
@@ -213,15 +214,36 @@ def trace(module_name, port_bit, cache):
     return cache[key]
 
 
+# a spare flop whose D is still on a tie cell's output: untaken, and off the
+# chains; a spare flop that a change has taken is a scan flop like any other
+def untaken_spare(module, name):
+    if not name.startswith("spare_"):
+        return False
+    net = pin_net(module, name, "D")
+    while net in module.aliases:
+        net = module.aliases[net]
+    if net is None:
+        return False
+    drivers = [cell for cell, pins in module.instances.values()
+               if TIE_CELL.match(cell) and any(net in nets for nets in pins.values())]
+    return len(drivers) == 1
+
+
 def scan_flops(module_name, prefix=""):
     module = MODULES[module_name]
     found = []
+    spares = 0
     for name, (cell, _) in module.instances.items():
         if cell in MODULES:
-            found += scan_flops(cell, f"{prefix}{name}/")
+            inner, inner_spares = scan_flops(cell, f"{prefix}{name}/")
+            found += inner
+            spares += inner_spares
         elif SCAN_FLOP.match(cell):
-            found.append(prefix + name)
-    return found
+            if untaken_spare(module, name):
+                spares += 1
+            else:
+                found.append(prefix + name)
+    return found, spares
 
 
 def main():
@@ -252,8 +274,7 @@ def main():
             findings.append(f"chain {chain}: starts at {start}")
         for flop in flops:
             placed[flop].append(chain)
-    # spare flops stay off the chains until a change takes them
-    every = [flop for flop in scan_flops(args.top) if not flop.split("/")[-1].startswith("spare_")]
+    every, spares = scan_flops(args.top)
     missing = [flop for flop in every if flop not in placed]
     shared = [flop for flop, owners in placed.items() if len(owners) > 1]
     if missing:
@@ -273,7 +294,7 @@ def main():
         for chain, (start, flops, inverters, finding) in enumerate(results):
             status = "traced" if not finding and start == f"scan_in[{chain}]" else "broken"
             handle.write(f"{chain} {len(flops)} {inverters} {inverts[chain]} {status}\n")
-        handle.write(f"# {len(every)} scan flops, {sum(lengths)} on chains\n")
+        handle.write(f"# {len(every)} scan flops, {sum(lengths)} on chains, {spares} untaken spare flops off them\n")
         for finding in findings:
             handle.write(f"# {finding}\n")
     if args.order:
@@ -282,7 +303,8 @@ def main():
                 for position, flop in enumerate(flops):
                     handle.write(f"{chain} {position} {flop}\n")
 
-    print(f"scan chains: {chains} chains, {len(every)} scan flops, lengths {min(lengths)} to {max(lengths)}")
+    print(f"scan chains: {chains} chains, {len(every)} scan flops, lengths {min(lengths)} to {max(lengths)}, "
+          f"{spares} untaken spare flops off the chains")
     for finding in findings:
         print(f"scan chains: {finding}")
     return 1 if findings else 0
