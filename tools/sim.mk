@@ -11,7 +11,7 @@ SIM_RUN = timeout $(SIM_TIMEOUT_S) $(SIM) --threads $(SIM_THREADS) --seed $(SIM_
 
 TESTS_BUILD = build/tests
 
-.PHONY: scan-core_slice scan-core_slice-fault scan-spike_hub xprop xprop-core_slice xprop-spike_hub \
+.PHONY: scan-core_slice scan-core_slice-fault scan-core_slice-spare-fault scan-spike_hub xprop xprop-core_slice xprop-spike_hub \
 	xprop-core_slice-fault mesh-pair
 
 # simulation: $(call sim_run,FOLDER,TOP,MORE_OPTIONS), which leaves the exit in FOLDER/run.status
@@ -77,6 +77,21 @@ scan-core_slice-fault: scan-core_slice
 	grep -q '^chain 1: .*: fail$$' $(SCAN_FAULT)/run.log
 	grep -qx 'chains: 3 passed, 1 failed' $(SCAN_FAULT)/run.log
 	@echo "scan-core_slice-fault: chain 1 failed as it must"
+
+# a copy whose west tag spare flop has its D taken off the tie net, as a
+# change takes it, but stays off the chains: the trace must miss it
+SCAN_SPARE_FAULT = $(SCAN_BUILD)/core_slice_spare_fault
+
+scan-core_slice-spare-fault:
+	test -f $(CORE_SLICE_SCAN_NETLIST)
+	mkdir -p $(SCAN_SPARE_FAULT)
+	sed '/ spare_tag_west_flop_0 (/,/;/ s/\.D(spare_tag_west_low)/.D(spare_tag_west_open)/' \
+		$(CORE_SLICE_SCAN_NETLIST) > $(SCAN_SPARE_FAULT)/core_slice.v
+	! cmp -s $(CORE_SLICE_SCAN_NETLIST) $(SCAN_SPARE_FAULT)/core_slice.v
+	if python3 tests/scan_chains.py --top core_slice --include $(SCAN_SPARE_FAULT)/scan_chains.svh \
+		--table $(SCAN_SPARE_FAULT)/chains.txt $(SCAN_SPARE_FAULT)/core_slice.v > $(SCAN_SPARE_FAULT)/trace.txt 2>&1; then \
+		echo "the chain trace passed a taken spare flop on no chain"; exit 1; fi
+	grep -x 'scan chains: 1 scan flops on no chain, first spare_tag_west_flop_0' $(SCAN_SPARE_FAULT)/trace.txt
 
 # the top with every partition's own netlist
 scan-spike_hub:
