@@ -415,7 +415,13 @@ ends at ``scan_out[4s+c]``. Every partition chain is therefore 726 flops long
 at the top. The top's own chains 32 to 35 hold the remaining 724, 725, 724 and
 725 ``spike_clk`` flops, and chain 36 holds the 110 ``fabric_clk`` flops.
 Chains 33 and 35 come out inverted and every other top chain true. No chain
-mixes clocks or ends on the first stage of a synchronizer. The lengths were
+mixes clocks or ends on the first stage of a synchronizer.
+
+In B1 the flop of the own-cluster flag is a spare flop that the metal change
+stitches into partition chain 2 (Specification, section Spare flops and
+scan). That chain then holds 591 flops and comes out inverted, so the B1
+top's chains ``4s+2`` hold 727 flops and come out inverted. Every other
+chain is as in the base and B0. The lengths were
 traced on the final netlists by the scan shift tests (``scan-core_slice``,
 ``scan-spike_hub``), which shift without delays.
 

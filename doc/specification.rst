@@ -396,7 +396,8 @@ Scan
 ~~~~
 
 Every flop of the top is swapped for its scan twin after the floorplan, and
-every ``spike_clk`` chain holds at most 726 flops. Each slice's four chains
+every ``spike_clk`` chain of the base and B0 holds at most 726 flops (B1's
+longest holds 727, section Stepping B1). Each slice's four chains
 run from ``scan_in[4s+c]`` to the slice through buffers only, and from the
 slice through a segment of the top's own ``spike_clk`` flops to
 ``scan_out[4s+c]``. The segments and the top's own chains are stitched after
@@ -696,17 +697,24 @@ The shares count every standard cell but the tap, fill and decap cells.
 Spare flops and scan
 ^^^^^^^^^^^^^^^^^^^^
 
-Spare flops stay off the scan chains in the base. On a chain, a spare flop's
-SI and QN would be wired into the chain, so its output would carry a load,
-and a change that takes it would have to cut the chain, join its two ends
-and leave that chain one flop shorter than the others. Off the chains an
-unused spare flop loads nothing, and a change takes it with two metal
-edits. The chains keep their planned lengths (589 and 590 flops in the
-partition, 724 to 726 on the top's ``spike_clk`` chains and 110 on chain
-36), so they stay balanced, and the scan shift simulation passes every
-chain with the spares in place (run ``top-spares-1``). A
-spare flop that a change takes stays off the chains, so scan does not test
-it.
+Spare flops stay off the scan chains while no change uses them. On a chain,
+a spare flop's SI and QN would be wired into the chain, so its output would
+carry a load, and a change that takes it would have to cut the chain, join
+its two ends and leave that chain one flop shorter than the others. Off the
+chains an unused spare flop loads nothing, and its D, SI and SE stay on its
+group's tie net. The base chains keep their planned lengths (589 and 590
+flops in the partition, 724 to 726 on the top's ``spike_clk`` chains and 110
+on chain 36), so they stay balanced, and the scan shift simulation passes
+every chain with the spares in place (run ``top-spares-1``).
+
+A spare flop that a change takes joins a chain in the same metal change, so
+that scan tests it like every other flop. The change cuts one link of a
+chain of the flop's own clock, between a chain flop A and the next flop B,
+takes the spare's SI from A's QN, B's SI from the spare's QN and the spare's
+SE from the scan enable net that serves B. That chain grows by one flop.
+The floorplan check and the chain trace of the scan shift tests exempt only
+spare flops whose D is still on its tie net: a taken spare flop that is on
+no chain fails both.
 
 Power
 ~~~~~
@@ -860,11 +868,16 @@ from the spares of the two tag groups (section Spare cells):
      - a NAND2x1 in each tag group for its pair, the NOR2x1 of the west
        group for both
    * - ``probe_own``
-     - the SDFHx1 of the west group on ``spike_clk``, its scan pins tied,
-       and an INVx4 on its QN in each tag group
+     - the SDFHx1 of the west group on ``spike_clk``, stitched into
+       partition chain 2 (section Spare flops and scan), and an INVx4 on its
+       QN in each tag group
    * - valid bit of each way gated for the filter's load:
        ``valid and not (wildcard and probe_own)``
      - per way, an INVx2 and an AOI21x1 of the way's tag group
+
+The flag's flop lengthens partition chain 2 from 590 to 591 flops, so the
+B1 top's chains ``4s+2`` hold 727 flops, one more than the longest chain of
+the base, and a B1 pattern takes 727 shift cycles and one capture cycle.
 
 The table port still reads the stored valid bit. The ``[frozen]`` table of
 ``core_slice-b1`` keeps B0's base layers, placement, clock tree, pins, pin

@@ -296,10 +296,14 @@ folders of their own, so the base results are kept.
 
 Each own check has a target that damages its input and passes only when the
 check fails (``equiv-core_slice-fault``, ``scan-core_slice-fault``,
-``xprop-core_slice-fault``, ``threshold-core_slice-fault``,
-``flat-timing-fault``, ``flat-scan-en-fault``, ``clock-skew-fault``,
-``boundary-fault``, ``boundary-output-fault``), except the floorplan checks,
-whose failure on a damaged layout is recorded in the run records.
+``scan-core_slice-spare-fault``, ``xprop-core_slice-fault``,
+``threshold-core_slice-fault``, ``flat-timing-fault``,
+``flat-scan-en-fault``, ``clock-skew-fault``, ``boundary-fault``,
+``boundary-output-fault``). The chain trace's copy has a spare flop's D taken
+off its tie net with the flop on no chain. The floorplan check has one such
+target for its spare flop rule (``check-core_slice-spare-fault``: a taken
+spare flop on no chain, and an untaken one with its SE off the tie net); its
+other failures on a damaged layout are recorded in the run records.
 
 Model counterexamples
 ---------------------
@@ -878,9 +882,10 @@ the final files that the sign-off runs and the hand-off use, and fails on
 any difference of text. It was seen failing on a copy with one cell moved by
 a site (``top-unchanged-b1-fault``).
 
-The B1 partition's floorplan check allows a spare flop whose D a stepping
-took, as long as its scan pins stay tied, so B1's flag flop counts as taken
-and stays off the chains.
+B1's flag flop is on partition chain 2 (Specification, section Spare flops
+and scan), so the scan shift tests shift through it and the floorplan check
+counts it with the chain flops. Both checks exempt only the untaken spare
+flops, whose D is still on the tie net.
 
 .. list-table::
    :header-rows: 1

@@ -135,6 +135,54 @@ set not_own [odb::dbNet_create $block u_ingress_filter/eco_b1_not_own]
 [$flop findITerm QN] connect $not_own
 touch $not_own
 
+# the flag's flop joins a scan chain, as every functional flop does: between
+# two neighbouring chain flops, the link from flop A's QN to flop B's SI is
+# cut, the spare's SI taken from A's QN and B's SI from the spare's QN, and
+# its SE from the scan enable net that serves B. The link chosen is the one
+# with the shortest detour through the spare, among those whose enable net
+# has room for one more load within the tree's limit of 64.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [$box xCenter] [$box yCenter]
+}
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+set at [centre $flop]
+set best {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set si [$inst findITerm SI]
+  set se [$inst findITerm SE]
+  if {[$si getNet] eq "NULL" || [$se getNet] eq "NULL"} continue
+  if {[llength [[$se getNet] getITerms]] > 64} continue
+  set driver ""
+  foreach iterm [[$si getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match SDF* [[$driver getMaster] getName]]} continue
+  set detour [expr {[distance [centre $driver] $at] + [distance $at [centre $inst]] \
+    - [distance [centre $driver] [centre $inst]]}]
+  if {![llength $best] || $detour < [lindex $best 0]} {
+    set best [list $detour $driver $inst]
+  }
+}
+if {![llength $best]} {
+  error "eco b1: no chain link for the flag's flop"
+}
+lassign $best detour chain_a chain_b
+set link [[$chain_b findITerm SI] getNet]
+set enable [[$chain_b findITerm SE] getNet]
+wire_input $flop SI $link
+wire_input $flop SE $enable
+touch $link
+[$chain_b findITerm SI] disconnect
+[$chain_b findITerm SI] connect $not_own
+puts "eco b1: [$flop getName] stitched between [$chain_a getName] and [$chain_b getName],\
+  [format %.1f [expr {$detour / double([$block getDbUnitsPerMicron])}]] um of detour, SE on [$enable getName]"
+
 set own {}
 foreach group {tag_west tag_east} {
   set gate [spare $block $group invx4 0]
