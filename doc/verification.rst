@@ -592,8 +592,8 @@ base top's floorplan, which the frozen check of its sign-off run compares.
      - ``core_slice-b0``
      - ``spike_hub-b0``
    * - scan shift
-     - 4 chains of 589 and 590 flops pass
-     - 37 chains of 110 to 726 flops pass
+     - 4 chains of 589, 590, 591 and 590 flops pass
+     - 37 chains of 110 to 727 flops pass
    * - four-state reset
      - 0 outputs and 0 samples with X over 376 cycles
      - 0 outputs and 0 samples with X over 750 cycles
@@ -894,13 +894,14 @@ flops, whose D is still on the tie net.
      - ``core_slice-b1``
      - ``spike_hub-b1``
    * - scan shift
-     - 4 chains of 589 and 590 flops pass
-     - 37 chains of 110 to 726 flops pass
+     - 4 chains of 589, 590, 591 and 590 flops pass
+     - 37 chains of 110 to 727 flops pass
    * - four-state reset
      - 0 outputs and 0 samples with X over 376 cycles
      - 0 outputs and 0 samples with X over 750 cycles
    * - floorplan and scan targets
-     - all pass, utilization 52.4%, 12 spare flops off the chains, 1 taken
+     - all pass, utilization 52.4%, 11 untaken spare flops off the chains,
+       1 taken and on chain 2, ``scan_en`` at 2,408 of 2,408 enable pins
      - not run (the top is B0's, compared by ``top-unchanged-b1``)
    * - SLVT share
      - 57 of 7,462 logic cells (0.8%)
@@ -910,11 +911,12 @@ flops, whose D is still on the tie net.
      - +40.6 ps (func), +502.4 ps (shift)
    * - flat hold
      -
-     - +35.6 ps at SS, +14.4 ps at FF, in both modes
+     - +35.6 ps at SS, +12.2 ps at FF (the flag flop's SI in each copy), in
+       both modes
    * - ``scan_en`` (flat, mode ``transition``)
      -
      - setup +8,582.9 ps at SS, hold +219.8 ps at SS and +126.0 ps at FF,
-       26,776 ends
+       26,784 ends
    * - clock skew of ``spike_clk``
      -
      - 26,241 flops (the spare flops included), spread 64.1 ps at SS and
@@ -923,7 +925,7 @@ flops, whose D is still on the tie net.
      -
      - 744 inputs and 696 outputs timed at every copy, none over its budget
    * - equivalence with the patched RTL
-     - equal, exit 0 in 41 s; the damaged copy not equal
+     - equal, exit 0 in 42 s; the damaged copy not equal (exit 1 in 7 s)
      -
    * - top against B0
      -

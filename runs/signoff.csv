@@ -36,13 +36,13 @@ core_slice-b1,die_area_um2,8210.11
 core_slice-b1,eco_cells,0
 core_slice-b1,excepted_endpoints,0
 core_slice-b1,exceptions,2
-core_slice-b1,hold_slack_ns,0.014315
+core_slice-b1,hold_slack_ns,0.011661
 core_slice-b1,period_ns,1.176
 core_slice-b1,power_mw,24.1181
-core_slice-b1,setup_slack_ns,0.085778
+core_slice-b1,setup_slack_ns,0.081393
 core_slice-b1,synth_cells,5473
-core_slice-b1,timed_endpoints,10300
-core_slice-b1,wire_length_um,71918.9
+core_slice-b1,timed_endpoints,10302
+core_slice-b1,wire_length_um,71930.1
 spike_hub,bench_mesh_latency,4
 spike_hub,bench_mesh_rate,1
 spike_hub,cell_area_um2,4912.22
