@@ -780,3 +780,14 @@ partitions aside). Each run that decided something has a record of its own.
      - 0
      - as recorded
      - ``release-5``
+   * - ``eco-b1-2``
+     - B1 metal-only ECO with the flag flop stitched into partition chain 2;
+       whole sign-off of ``core_slice-b1`` and ``spike_hub-b1`` with
+       ``--record``: PASS, 29 and 30 checks
+     - +81.4 ps
+     - 0
+     - +11.7 ps
+     -
+     - 0
+     - 8,182, 1,440
+     - ``eco-b1-2``
