@@ -28,6 +28,11 @@ each run is listed in the run table with the record that describes it.
      - revisions
      - run record
      - state
+   * - 1.4
+     - flow of commit ``5bf7c13``
+     - base, B0, B1 with its flag flop on a scan chain
+     - ``release-6``
+     - signed off at both levels
    * - 1.3
      - flow of commit ``47fdfbf``
      - base and B0 with spare cells, B1
@@ -48,6 +53,25 @@ each run is listed in the run table with the record that describes it.
      - base, B0
      - ``release-1``
      - signed off at both levels
+
+Release 1.4
+-----------
+
+Release 1.4 puts B1's own-cluster flag flop on a scan chain. In release 1.3
+the flag sat in a spare flop whose SI and SE stayed tied, so scan neither
+loaded nor observed it, nor the compare cells ahead of it, in any of the
+eight partitions, and the floorplan checks and the chain trace passed it.
+Those checks now exempt only untaken spare flops (Specification, section
+Spare flops and scan), and B1's metal change stitches the flag's flop into
+partition chain 2 between two neighbouring chain flops (run ``eco-b1-2``).
+B1's partition chain 2 holds 591 flops and comes out inverted, and the B1
+top's chains ``4s+2`` hold 727 flops. The base and B0 layouts are those of
+release 1.3. The B1 masks still differ from B0's on M1 to M5 and V1 to V4;
+18 nets are added and 21 rerouted. Run ``release-6`` rebuilt every layout
+of the three revisions from a clean checkout of commit ``5bf7c13`` and passed
+the sign-off of all six configurations with the release bars, every own
+check and the spare inventory in one pass, and ``make handoff`` wrote the
+views of all three revisions.
 
 Release 1.3
 -----------

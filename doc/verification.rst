@@ -931,9 +931,9 @@ flops, whose D is still on the tie net.
      -
      - every DEF section and the netlist the same
 
-The figures are those of the B1 layouts of commit ``47fdfbf``, whose own
-checks ran in the working build before run ``release-5`` ran them again from
-a clean checkout.
+The figures are those of the B1 layouts of commit ``5bf7c13`` (run
+``eco-b1-2``), whose own checks ran in the working build before run
+``release-6`` ran them again from a clean checkout.
 
 Not checked
 ~~~~~~~~~~~

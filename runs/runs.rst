@@ -791,3 +791,14 @@ partitions aside). Each run that decided something has a record of its own.
      - 0
      - 8,182, 1,440
      - ``eco-b1-2``
+   * - ``release-6``
+     - ``make signoff RUN=release-6 SIGNOFF_ARGS="--release -j 8"`` of the
+       six configurations from a clean checkout of ``5bf7c13``, then ``make
+       handoff``: every step passed in 150.0 minutes
+     - as recorded
+     - 0
+     - as recorded
+     -
+     - 0
+     - as recorded
+     - ``release-6``

@@ -14,27 +14,31 @@ routed partition, built from spare cells that both levels carry).
 
 <img src="doc/images/release-1.3/spike_hub.png" width="240" alt="routed spike_hub top with its eight partitions">
 
-The routed base top of release 1.3 with its eight partitions, drawn from the
-final DEF by `flow/save_image.tcl` (run `release-5`).
+The routed base top with its eight partitions, the same layout in releases
+1.3 and 1.4, drawn from the final DEF by `flow/save_image.tcl` (run
+`release-5`).
 
 ## Status
 
-Release 1.3 is signed off: all six configurations give SIGNOFF PASS with
+Release 1.4 is signed off: all six configurations give SIGNOFF PASS with
 the release bars, and every own check of the three revisions passes, in one
-`make signoff` of commit `47fdfbf` from a clean checkout with an empty
-`build/` ([release-5](runs/release-5.rst)). Its figures are those of the
-record runs of the same layouts, which release-5 matched. The hand-off views
-of all three revisions (`make handoff RUN=release-5`) name run `release-5`
-on every manifest line. Release 1.2 stays buildable from commit `c2cc15d`.
+`make signoff` of commit `5bf7c13` from a clean checkout with an empty
+`build/` ([release-6](runs/release-6.rst)). Its figures are those of the
+record runs of the same layouts, which release-6 matched. The hand-off views
+of all three revisions (`make handoff RUN=release-6`) name run `release-6`
+on every manifest line. In B1 every flop is on a scan chain: the
+own-cluster flag's spare flop is stitched into partition chain 2
+([eco-b1-2](runs/eco-b1-2.rst)). Release 1.2 stays buildable from commit
+`c2cc15d`.
 
 | configuration | state | runs |
 |---|---|---|
-| `core_slice` | SIGNOFF PASS with the release bars, 29 checks | [spares-2](runs/spares-2.rst), [release-5](runs/release-5.rst) |
-| `spike_hub` | SIGNOFF PASS with the release bars, 30 checks | [top-spares-2](runs/top-spares-2.rst), [release-5](runs/release-5.rst) |
-| `core_slice-b0` | SIGNOFF PASS with the release bars, 30 checks | [eco-b0-3](runs/eco-b0-3.rst), [release-5](runs/release-5.rst) |
-| `spike_hub-b0` | SIGNOFF PASS with the release bars, 31 checks | [eco-b0-3](runs/eco-b0-3.rst), [release-5](runs/release-5.rst) |
-| `core_slice-b1` | SIGNOFF PASS with the release bars, 30 checks | [eco-b1-1](runs/eco-b1-1.rst), [release-5](runs/release-5.rst) |
-| `spike_hub-b1` | SIGNOFF PASS with the release bars, 31 checks | [eco-b1-1](runs/eco-b1-1.rst), [release-5](runs/release-5.rst) |
+| `core_slice` | SIGNOFF PASS with the release bars, 29 checks | [spares-2](runs/spares-2.rst), [release-6](runs/release-6.rst) |
+| `spike_hub` | SIGNOFF PASS with the release bars, 30 checks | [top-spares-2](runs/top-spares-2.rst), [release-6](runs/release-6.rst) |
+| `core_slice-b0` | SIGNOFF PASS with the release bars, 30 checks | [eco-b0-3](runs/eco-b0-3.rst), [release-6](runs/release-6.rst) |
+| `spike_hub-b0` | SIGNOFF PASS with the release bars, 31 checks | [eco-b0-3](runs/eco-b0-3.rst), [release-6](runs/release-6.rst) |
+| `core_slice-b1` | SIGNOFF PASS with the release bars, 30 checks | [eco-b1-2](runs/eco-b1-2.rst), [release-6](runs/release-6.rst) |
+| `spike_hub-b1` | SIGNOFF PASS with the release bars, 31 checks | [eco-b1-2](runs/eco-b1-2.rst), [release-6](runs/release-6.rst) |
 
 ## Targets
 
@@ -45,9 +49,9 @@ top is timed through the partition's views.
 
 | target | limit | base | B0 | B1 |
 |---|---|---|---|---|
-| setup at SS, `core_slice` | `spike_clk` 1.176 ns (850 MHz), 35 ps uncertainty | +184.9 ps (`spares-2`) | +85.2 ps (`eco-b0-3`) | +85.8 ps (`eco-b1-1`) |
-| setup at SS, `spike_hub` | as above | +34.2 ps (`top-spares-2`) | +34.2 ps (`eco-b0-3`) | +34.2 ps (`eco-b1-1`) |
-| hold at FF, `core_slice` | 8 ps uncertainty | +14.3 ps | +14.3 ps | +14.3 ps |
+| setup at SS, `core_slice` | `spike_clk` 1.176 ns (850 MHz), 35 ps uncertainty | +184.9 ps (`spares-2`) | +85.2 ps (`eco-b0-3`) | +81.4 ps (`eco-b1-2`) |
+| setup at SS, `spike_hub` | as above | +34.2 ps (`top-spares-2`) | +34.2 ps (`eco-b0-3`) | +34.2 ps (`eco-b1-2`) |
+| hold at FF, `core_slice` | 8 ps uncertainty | +14.3 ps | +14.3 ps | +11.7 ps |
 | hold at FF, `spike_hub` | 8 ps uncertainty | +14.6 ps | +14.6 ps | +14.6 ps |
 | static IR drop, `core_slice` | 1.0% | 0.60% `VDD`, 0.73% `VSS` | 0.60%, 0.73% | 0.60%, 0.73% |
 | static IR drop, `spike_hub` | 2.0% | 1.13% `VDD`, 1.86% `VSS` | 1.13%, 1.86% | 1.13%, 1.86% |
@@ -57,11 +61,13 @@ top is timed through the partition's views.
 | die area, `spike_hub` | at most 93,500 um2 | 92,541 um2 | 92,541 um2 | 92,541 um2 |
 | synthesized cells | 11,000 partition, 34,000 top | 5,415, 15,874 | 5,439, 15,874 | 5,473, 15,874 |
 | ECO cells, partition | B0 at most 300 added or moved; B1 none added, moved or resized | not applicable | 100 added, 0 moved | 0 added, moved or resized; 18 spares wired |
+| full scan | every flop on a `spike_clk` or `fabric_clk` chain, chains balanced | partition 589 to 590 flops, top 110 to 726 | as base | partition 589 to 591 (the flag flop on chain 2), top 110 to 727 |
 | spare cells | a group of 20 within reach of every cell (Specification, section Spare cells) | 240 in the partition, 300 in the top | 0 used | 18 used, all in the tag groups |
 
 The base and B0 tops share their figures, and so do B0's and B1's, because
 each later top is the earlier one finished again with the new partition's
-views and GDS.
+views and GDS. The scan row gives the chains that the own scan shift tests
+traced and shifted through on the final netlists (run `release-6`).
 
 ## Open points
 
@@ -71,9 +77,12 @@ views and GDS.
   [spares-2](runs/spares-2.rst) and [top-spares-2](runs/top-spares-2.rst).
   Moving the top's two cross groups off the rows where the clock tree's
   buffers gather has not been tried.
-- The records of B0 and B1 at the top were written by runs of the checks
-  that give the main figures, not by whole runs; the whole runs are those of
-  `release-5`.
+- The record of B0 at the top was written by a run of the checks that give
+  the main figures, not by a whole run; the whole run is that of
+  `release-6`.
+- B1's worst hold path at FF is the stitched scan link into the flag flop,
+  +11.7 ps in the partition and +12.2 ps in the flat timing of the top
+  ([eco-b1-2](runs/eco-b1-2.rst)).
 - Known weaknesses that no sign-off check fails: 1,743 hold buffers at the
   top against an aim of 1,400 ([top-spares-2](runs/top-spares-2.rst)), `scan_en`'s switch is timed
   by the own flat timing only, and mutants of the top and of the partition
@@ -83,7 +92,7 @@ views and GDS.
 - `signoff/pending` is empty and no bench item is pending.
 
 The [release notes](doc/release_notes.rst) hold the history of releases 1.0
-to 1.3.
+to 1.4.
 
 ## Building and testing
 
@@ -112,8 +121,8 @@ RTL. It took 17.8 minutes at commit `0ec6134` on a quiet machine (17 steps,
 | `make cell-accounting` | the top's cells by origin at each stage, and the wire split of `make wire-accounting` |
 | `make model` | the protocol models (outside CI) |
 
-`make signoff` of release 1.3 took 141.6 minutes from a clean checkout with
-an empty `build/` ([release-5](runs/release-5.rst)).
+`make signoff` of release 1.4 took 150.0 minutes from a clean checkout with
+an empty `build/` ([release-6](runs/release-6.rst)).
 
 ## Tools
 
