@@ -108,8 +108,9 @@ B1 fault copies, the mesh pair test and the four-state reset test, takes the
 partition through global placement with its flow, floorplan (spare cells
 included), scan and SLVT checks, runs the early constraint checks of both
 levels, and proves the placed partition and the synthesized top equal to the
-RTL. It took 17.8 minutes at commit `0ec6134` on a quiet machine (17 steps,
-1,067 s), close to its 20-minute aim; the three bench steps take most of it.
+RTL. It took 15.0 minutes at commit `8259f45` (17 steps, 900 s, `.ci/run`
+in a fresh clone with an empty `HOME` and `build/`), within its 20-minute
+aim; the three bench steps take most of it.
 
 | target | what it does |
 |---|---|
