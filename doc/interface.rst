@@ -30,8 +30,10 @@ Clocks and resets
      - 10 ns
      - ``ahb_slave`` and the fabric half of ``cfg_bridge`` (HCLK)
 
-The two clocks are asynchronous. Every port is sampled and driven on the
-rising edge of its clock.
+The two clocks are asynchronous. The ``spike_clk`` period must be at most
+three ``fabric_clk`` periods. ``fabric_clk`` may stop while no AHB transfer is
+in progress, and the spike domain keeps working. Every port is sampled and
+driven on the rising edge of its clock.
 
 ``spike_rst_n`` is asynchronous and active low. It is shared by every hub of
 the mesh, and no hub is reset alone. It must be held low for at least 17
@@ -396,13 +398,15 @@ sender.
 - Every counter resets to zero. A receiver waits 32 cycles after its own
   reset ends, then hands out 8 credits on each VC, one per cycle. A sender
   therefore sends nothing in its first 33 cycles out of reset.
-- ``out_vc`` and ``out_flit`` read 0 while ``out_valid`` is low. The inputs
-  are sampled in every cycle and ignored while ``in_valid`` is low.
+- ``out_vc`` and ``out_flit`` read 0 while ``out_valid`` is low, except in
+  the first cycle in which the hub is in reset, when they may still hold a
+  flit. The inputs are sampled in every cycle and ignored while ``in_valid``
+  is low.
 
 Each VC holds 8 flits. The credit loop of one VC is 7 cycles, so one VC alone
 carries a flit every cycle. Every input hands out its credits whatever the
 hub's position, including inputs on the edge of the mesh that have no
-neighbour.
+neighbour, and routes, drops and counts its flits like any other input.
 
 The VC of a flit on a link into a router is 1 when the flit will leave that
 router through its local port, and 0 otherwise. A stalled core can fill only
@@ -436,8 +440,9 @@ register.
      - local
      - none
 
-The parity bit is updated by the change, so a flit that was correct at its
-source is still correct at its destination.
+The parity bit is toggled once for each hop bit that the change flips, so a
+flit that was correct at its source is still correct at its destination, and
+a flit with bad parity keeps it.
 
 A flit is dropped and counted in ``ROUTE_DROPS`` when its output would be:
 
@@ -496,9 +501,10 @@ while the slice holds a credit. ``up_credit`` returns credits in the same way
 as on the down tree: zero at reset, 8 credits handed out one per cycle after
 32 cycles, then one per packet forwarded. Two levels of round-robin arbitration
 (slices 0 to 3 and slices 4 to 7 in two rows, then the two rows) take packets
-into the router's local input. Packets of one slice keep their order up to the
-router. Inside the router, packets on different VCs may overtake one
-another.
+into the router's local input. A packet enters the router's local input on VC
+1 when both its hops are zero, and on VC 0 otherwise. Packets of one slice
+keep their order up to the router. Inside the router, packets on different VCs
+may overtake one another.
 
 Configuration bus
 -----------------
@@ -545,10 +551,30 @@ The slave follows AHB-Lite. Only word transfers are legal (``ahb_hsize`` 2,
 A transfer with another size, an unaligned address or no target gets the
 two-cycle ERROR response and changes nothing. While the spike domain is in
 reset or has not yet been active for 32 cycles, every legal transfer also gets
-the ERROR response at once. A legal transfer is passed to the
-spike domain and completed with wait states, usually 8 to 20 ``fabric_clk``
-cycles. ``ahb_hreadyout`` is high during the fabric reset and in the first
-cycle after it, so a transfer may start in that cycle.
+one wait state and then the two-cycle ERROR response. The slave sees the spike
+domain's state through a two-stage ``fabric_clk`` synchronizer and judges a
+transfer in its first data-phase cycle. Any other legal transfer is passed to
+the spike domain and completed with wait states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - legal transfer
+     - wait states at the rated clocks
+     - at most, for periods ``Ts`` of ``spike_clk`` and ``Tf`` of ``fabric_clk``
+   * - isolated
+     - register 5 or 6, table read 7 or 8, table write 8
+     - 4 + 10 Ts / Tf
+   * - following another at once
+     - up to 10
+     - 5 + 13 Ts / Tf
+   * - first after a fabric reset
+     - up to 21
+     - 12 + 21 Ts / Tf
+
+``ahb_hreadyout`` is high from the first ``fabric_clk`` edge that samples
+``ahb_hresetn`` low, and in the first cycle after the reset, so a transfer may
+start in that cycle.
 
 Registers
 ---------

@@ -385,9 +385,9 @@ Not checked
 - Drop counters are not driven to saturation (0xFFFF).
 - The hub's retention test reads back 352 words, not all 16,384. Every word
   of a table goes through the same SRAMs, which the partition's retention
-  test reads back in full, and the hub's transfers take 8 to 20
-  ``fabric_clk`` cycles each, so a full read-back would take about a
-  minute of simulation for each reset.
+  test reads back in full, and each of the hub's transfers takes up to 10
+  wait states, so a full read-back would take about a minute of simulation
+  for each reset.
 - The allocator's wait bound is checked for two inputs and the VC1 heads
   only, as the model states it.
 - The equivalence of the top holds ``control_rule`` off, because of its two
