@@ -550,11 +550,12 @@ The slave follows AHB-Lite. Only word transfers are legal (``ahb_hsize`` 2,
 
 A transfer with another size, an unaligned address or no target gets the
 two-cycle ERROR response and changes nothing. While the spike domain is in
-reset or has not yet been active for 32 cycles, every legal transfer also gets
+reset or has not yet been active for 31 cycles, every legal transfer also gets
 one wait state and then the two-cycle ERROR response. The slave sees the spike
 domain's state through a two-stage ``fabric_clk`` synchronizer and judges a
 transfer in its first data-phase cycle. Any other legal transfer is passed to
-the spike domain and completed with wait states:
+the spike domain and completed with wait states, counted in the first row
+that applies:
 
 .. list-table::
    :header-rows: 1
@@ -562,15 +563,16 @@ the spike domain and completed with wait states:
    * - legal transfer
      - wait states at the rated clocks
      - at most, for periods ``Ts`` of ``spike_clk`` and ``Tf`` of ``fabric_clk``
-   * - isolated
-     - register 5 or 6, table read 7 or 8, table write 8
-     - 4 + 10 Ts / Tf
-   * - following another at once
-     - up to 10
-     - 5 + 13 Ts / Tf
    * - first after a fabric reset
      - up to 21
      - 12 + 21 Ts / Tf
+   * - isolated: address phase 3 or more ``spike_clk`` periods after the
+       end of the previous transfer's last data-phase cycle
+     - register 5 or 6, table read 7 or 8, table write 8
+     - 4 + 10 Ts / Tf
+   * - any other
+     - up to 10
+     - 5 + 13 Ts / Tf
 
 ``ahb_hreadyout`` is high from the first ``fabric_clk`` edge that samples
 ``ahb_hresetn`` low, and in the first cycle after the reset, so a transfer may
@@ -670,7 +672,7 @@ Resets in mid-operation
      - every AHB table or register access gets an ERROR response, including
        one in progress when the reset arrives (its write may already have
        taken effect). An access that starts during the reset is never
-       performed. Accesses are served again from 32 ``spike_clk`` cycles
+       performed. Accesses are served again from 31 ``spike_clk`` cycles
        after the reset ends, plus the synchronizer delay.
    * - fabric reset, spike running
      - an AHB access in progress is abandoned. If it had reached the spike

@@ -187,7 +187,7 @@ specification allows. Each stays listed, with the argument below.
     that cycle, and in the second cycle it pulses ``cfg_done``. In the hub no
     request can reach a slice in those cycles. ``cfg_regs`` is reset with
     the slices, and the bridge accepts no request until the spike side has
-    been active for 32 cycles. The stray ``cfg_done`` reaches ``cfg_regs``
+    been active for 31 cycles. The stray ``cfg_done`` reaches ``cfg_regs``
     and the bridge's ``ack``, but the fabric side completes a transfer only
     while it holds a request and sees the spike side active, neither of
     which is true then. The stray ``ack`` can restart the bridge's count of
